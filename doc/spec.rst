@@ -1,0 +1,336 @@
+Geranium-EXU specification
+==========================
+
+Geranium-EXU is the integer execution slice of an RV64 core with concurrent error detection. It takes one
+decoded operation per cycle from the issue block, reads and writes its own 32-entry register file, sends
+loads and stores to the load-store unit (LSU), and reports one completion with a check status for every
+operation to the commit block. Every register holds 64 data bits and a 4-bit mod-15 residue. Arithmetic
+results are checked by residue prediction and logic results by parity prediction, after *Concurrent
+Error-Detecting Codes for Arithmetic Processors* (Lim, NASA Ames, 1979), sections IV to VI, adapted to
+two's complement. The same RTL, top module ``exu``, is hardened as two flat macros: ``exu_asap7`` (ASAP7,
+937.5 MHz) and ``exu_ihp`` (IHP SG13G2, 166.7 MHz). Ports, operation codes, status classes, ring registers
+and the outcome wherever requests meet are given in the interface document (Geranium-EXU interface).
+
+Units
+-----
+
+=============== ===========================================================================================
+unit            contents
+=============== ===========================================================================================
+``exu_dispatch`` operation register, ``iss_ready`` and ``lsu_rsp_ready``, dispatch select, dependent-operation
+                hold, register-file initialization, pending-register bits, LSU credits
+``exu_regfile``  entries 1 to 31 of 68 flip-flops, one clock gate per entry, two read ports, one write port
+``exu_operand``  bypass network, operand and store-data flip-flops, operand residues and parities
+``exu_alu``      adder, logic, shifter and rotator, comparator, 32-bit forms, address generation
+``exu_mdu``      64 x ``MUL_PASS_WIDTH`` multiplier array, 128-bit accumulator, radix-2 divider, their checks
+``exu_residue``  mod-15 generator with an end-around-carry adder tree, any width
+``exu_checker``  residue and parity prediction, comparison, status encoding
+``exu_lsu``      request and return registers, outstanding-load table
+``exu_errcap``   syndrome, counters, injection control, alarm
+``exu_ring``     ring node on ``ring_clk``, four-phase handshake, responder on ``clk``
+wrappers        ``clock_gate``, ``sync_2ff``, ``reset_sync``; the flow maps ``clock_gate`` to the kit's
+                integrated clock gate
+=============== ===========================================================================================
+
+``MUL_PASS_WIDTH`` in ``exu_pkg`` sets the multiplier: 64/``MUL_PASS_WIDTH`` passes per 64 x 64 product. It
+is 16, chosen at the first synthesis (see the run records), and the same for both kits.
+
+Pipeline
+--------
+
+Edge 0 is the ``clk`` edge at which ``iss_valid`` and ``iss_ready`` are both high. The operation is loaded
+into the operation register at that edge and dispatched into the execute stages at edge 1.
+
+====== ====== ===================================================================================
+edge   stage  work in the cycle that ends at this edge
+====== ====== ===================================================================================
+1      D      register-file read into the operand flip-flops, bypass compare, write-through of the
+              register being written, immediate, pending-register check
+2      E1     bypass mux, adder, logic, first half of shifter and comparator, 16-bit group residues
+              and parities of both operands as used, shifted-out bit masks
+3      E2     shift, rotate and set-less-than results; group residues of the E1 result; operand
+              residues combined
+4      W      register-file write of data and residue; predictions; E1 result residues combined;
+              operand checks
+5      C      comparison of predicted and generated residues and parities; group residues of E2
+              results combined and compared; status
+6             commit register: ``cmt_valid`` is high from edge 6 to edge 7
+====== ====== ===================================================================================
+
+Residue trees take two cycles: 16-bit group residues are formed in the slices and registered, then
+combined in the control column. All ALU operations have the same latency, so their completions never meet
+at the commit port.
+
+Dispatch
+^^^^^^^^
+
+The operation register holds one operation. At each edge the dispatch slot goes to the operation in the
+register if it can advance, else to a waiting write-back pass, else it stays empty. An operation cannot
+advance while:
+
+- it is held one cycle behind a set-less-than, shift or rotate whose result it reads (below)
+- it is a multiply/divide operation and the multiply/divide unit cannot start it
+- it is a load or store and no credit is left, or a load and the outstanding-load table is full.
+
+``iss_ready`` is registered. It is computed from the issue inputs and the state of the slice at the edge
+before it applies, and it is high only if the operation register can take an operation at the next edge.
+When a write-back pass waits, ``iss_ready`` is low for one cycle so that the register is empty at the
+following edge and the pass takes the slot. An ALU operation is therefore never delayed by a write-back.
+
+Bypass
+^^^^^^
+
+Add, subtract, logic and address results are bypassed from the E1 result register to an operation
+dispatched one edge later. Every result is bypassed from the E2 result register to an operation dispatched
+two edges later, and an operation dispatched three edges later takes the value being written through the
+register file's write port in D. Set-less-than, shift and rotate results exist only from E2, so an
+operation accepted at the edge where such a producer is dispatched, and reading its destination, is held
+in the operation register for one cycle and dispatched two edges after the producer.
+
+The residue travels with the data. An operand that was bypassed from E1 or E2 is checked against the
+producer's residue as it was formed in the pipeline. An operand read from the register file, or taken
+from the write port in D, is checked against the residue as stored (with any injected flip). x0 is never
+bypassed and reads as zero with residue zero.
+
+Write-back passes
+^^^^^^^^^^^^^^^^^
+
+Loads and multiply/divide operations complete at their write-back pass. A load return, held in the return
+register, or a multiply/divide result waits for a free dispatch slot. The pass is dispatched like an
+operation and goes through E1, E2, W and C, so it is bypassed, written and completed like one: its data
+are written with a residue generated from them, and it completes five edges after its dispatch with the
+status of its operation. ``iss_wake_valid`` is high for the cycle after the dispatch edge. When a load
+return and a multiply/divide result both wait, the multiply/divide result goes first.
+
+Pending registers
+^^^^^^^^^^^^^^^^^
+
+A load or multiply/divide operation sets the pending bit of its destination (not x0) when it is dispatched.
+The bit clears at the edge at which the issue block samples ``iss_wake_valid`` for it. An operation that
+reads a pending register, or writes one, is executed as issued and completes with INTERFACE status. The
+issue block must not send such an operation; the value it reads is then either the old or the new one.
+
+Loads and stores
+^^^^^^^^^^^^^^^^
+
+The address is ``rs1`` plus the sign-extended immediate, formed in the E1 adder and checked as an addition.
+The request leaves from registers loaded at dispatch plus three edges. A load or store takes a credit at
+dispatch; a load also takes an entry of the four-entry outstanding-load table, which holds its tag,
+destination and the status of its issue pass until its write-back pass is dispatched. A return is matched
+by tag. Loads complete at the write-back pass; stores complete at edge 6 like ALU operations, after the
+address and data checks.
+
+Multiply and divide
+^^^^^^^^^^^^^^^^^^^
+
+The multiply/divide unit takes its operands, after the bypass, at the end of E1 and their residues one
+cycle later. A multiply makes 64/``MUL_PASS_WIDTH`` passes through the 64 x ``MUL_PASS_WIDTH`` array,
+keeping the accumulator in carry-save form, then adds the 128-bit product, checks it and waits for its
+write-back pass. A new multiply can start every 64/``MUL_PASS_WIDTH`` cycles while the previous one is
+checked and written. Division is radix-2, one quotient bit per cycle, 64 iterations for every form. Only
+one division is in progress at a time, and a multiply waits for it.
+
+Register-file initialization
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The register-file flip-flops have no reset. After a core reset the dispatch unit writes zero data and
+residue zero to x1 to x31, one per cycle through the write port, then raises ``iss_ready`` and
+``lsu_rsp_ready``. Initialization writes never take an injected flip.
+
+Checks
+------
+
+Residues
+^^^^^^^^
+
+All values are handled as 64-bit patterns. ``|X|`` is the residue of pattern X modulo 15, in canonical form
+0 to 14. Because 15 = 2^4 - 1, ``|X|`` is the mod-15 sum of the 16 nibbles of X (Lim, section IV), formed
+by a tree of 4-bit end-around-carry adders that may give 15 for zero; results are normalized before they are
+stored or compared. Three facts adapt the equations to two's complement:
+
+- 2^64 and 2^32 are both 1 modulo 15, so a carry out of bit 63 (or bit 31) counts as 1, and a negative
+  pattern equals its signed value plus 1 modulo 15 (value = ``|X|`` - s, with s the sign bit)
+- sign extension from 32 bits adds (2^32 - 1) 2^32, a multiple of 15, so a W result and its 32-bit pattern
+  have the same residue, and so do a 32-bit operand and its extension
+- multiplying a residue by 2^k modulo 15 rotates its four bits left by k mod 4.
+
+A stored residue of 15 never matches, so it is reported as an operand error.
+
+Equations
+^^^^^^^^^
+
+A and B are the operands as used (after the bypass and the immediate), co the carry out of bit 63 of the
+adder, co32 the carry out of bit 31. Low-word residues ``|X|32`` are those of bits 31:0.
+
+============================ ================================================== =================
+operation                    prediction, modulo 15                              stored residue
+============================ ================================================== =================
+ADD, address                 ``|A| + |B| - co``                                 predicted
+SUB                          ``|A| - |B| + 1 - co`` (A + not B + 1)             predicted
+ADDW, SUBW                   the same on ``|A|32``, ``|B|32`` with co32          predicted
+SLL, SRL, SRA, ROL, ROR      ``2^k (|A| - |S|) + |F|``                          predicted
+the same, W forms            ``2^k (|A|32 - |S|) + |F|`` on the low word         predicted
+SLT, SLTU                    subtraction check as SUB on the difference; result predicted bit
+                             bit predicted as ``not co`` (SLTU) or ``sA`` when
+                             the signs differ, else ``not co`` (SLT)
+AND, OR, XOR                 parity: P(A^B) = P(A)^P(B),                        generated
+                             P(A|B) = P(A)^P(B)^P(A&B),
+                             P(A&B) = P(A)^P(B)^P(A|B)
+multiply                     ``|Phi| + |Plo| - sP`` against                     generated
+                             ``(|A| - sA)(|B| - sB)``
+divide, remainder            ``|N| - sN`` against                              generated
+                             ``(|D| - sD)(|Q| - sQ) + (|R| - sR) - ovf``
+load data                    none                                               generated
+============================ ================================================== =================
+
+Shifts and rotates: k is the shift amount for left moves and 64 minus it for right moves (32 minus it for
+the W forms), S is the pattern of the bits shifted out, left in their original places, and F is the fill in
+its final places (the sign ones of SRA and SRAW, zero otherwise). Rotates have S and F zero. The amount is
+B[5:0], or B[4:0] for W forms.
+
+Set-less-than: the result bit is formed by a comparator that is separate from the adder. Its predicted
+value comes from the adder's checked carry out and the operand signs, and is compared with the registered
+result in C. The predicted bit is stored as the residue, so a comparator fault that passes C unseen cannot
+happen, and a wrong bit is also caught at every later read.
+
+Logic operations: the parity of the other function (A&B for OR, A|B for AND) is formed by gates of the
+checker, separate from the ALU.
+
+Multiply: P is the full 128-bit product as computed, signed x signed for MULH and MULW, signed x unsigned
+for MULHSU and unsigned for MUL and MULHU. sA and sB are the signs of operands treated as signed (bit 63,
+or bit 31 of a W operand), sP is bit 127 of a signed product; a negative 128-bit pattern equals its value
+plus 2^128, which is 1 modulo 15. W forms use the low-word operand residues.
+
+Divide and remainder: N dividend, D divisor, Q and R quotient and remainder as the divider formed them, s
+the signs for signed forms, ovf 1 only for signed overflow (the most negative dividend divided by -1, a
+2^64 or 2^32 term). Division by zero (Q all ones, R = N) satisfies the equation unchanged.
+
+Operand check
+^^^^^^^^^^^^^
+
+Every register operand that an operation reads (``rs1`` always, ``rs2`` as the interface document says) is
+checked: the residue regenerated from the value used is compared with the reference residue, which is the
+stored one or, for a bypassed operand, the producer's. The immediate and write-back data have no stored
+residue and are not checked. Store data leave with the reference residue and the address with its predicted
+residue.
+
+Status
+^^^^^^
+
+Each operation's checks are combined in C into one status class, with the priority ILLEGAL, INTERFACE,
+OPERAND, MDU, ALU. A load's completion carries the status of its issue pass (interface, operand and
+address checks). A multiply/divide completion carries its issue pass's interface and operand status and the
+unit's own check.
+
+Injection
+^^^^^^^^^
+
+The INJECT register arms one-shot flips of residue bits by its 4-bit mask, so that every comparator's
+detection path can be tested in service:
+
+=============== ============================================================================================
+point           effect
+=============== ============================================================================================
+register-file   the residue of the next register-file write by an operation or write-back pass (x1 to x31,
+write           never an initialization write) is stored flipped; the next read of the stored copy fails
+                its operand check, while a reader bypassed from E1 or E2 is checked against the unflipped
+                residue and passes
+predicted       the predicted residue of the next ADD, SUB, shift, rotate, set-less-than, W form, load or
+residue         store is flipped, in the comparison (ALU status) and wherever it is stored or sent
+                (register file, ``lsu_req_addr_res``)
+load residue    the residue generated for the next load write-back is stored flipped
+=============== ============================================================================================
+
+Error capture
+^^^^^^^^^^^^^
+
+The error capture unit counts non-OK completions by class, keeps the first one's syndrome and drives
+``err_alarm``. Its registers are read and written over the register ring (interface document, Ring
+registers). It is reset by the ring reset only, so a core reset, the usual reaction to an alarm, keeps the
+evidence.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` is the only fast clock. ``ring_clk`` is asynchronous to it and clocks only the ring node. The node
+hands each access to the responder on ``clk`` over a four-phase request and acknowledge pair, each bit
+through a ``sync_2ff``, with address, data and response held stable while their handshake bit is up. The
+node never abandons a raised request, and the responder completes every handshake, also while the core is
+in reset.
+
+Each reset pin goes to a ``reset_sync`` in each domain it resets: ``rst_n`` on ``clk``, ``ring_rst_n`` on
+``ring_clk`` and again on ``clk``. A ``reset_sync`` gives two outputs. The first is asserted at once and
+released on the clock, and is used only to force the transfer outputs low. The second is asserted and
+released on the clock through two flip-flops, and drives every synchronous reset, so that all flip-flops of a
+domain clear at the same edge. A reset asserted close to an edge then cannot leave a valid bit set beside a
+cleared operation code, which could otherwise report a false error into the error capture unit.
+
+====================== =====================================================================================
+reset                  effect
+====================== =====================================================================================
+``rst_n``              whole core domain, the issue block, LSU and commit block with it: operation register,
+                       pipeline, pending bits, credits (back to four), outstanding-load table, return
+                       register and the multiply/divide unit are cleared, then the register file is
+                       initialized. Error capture and the responder are not reset
+``ring_rst_n``         ring node, responder and error capture: the ring outputs go idle, both sides of the
+                       handshake return to idle, the registers clear; the core keeps running
+====================== =====================================================================================
+
+Full scan: every flip-flop except the stages of ``sync_2ff`` and ``reset_sync`` is a scan flip-flop, in eight
+chains stitched by location: chains 0 to 6 on ``clk`` in equal lengths, chain 7 on ``ring_clk``. In
+``scan_mode`` the ``reset_sync`` outputs follow their pins. The test enable of every clock gate is
+``scan_en``, not ``scan_mode``: during capture the functional enables control the gates, so a stuck
+register-file write enable is seen by scan test. Clock gates are the kit's integrated gates with test enable
+(ASAP7 ``ICGx*``, IHP ``sg13g2_slgcp_1``).
+
+Floorplan
+---------
+
+The slice sits between the issue block to the south and the LSU to the north; their widths give a 4:1
+outline, long east-west. 64 bit slices run from bit 0 at the west to bit 63, then a control column at the
+east end takes about 17% of the length. It holds dispatch, the residue columns of the register file, the
+checker, error capture, the ring node and the commit flip-flops, so carries and residue trees run toward the
+checker.
+
+============== ========== =================================================================================
+band (south    share of   contents
+to north)      height
+============== ========== =================================================================================
+MDU            about 45%  immediate flip-flops along the south edge, multiplier array columns aligned with
+                          operand bits, accumulator, divider
+execute        about 20%  operand, store-data and result flip-flops, ALU, group residue trees
+register file  about 30%  31 data flip-flops per slice, read multiplexers
+LSU            about 5%   request and return flip-flops at the north edge
+============== ========== =================================================================================
+
+Every datapath register (register file, operand, result, store data and LSU data) is placed by the flow in
+its slice's band and in bit order, and fixed before global placement. Issue ports enter on the south edge
+and LSU ports on the north edge, each data bit over its slice, with control fields at the east end beside
+the control column; commit, error and ring ports are on the east edge, scan ports on the west. The outline
+follows from the cell area at the utilization target (58% on ASAP7, 60% on IHP); the measured figures are in
+the run records and fix the outline at RTL freeze.
+
+Budgets
+-------
+
+============================== ================ ================
+item                           ASAP7            IHP
+============================== ================ ================
+core period, func              1.066 ns         5.998 ns
+shift period (both clocks)     10 ns            40 ns
+ring period, func              10 ns            50 ns
+uncertainty hold / setup       10 / 30 ps       50 / 180 ps
+issue and LSU port delay       427 ps (40%)     2.4 ns (40%)
+commit and error port delay    533 ps (50%)     3.0 ns (50%)
+ring and scan port delay       half the period  half the period
+slow corner                    SS 0.63 V 100 C  slow 1.08 V 125 C
+static IR drop per rail        2%               3%
+SLVT share                     at most 25%      none
+============================== ================ ================
+
+Every port is registered at the boundary, so a port path holds one flip-flop and a buffer, and the budgets
+above leave 60% and 50% of the period inside. The longest internal paths are the E1 loop (operand
+flip-flop, bypass mux, 64-bit adder across the block, result flip-flop) and the multiplier pass. On ASAP7 the
+period is about 33 fanout-of-4 delays at the slow corner (31 ps each in LVT); on IHP it is about 33 as well
+(0.18 ns each), and the E1 loop also crosses 2 mm, about 0.8 ns of buffered wire. That is why residue trees
+take two cycles and why shifts and set-less-than take two stages.

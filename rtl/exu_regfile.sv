@@ -1,0 +1,56 @@
+module exu_regfile (
+  input  logic        clk,
+  input  logic        scan_en,
+
+  input  logic        write_enable,
+  input  logic [4:0]  write_addr,
+  input  logic [63:0] write_data,
+  input  logic [3:0]  write_residue,
+
+  input  logic [4:0]  read_addr_a,
+  output logic [63:0] read_data_a,
+  output logic [3:0]  read_residue_a,
+
+  input  logic [4:0]  read_addr_b,
+  output logic [63:0] read_data_b,
+  output logic [3:0]  read_residue_b
+);
+
+  // entries 1 to 31; x0 is not stored
+  logic [67:0] entry [1:31];
+
+  for (genvar index = 1; index < 32; index++) begin : g_entry
+    logic entry_clk;
+    logic entry_write;
+
+    assign entry_write = write_enable && (write_addr == 5'(index));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [67:0] entry_q;
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= {write_residue, write_data};
+    end
+
+    assign entry[index] = entry_q;
+  end
+
+  // read ports
+  logic [67:0] read_a;
+  logic [67:0] read_b;
+
+  assign read_a = (read_addr_a == 5'd0) ? 68'd0 : entry[read_addr_a];
+  assign read_b = (read_addr_b == 5'd0) ? 68'd0 : entry[read_addr_b];
+
+  assign read_data_a = read_a[63:0];
+  assign read_residue_a = read_a[67:64];
+  assign read_data_b = read_b[63:0];
+  assign read_residue_b = read_b[67:64];
+
+endmodule
