@@ -229,6 +229,10 @@ signals are low again, and then sends the response frame in the first ring cycle
 through it. Every other frame, requests for other nodes and all responses, passes through unchanged one
 cycle later. A request for a node that is not on the ring returns to the master unchanged.
 
+``ring_rst_n`` must be held low for at least four periods of the slower of ``clk`` and ``ring_clk`` (40 ns on
+ASAP7, 200 ns on IHP), so that the node and the responder are both in reset together and an access in
+progress is lost on both sides.
+
 Ring registers
 --------------
 
@@ -260,7 +264,9 @@ The syndrome and the counters record exactly the completions with a status other
 ends the completion's cycle. The alarm is set at that edge by classes OPERAND, MDU and ALU unless masked;
 INTERFACE and ILLEGAL completions are counted and can take the syndrome but never set the alarm. The check
 bits of the syndrome are set for the checks that failed, whatever class was reported; an illegal operation
-runs no check.
+runs no check, so its check bits are zero. Clearing the syndrome also zeroes its contents. An address that is
+not listed answers with result 2 whatever the state of the core. A write to a read-only register answers
+result 0 and changes nothing. Response data are zero in write responses and in result-2 responses.
 
 Where requests meet
 -------------------
@@ -288,14 +294,15 @@ not yet been sampled (pending-register breach) value of the register, may be the
 wake-up sampled at the same edge as the        no breach: the wake-up counts first
 acceptance of a dependent operation
 second ring request while one is outstanding   if it is for this node while an access is in progress or its
-                                               response waits, it is dropped without a response
+                                               response waits, it is dropped without a response; a waiting
+                                               response may leave in the cycle of the dropped frame
 frame passing through while the response waits the passing frame goes first; the response waits
 ring write and a completion at the same edge   the write is applied first, then the completion is recorded
                                                (a CLEAR does not erase the new error)
 injection fires at the edge of a ring write to the fired arm bit is cleared unless the write sets it again;
 INJECT                                         the flip uses the mask before the write
-write and load injection both armed, load      the residue is flipped once by the mask and both arm bits
-write-back                                     clear
+several injection points firing on one write   the residue is flipped once by the mask and every fired arm
+                                               bit clears
 ============================================== ===============================================================
 
 Resets

@@ -51,7 +51,7 @@ edge   stage  work in the cycle that ends at this edge
 3      E2     shift, rotate and set-less-than results; group residues of the E1 result; operand
               residues combined
 4      W      register-file write of data and residue; predictions; E1 result residues combined;
-              operand checks
+              group residues of E2 results; operand checks
 5      C      comparison of predicted and generated residues and parities; group residues of E2
               results combined and compared; status
 6             commit register: ``cmt_valid`` is high from edge 6 to edge 7
@@ -235,11 +235,19 @@ register-file   the residue of the next register-file write by an operation or w
 write           never an initialization write) is stored flipped; the next read of the stored copy fails
                 its operand check, while a reader bypassed from E1 or E2 is checked against the unflipped
                 residue and passes
-predicted       the predicted residue of the next ADD, SUB, shift, rotate, set-less-than, W form, load or
-residue         store is flipped, in the comparison (ALU status) and wherever it is stored or sent
-                (register file, ``lsu_req_addr_res``)
-load residue    the residue generated for the next load write-back is stored flipped
+predicted       the predicted residue of the next ADD, SUB, shift, rotate, set-less-than, ALU W form, load
+residue         or store is flipped, in the comparison (ALU status) and wherever it is stored or sent
+                (register file, ``lsu_req_addr_res``, the residue bypassed to later readers); a set-less-than
+                then stores its predicted bit flipped. Logic and multiply/divide operations leave it armed
+load residue    the residue generated for the next load write-back pass (x0 included, where the flip is
+                lost) is flipped as it is formed, so every later reader fails its operand check, bypassed or
+                not
 =============== ============================================================================================
+
+When several points fire on one register-file write, its residue is flipped once. An arm bit that fires
+clears; a mask of zero fires and clears without flipping anything. Injection takes effect from the edge at
+which the ring write reaches the error capture unit, which the ports do not show, so a test arms it while the
+pipeline is idle.
 
 Error capture
 ^^^^^^^^^^^^^

@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power
+plans, and the design's own hazards. A second reading of the plan added R14 to R19. Each row gives the
+failing case, its severity, the fix taken into the specification, and the test or run that covers it.
+Bench runs are named as the signoff bench names them (``test=corners`` and so on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The multiply check left out the product's sign: MULH of -1 by 1 gives an all-ones product of residue
+       0 against a prediction of 14, so every negative signed product raised a false error.
+     - serious
+     - Compare ``|Phi| + |Plo| - sP`` with ``(|A| - sA)(|B| - sB)``, sP the sign of a signed product.
+     - bench ``test=corners``: -1 x 1, -2 x 3, -1 x -1 and the most negative number x -1 for MUL, MULH,
+       MULHSU, MULHU and MULW, plus random signed operands, all with OK status
+   * - R2
+     - Right shifts and rotates were predicted with the left-shift equation: SRLI of 2 by 1 gives 1, the
+       equation 4.
+     - serious
+     - ``2^k (|A| - |S|) + |F|`` with k the amount for left moves and 64 (or 32) minus it for right moves.
+     - bench ``test=corners``: SLL, SRL, SRA, ROL, ROR and W forms at amounts 0, 1, 2, 3, 4, 31, 32, 63
+   * - R3
+     - Credits did not bound the outstanding-load table: an LSU that returns credits early lets a fifth
+       load find the table full and lose its destination.
+     - serious
+     - A load needs a credit and a free table entry; ``iss_ready`` falls otherwise.
+     - bench ``test=random,seed=3``: load latency of 12 cycles or more, credits returned at once, six or
+       more independent loads in a row
+   * - R4
+     - Multiply throughput was not held by any limit.
+     - minor
+     - Goals on ``bench_mul_pass_width`` and on its product with ``bench_mul_interval_cycles``.
+     - bench ``test=workload`` figures and the sign-off goals
+   * - R5
+     - The multiply/divide band was far smaller than the unit it holds.
+     - serious
+     - Band shares of about 45% (MDU), 20% (execute), 30% (register file) and 5% (LSU), and a control
+       column of about 17% of the length, set again from the first synthesis.
+     - placement runs on both kits with per-band utilization (run records)
+   * - R6
+     - One-cycle residue trees behind the bypass mux needed 7.1 ns on IHP against 5.82 ns.
+     - serious
+     - Two-cycle trees with 16-bit group residues registered in the slices; status at edge 6.
+     - slow-corner timing on both kits; bench checks the status at 6 edges, 7 when held, in every run
+   * - R7
+     - Set-less-than and shifts crossed the block twice in one cycle on IHP.
+     - serious
+     - Their results come from a second execute stage; a dependent operation is held one cycle.
+     - slow-corner timing on both kits; bench ``test=hazards``: chains of dependent shifts and SLTs
+   * - R8
+     - The locked cell ceiling is twice the plan.
+     - minor
+     - None: the ceiling guards against a runaway netlist; the count is held to the plan by
+       ``MUL_PASS_WIDTH`` and reported.
+     - cell counts at first synthesis in the run records and the README
+   * - R9
+     - A ready output reset synchronously stayed high to the next edge after an asynchronous reset, so one
+       transfer was accepted and lost.
+     - serious
+     - Every ready and valid output is forced low by its domain's asynchronously asserted reset.
+     - bench ``test=reset_core`` and ``test=reset_ring``: resets asserted between edges with transfers
+       offered
+   * - R10
+     - The ring node abandoned a handshake on core reset, and every later read returned the previous
+       access's data.
+     - serious
+     - The node never abandons a request; the responder is reset by the ring reset only and answers with
+       a core-in-reset result.
+     - bench ``test=reset_core``: core reset during a ring access, then an access at once after it
+   * - R11
+     - A core reset of the slice alone stranded its neighbours' credits and load tags.
+     - serious
+     - ``rst_n`` resets the whole core clock domain, neighbours included.
+     - bench ``test=reset_core``: issue, LSU and commit models reset with ``rst_n`` in mid-traffic
+   * - R12
+     - A core reset cleared the alarm and syndrome.
+     - minor
+     - Error capture is reset by the ring reset only.
+     - bench ``test=reset_core``: error, core reset, then ring reads of alarm and syndrome
+   * - R13
+     - Injection armed after a core reset hit an initialization write.
+     - minor
+     - Injection applies only to operation and write-back writes.
+     - bench ``test=inject``: injection armed during initialization hits the first operation
+   * - R14
+     - A fault in the set-less-than comparator's second half wrote a wrong bit whose residue, generated
+       from the same bit, agreed with it, so no check saw it.
+     - serious
+     - Predict the bit from the checked subtraction's carry out and the operand signs, compare it with the
+       registered result in C, and store the predicted bit as the residue.
+     - specification (Checks); bench ``test=corners`` and ``test=hazards`` check SLT results and status;
+       the comparator fault itself has no injection point, so it rests on mutants
+   * - R15
+     - A reset synchronizer that asserts asynchronously drove synchronous resets, so flip-flops cleared at
+       two different edges and a false error could reach error capture, which survives the core reset.
+     - serious
+     - ``reset_sync`` gives a second output, asserted and released on the clock, for every synchronous
+       reset; the asynchronous one only forces the transfer outputs low.
+     - specification (Clocks, resets and test); bench ``test=reset_core`` and ``test=reset_ring`` check that
+       no error is recorded by a reset alone
+   * - R16
+     - With every clock gate enabled by ``scan_mode``, scan capture could not see a stuck register-file
+       write enable.
+     - serious
+     - The clock gates' test enable is ``scan_en``, so capture uses the functional enables.
+     - RTL (``exu_regfile``); scan shift simulation of the stitched netlist once the chains exist
+   * - R17
+     - A shift's result residues formed one cycle too late for the plan's table, which would push its
+       status to edge 7 and onto the next operation's completion.
+     - serious
+     - Group residues of E2 results are formed in W, combined and compared in C; the port stays at edge 6.
+     - bench: status at 6 edges for every shift and rotate in every run; slow-corner timing of the C stage
+   * - R18
+     - Ring frames could collide: no ready and no rule on how many accesses are outstanding.
+     - serious
+     - One access outstanding on the whole ring; a second request for a busy node is dropped.
+     - interface document (Ring access); bench ``test=ring``
+   * - R19
+     - The operand check regenerated the residue from the operand flip-flops, which hold stale data when
+       the operand is bypassed, so a correct operation reported an error.
+     - serious
+     - Regenerate from the operand as used and compare with the producer's residue when bypassed; an
+       injected register-file write flip is seen only by reads of the stored copy.
+     - bench ``test=inject``: bypassed reader passes, later stored-copy reader fails; ``test=hazards``
+       bypass at distances 1 to 4

@@ -1,0 +1,759 @@
+package exu_model_pkg;
+
+  import exu_pkg::*;
+
+  typedef struct packed {
+    logic        store;
+    logic [1:0]  size;
+    logic        unsigned_load;
+    logic [5:0]  tag;
+    logic [63:0] addr;
+    logic [3:0]  addr_res;
+    logic [63:0] data;
+    logic [3:0]  data_res;
+  } lsu_request_t;
+
+  // ring register addresses
+  localparam logic [7:0] RING_ID = 8'h00;
+  localparam logic [7:0] RING_STATUS = 8'h01;
+  localparam logic [7:0] RING_CONTROL = 8'h02;
+  localparam logic [7:0] RING_CLEAR = 8'h03;
+  localparam logic [7:0] RING_SYNDROME = 8'h04;
+  localparam logic [7:0] RING_OPERAND = 8'h05;
+  localparam logic [7:0] RING_ALU = 8'h06;
+  localparam logic [7:0] RING_MDU = 8'h07;
+  localparam logic [7:0] RING_FAULTY = 8'h08;
+  localparam logic [7:0] RING_INJECT = 8'h09;
+
+  localparam logic [1:0] RING_DONE = 2'd0;
+  localparam logic [1:0] RING_IN_RESET = 2'd1;
+  localparam logic [1:0] RING_NO_REGISTER = 2'd2;
+
+  // mod-15 residue, canonical 0 to 14
+  function automatic logic [3:0] residue_of(input logic [63:0] value);
+    logic [7:0] sum;
+    sum = 8'd0;
+    for (int nibble = 0; nibble < 16; nibble++) begin
+      sum = sum + {4'd0, value[4*nibble +: 4]};
+    end
+    return 4'(sum % 8'd15);
+  endfunction
+
+  function automatic logic [63:0] sign_extend_word(input logic [31:0] value);
+    return {{32{value[31]}}, value};
+  endfunction
+
+  // operations that store their predicted residue
+  function automatic bit predicted_class(input logic [5:0] op);
+    case (op)
+      OP_ADD, OP_SUB, OP_SLL, OP_SLT, OP_SLTU, OP_SRL, OP_SRA, OP_ROL, OP_ROR: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // results whose bypass starts at the second execute stage
+  function automatic bit late_result(input logic [5:0] op);
+    case (op)
+      OP_SLL, OP_SLT, OP_SLTU, OP_SRL, OP_SRA, OP_ROL, OP_ROR: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic logic [63:0] alu_result(input logic [5:0] op, input logic word, input logic [63:0] a,
+                                             input logic [63:0] b);
+    logic [5:0] amount;
+    logic [31:0] low;
+    logic [63:0] result;
+    int right;
+    amount = word ? {1'b0, b[4:0]} : b[5:0];
+    right = word ? 32 - int'(amount) : 64 - int'(amount);
+    low = 32'd0;
+    result = 64'd0;
+
+    if (word) begin
+      case (op)
+        OP_ADD: low = a[31:0] + b[31:0];
+        OP_SUB: low = a[31:0] - b[31:0];
+        OP_SLL: low = a[31:0] << amount;
+        OP_SRL: low = a[31:0] >> amount;
+        OP_SRA: low = $signed(a[31:0]) >>> amount;
+        OP_ROL: low = (a[31:0] << amount) | (a[31:0] >> right);
+        OP_ROR: low = (a[31:0] >> amount) | (a[31:0] << right);
+        default: low = 32'd0;
+      endcase
+      return sign_extend_word(low);
+    end
+
+    case (op)
+      OP_ADD: result = a + b;
+      OP_SUB: result = a - b;
+      OP_SLL: result = a << amount;
+      OP_SLT: result = {63'd0, $signed(a) < $signed(b)};
+      OP_SLTU: result = {63'd0, a < b};
+      OP_XOR: result = a ^ b;
+      OP_SRL: result = a >> amount;
+      OP_SRA: result = $signed(a) >>> amount;
+      OP_OR: result = a | b;
+      OP_AND: result = a & b;
+      OP_ROL: result = (a << amount) | (a >> right);
+      OP_ROR: result = (a >> amount) | (a << right);
+      default: result = 64'd0;
+    endcase
+    return result;
+  endfunction
+
+  // division by zero and signed overflow as RV64M
+  function automatic logic [63:0] divide(input logic [63:0] dividend, input logic [63:0] divisor,
+                                         input bit signed_form, input bit remainder);
+    bit negative_dividend;
+    bit negative_divisor;
+    logic [63:0] magnitude_dividend;
+    logic [63:0] magnitude_divisor;
+    logic [63:0] quotient;
+    logic [63:0] rest;
+    negative_dividend = signed_form && dividend[63];
+    negative_divisor = signed_form && divisor[63];
+
+    if (divisor == 64'd0) begin
+      return remainder ? dividend : {64{1'b1}};
+    end
+
+    magnitude_dividend = negative_dividend ? -dividend : dividend;
+    magnitude_divisor = negative_divisor ? -divisor : divisor;
+    quotient = magnitude_dividend / magnitude_divisor;
+    rest = magnitude_dividend % magnitude_divisor;
+    if (negative_dividend != negative_divisor) begin
+      quotient = -quotient;
+    end
+    if (negative_dividend) begin
+      rest = -rest;
+    end
+    return remainder ? rest : quotient;
+  endfunction
+
+  function automatic logic [63:0] mdu_result(input logic [5:0] op, input logic word, input logic [63:0] a,
+                                             input logic [63:0] b);
+    logic [127:0] wide_a;
+    logic [127:0] wide_b;
+    logic [127:0] product;
+    logic [63:0] dividend;
+    logic [63:0] divisor;
+    logic [63:0] result;
+    bit signed_form;
+    bit remainder;
+
+    // multiply
+    if (op == OP_MUL || op == OP_MULH || op == OP_MULHSU || op == OP_MULHU) begin
+      wide_a = {{64{a[63] && (op == OP_MULH || op == OP_MULHSU)}}, a};
+      wide_b = {{64{b[63] && op == OP_MULH}}, b};
+      product = wide_a * wide_b;
+      if (op == OP_MUL) begin
+        return word ? sign_extend_word(product[31:0]) : product[63:0];
+      end
+      return product[127:64];
+    end
+
+    // divide and remainder
+    signed_form = op == OP_DIV || op == OP_REM;
+    remainder = op == OP_REM || op == OP_REMU;
+    if (word) begin
+      dividend = signed_form ? sign_extend_word(a[31:0]) : {32'd0, a[31:0]};
+      divisor = signed_form ? sign_extend_word(b[31:0]) : {32'd0, b[31:0]};
+      result = divide(dividend, divisor, signed_form, remainder);
+      return sign_extend_word(result[31:0]);
+    end
+    return divide(a, b, signed_form, remainder);
+  endfunction
+
+  class exu_model_operation;
+    longint serial;
+    logic [5:0] op;
+    logic word;
+    logic [4:0] rd;
+    logic [5:0] tag;
+    logic [2:0] status;
+    bit operand_a_failed;
+    bit operand_b_failed;
+    bit result_failed;
+    bit load;
+    bit multiply_divide;
+    bit returned;
+    bit woken;
+    bit write_breach;
+    bit late;
+    logic [63:0] result;
+    bit result_known;
+    longint dispatch_edge;
+
+    // loads and multiply/divide operations complete at their write-back pass
+    function bit completable();
+      return !(load || multiply_divide) || woken;
+    endfunction
+  endclass
+
+  class exu_model;
+
+    logic [3:0] ring_node_id;
+
+    // register file
+    logic [63:0] register_data [32];
+    logic [3:0] stored_residue [32];
+    logic [3:0] pipeline_residue [32];
+    bit register_known [32];
+    bit pending [32];
+    longint breach_serial [32];
+    longint writer_serial [32];
+
+    // operations in flight
+    longint serial;
+    exu_model_operation outstanding [$];
+    exu_model_operation completed [$];
+    exu_model_operation returns [$];
+    exu_model_operation previous;
+    lsu_request_t requests [$];
+    bit requests_known [$];
+    bit popped_known;
+    int free_credits;
+    int anomaly_count;
+
+    // error capture
+    bit alarm_flag;
+    bit alarm_mask;
+    bit syndrome_valid;
+    logic [23:0] syndrome;
+    logic [15:0] operand_count;
+    logic [15:0] alu_count;
+    logic [15:0] mdu_count;
+    logic [15:0] faulty_count;
+    logic [3:0] inject_mask;
+    bit inject_write;
+    bit inject_predict;
+    bit inject_load;
+
+    // optional edge numbers, used only to order register-file writes
+    bit timed;
+    longint current_edge;
+    bit provisional_valid;
+    int provisional_register;
+    longint provisional_serial;
+    longint provisional_edge;
+    logic [3:0] provisional_mask;
+
+    function new(logic [3:0] node_id);
+      ring_node_id = node_id;
+      serial = 0;
+      anomaly_count = 0;
+      timed = 1'b0;
+      current_edge = 0;
+      ring_reset();
+      core_reset();
+    endfunction
+
+    function void core_reset();
+      for (int index = 0; index < 32; index++) begin
+        register_data[index] = 64'd0;
+        stored_residue[index] = 4'd0;
+        pipeline_residue[index] = 4'd0;
+        register_known[index] = 1'b1;
+        pending[index] = 1'b0;
+        breach_serial[index] = -1;
+        writer_serial[index] = -1;
+      end
+      outstanding.delete();
+      completed.delete();
+      returns.delete();
+      requests.delete();
+      requests_known.delete();
+      previous = null;
+      popped_known = 1'b1;
+      free_credits = 4;
+      provisional_valid = 1'b0;
+    endfunction
+
+    function void ring_reset();
+      alarm_flag = 1'b0;
+      alarm_mask = 1'b0;
+      syndrome_valid = 1'b0;
+      syndrome = 24'd0;
+      operand_count = 16'd0;
+      alu_count = 16'd0;
+      mdu_count = 16'd0;
+      faulty_count = 16'd0;
+      inject_mask = 4'd0;
+      inject_write = 1'b0;
+      inject_predict = 1'b0;
+      inject_load = 1'b0;
+      provisional_valid = 1'b0;
+    endfunction
+
+    // optional: number of the clk edge at which the following events happen
+    function void set_edge(longint edge_number);
+      timed = 1'b1;
+      current_edge = edge_number;
+      if (provisional_valid && current_edge >= provisional_edge) begin
+        provisional_valid = 1'b0;
+      end
+    endfunction
+
+    function void credit_return();
+      if (free_credits < 4) begin
+        free_credits++;
+      end
+    endfunction
+
+    function void note(string message);
+      anomaly_count++;
+      $display("exu_model: %s", message);
+    endfunction
+
+    // register-file write flip for an operation result written at accept time
+    function logic [3:0] write_flip(int index, longint write_edge);
+      if (!inject_write) begin
+        return 4'd0;
+      end
+      inject_write = 1'b0;
+      if (timed) begin
+        provisional_valid = 1'b1;
+        provisional_register = index;
+        provisional_serial = serial;
+        provisional_edge = write_edge;
+        provisional_mask = inject_mask;
+      end
+      return inject_mask;
+    endfunction
+
+    function void write_register(int index, logic [63:0] data, logic [3:0] formed, logic [3:0] flip, bit known);
+      register_data[index] = data;
+      pipeline_residue[index] = formed;
+      stored_residue[index] = formed ^ flip;
+      register_known[index] = known;
+      writer_serial[index] = serial;
+    endfunction
+
+    function void accept(logic [5:0] op, logic word, logic use_imm, logic [4:0] rs1, logic [4:0] rs2,
+                         logic [4:0] rd, logic [31:0] imm, logic [5:0] tag, bit stored_a = 1, bit stored_b = 1);
+      exu_model_operation operation;
+      bit memory;
+      bit store;
+      bit reads_b;
+      bit writes_rd;
+      bit read_breach;
+      bit held;
+      logic [63:0] a;
+      logic [63:0] b;
+      logic [63:0] rs2_data;
+      logic [63:0] address;
+      logic [3:0] reference_a;
+      logic [3:0] reference_b;
+      logic [3:0] predict_flip;
+      logic [3:0] formed;
+      logic [3:0] flip;
+      bit known_a;
+      bit known_b;
+      lsu_request_t request;
+
+      serial++;
+      operation = new();
+      operation.serial = serial;
+      operation.op = op;
+      operation.word = word;
+      operation.rd = rd;
+      operation.tag = tag;
+      operation.status = ST_OK;
+      operation.result = 64'd0;
+      operation.result_known = 1'b1;
+      operation.dispatch_edge = current_edge + 1;
+
+      // illegal: no reads, writes or checks
+      if (!op_legal(op, word)) begin
+        operation.status = ST_ILLEGAL;
+        outstanding.push_back(operation);
+        previous = operation;
+        return;
+      end
+
+      memory = op[5:4] == GROUP_MEM;
+      store = memory && op[3];
+      operation.load = memory && !op[3];
+      operation.multiply_divide = op[5:4] == GROUP_MDU;
+      reads_b = store || (!memory && !use_imm);
+      writes_rd = !store && rd != 5'd0;
+      operation.late = late_result(op);
+
+      // dependent-operation hold
+      held = 1'b0;
+      if (timed && previous != null && previous.late && previous.rd != 5'd0 &&
+          previous.dispatch_edge == current_edge && (rs1 == previous.rd || (reads_b && rs2 == previous.rd))) begin
+        held = 1'b1;
+      end
+      operation.dispatch_edge = current_edge + 1 + longint'(held);
+
+      // pending-register breach
+      read_breach = pending[rs1] || (reads_b && pending[rs2]);
+      operation.write_breach = writes_rd && pending[rd];
+      if (read_breach || operation.write_breach) begin
+        operation.status = ST_INTERFACE;
+      end
+
+      // operands and their checks
+      a = register_data[rs1];
+      known_a = register_known[rs1] && !pending[rs1];
+      reference_a = stored_a ? stored_residue[rs1] : pipeline_residue[rs1];
+      operation.operand_a_failed = rs1 != 5'd0 && reference_a != residue_of(a);
+      rs2_data = register_data[rs2];
+      known_b = 1'b1;
+      reference_b = 4'd0;
+      if (reads_b) begin
+        known_b = register_known[rs2] && !pending[rs2];
+        reference_b = stored_b ? stored_residue[rs2] : pipeline_residue[rs2];
+        operation.operand_b_failed = rs2 != 5'd0 && reference_b != residue_of(rs2_data);
+      end
+      b = (memory || use_imm) ? {{32{imm[31]}}, imm} : rs2_data;
+
+      // predicted-residue injection
+      predict_flip = 4'd0;
+      if (inject_predict && (memory || predicted_class(op))) begin
+        predict_flip = inject_mask;
+        inject_predict = 1'b0;
+        operation.result_failed = predict_flip != 4'd0;
+      end
+
+      // status priority below interface
+      if (operation.status == ST_OK) begin
+        if (operation.operand_a_failed || operation.operand_b_failed) begin
+          operation.status = ST_OPERAND;
+        end else if (operation.result_failed) begin
+          operation.status = ST_ALU;
+        end
+      end
+
+      // loads and stores
+      if (memory) begin
+        address = a + b;
+        request.store = store;
+        request.size = op[1:0];
+        request.unsigned_load = op[2];
+        request.tag = tag;
+        request.addr = address;
+        request.addr_res = residue_of(address) ^ predict_flip;
+        request.data = store ? rs2_data : 64'd0;
+        request.data_res = store ? reference_b : 4'd0;
+        requests.push_back(request);
+        requests_known.push_back(known_a && known_b);
+        if (free_credits > 0) begin
+          free_credits--;
+        end
+      end
+
+      // multiply and divide: result held until its write-back pass
+      if (operation.multiply_divide) begin
+        operation.result = mdu_result(op, word, a, b);
+        operation.result_known = known_a && known_b;
+      end
+
+      if (operation.load || operation.multiply_divide) begin
+        if (rd != 5'd0) begin
+          pending[rd] = 1'b1;
+        end
+      end
+
+      // alu result written at its own write stage
+      if (!memory && !operation.multiply_divide && writes_rd) begin
+        operation.result = alu_result(op, word, a, b);
+        formed = residue_of(operation.result) ^ predict_flip;
+        flip = write_flip(int'(rd), operation.dispatch_edge + 3);
+
+        // several points on one write flip once
+        if (predict_flip != 4'd0) begin
+          flip = 4'd0;
+        end
+        write_register(int'(rd), operation.result, formed, flip, known_a && known_b && !operation.write_breach);
+      end
+
+      if (operation.write_breach) begin
+        register_known[rd] = 1'b0;
+        breach_serial[rd] = serial;
+      end
+
+      outstanding.push_back(operation);
+      previous = operation;
+    endfunction
+
+    function void load_return(logic [5:0] tag, logic [63:0] data);
+      foreach (outstanding[index]) begin
+        if (outstanding[index].load && !outstanding[index].returned && outstanding[index].tag == tag) begin
+          outstanding[index].returned = 1'b1;
+          outstanding[index].result = data;
+          outstanding[index].result_known = 1'b1;
+          returns.push_back(outstanding[index]);
+          return;
+        end
+      end
+    endfunction
+
+    function void wake(logic [4:0] rd);
+      exu_model_operation operation;
+      exu_model_operation oldest_mdu;
+      exu_model_operation matching_mdu;
+      int return_index;
+      logic [3:0] formed;
+      logic [3:0] flip;
+      bit load_fires;
+      bit known;
+      operation = null;
+      oldest_mdu = null;
+      matching_mdu = null;
+      return_index = -1;
+
+      // candidates: multiply/divide results in order, load returns in return order
+      foreach (outstanding[index]) begin
+        if (outstanding[index].multiply_divide && !outstanding[index].woken) begin
+          if (oldest_mdu == null) begin
+            oldest_mdu = outstanding[index];
+          end
+          if (matching_mdu == null && outstanding[index].rd == rd) begin
+            matching_mdu = outstanding[index];
+          end
+        end
+      end
+      foreach (returns[index]) begin
+        if (return_index < 0 && returns[index].rd == rd) begin
+          return_index = index;
+        end
+      end
+      if (oldest_mdu != null && oldest_mdu.rd == rd) begin
+        operation = oldest_mdu;
+      end else if (return_index >= 0) begin
+        operation = returns[return_index];
+        returns.delete(return_index);
+      end else if (matching_mdu != null) begin
+        operation = matching_mdu;
+      end
+      if (operation == null) begin
+        note($sformatf("wake-up for x%0d matches no outstanding result", rd));
+        return;
+      end
+      operation.woken = 1'b1;
+
+      // load residue point fires on every load write-back, x0 included
+      formed = residue_of(operation.result);
+      flip = 4'd0;
+      load_fires = operation.load && inject_load;
+      if (load_fires) begin
+        formed = formed ^ inject_mask;
+        inject_load = 1'b0;
+      end
+      if (rd == 5'd0) begin
+        return;
+      end
+      pending[rd] = 1'b0;
+
+      // register-file write point; an alu write that took it in call order but is written later gives it back
+      if (timed && provisional_valid && current_edge + 2 < provisional_edge) begin
+        if (writer_serial[provisional_register] == provisional_serial) begin
+          stored_residue[provisional_register] = stored_residue[provisional_register] ^ provisional_mask;
+        end
+        provisional_valid = 1'b0;
+        flip = provisional_mask;
+      end else if (inject_write) begin
+        inject_write = 1'b0;
+        flip = inject_mask;
+      end
+
+      // both points on one load write-back flip once
+      if (load_fires) begin
+        flip = 4'd0;
+      end
+
+      known = operation.result_known && !operation.write_breach && operation.serial > breach_serial[rd];
+      register_data[rd] = operation.result;
+      pipeline_residue[rd] = formed;
+      stored_residue[rd] = formed ^ flip;
+      register_known[rd] = known;
+      writer_serial[rd] = operation.serial;
+    endfunction
+
+    function bit next_request(output lsu_request_t request);
+      if (requests.size() == 0) begin
+        request = '0;
+        return 1'b0;
+      end
+      request = requests.pop_front();
+      popped_known = requests_known.pop_front();
+      return 1'b1;
+    endfunction
+
+    // 0 when the last popped request carries an address or data of an unknown register
+    function bit last_request_known();
+      return popped_known;
+    endfunction
+
+    function exu_model_operation find(logic [5:0] tag, bit remove);
+      exu_model_operation operation;
+      foreach (outstanding[index]) begin
+        if (outstanding[index].tag == tag && outstanding[index].completable()) begin
+          operation = outstanding[index];
+          if (remove) begin
+            outstanding.delete(index);
+          end
+          return operation;
+        end
+      end
+      return null;
+    endfunction
+
+    function bit expected_status(logic [5:0] tag, output logic [2:0] status);
+      exu_model_operation operation;
+      status = ST_OK;
+      operation = find(tag, 1'b0);
+
+      // an operation still waiting for its write-back pass hides older ones with the tag
+      foreach (outstanding[index]) begin
+        if (operation == null && outstanding[index].tag == tag) begin
+          return 1'b0;
+        end
+      end
+      if (operation == null) begin
+        for (int index = completed.size() - 1; index >= 0; index--) begin
+          if (completed[index].tag == tag) begin
+            operation = completed[index];
+            break;
+          end
+        end
+      end
+      if (operation == null) begin
+        return 1'b0;
+      end
+      status = operation.status;
+      return 1'b1;
+    endfunction
+
+    function void commit(logic [5:0] tag, logic [2:0] status);
+      exu_model_operation operation;
+      logic [23:0] capture;
+      operation = find(tag, 1'b1);
+      capture = {15'd0, tag, status};
+      if (operation == null) begin
+        note($sformatf("completion of tag %0d matches no completable operation", tag));
+      end else begin
+        completed.push_back(operation);
+        if (completed.size() > 256) begin
+          void'(completed.pop_front());
+        end
+        capture[13:9] = operation.rd;
+        capture[19:14] = operation.op;
+        capture[20] = operation.word;
+        capture[21] = operation.operand_a_failed;
+        capture[22] = operation.operand_b_failed;
+        capture[23] = operation.result_failed;
+      end
+      if (status == ST_OK) begin
+        return;
+      end
+
+      // counters, syndrome and alarm
+      case (status)
+        ST_OPERAND: operand_count = saturate(operand_count);
+        ST_ALU: alu_count = saturate(alu_count);
+        ST_MDU: mdu_count = saturate(mdu_count);
+        ST_INTERFACE, ST_ILLEGAL: faulty_count = saturate(faulty_count);
+        default: ;
+      endcase
+      if (!syndrome_valid) begin
+        syndrome_valid = 1'b1;
+        syndrome = capture;
+      end
+      if (!alarm_mask && (status == ST_OPERAND || status == ST_ALU || status == ST_MDU)) begin
+        alarm_flag = 1'b1;
+      end
+    endfunction
+
+    function logic [15:0] saturate(logic [15:0] count);
+      return count == 16'hffff ? count : count + 16'd1;
+    endfunction
+
+    function void ring_access(logic write, logic [7:0] addr, logic [31:0] wdata, logic core_in_reset,
+                              output logic [1:0] result, output logic [31:0] rdata);
+      logic [31:0] value;
+      result = core_in_reset ? RING_IN_RESET : RING_DONE;
+      value = 32'd0;
+      case (addr)
+        RING_ID: value = {16'h4745, 12'd0, ring_node_id};
+        RING_STATUS: value = {28'd0, inject_write || inject_predict || inject_load, core_in_reset, syndrome_valid,
+                              alarm_flag};
+        RING_CONTROL: begin
+          value = {31'd0, alarm_mask};
+          if (write) begin
+            alarm_mask = wdata[0];
+          end
+        end
+        RING_CLEAR: begin
+          if (write && wdata[0]) begin
+            alarm_flag = 1'b0;
+          end
+          if (write && wdata[1]) begin
+            syndrome_valid = 1'b0;
+            syndrome = 24'd0;
+          end
+          if (write && wdata[2]) begin
+            operand_count = 16'd0;
+            alu_count = 16'd0;
+            mdu_count = 16'd0;
+            faulty_count = 16'd0;
+          end
+        end
+        RING_SYNDROME: value = {8'd0, syndrome};
+        RING_OPERAND: value = {16'd0, operand_count};
+        RING_ALU: value = {16'd0, alu_count};
+        RING_MDU: value = {16'd0, mdu_count};
+        RING_FAULTY: value = {16'd0, faulty_count};
+        RING_INJECT: begin
+          value = {25'd0, inject_load, inject_predict, inject_write, inject_mask};
+          if (write) begin
+            inject_mask = wdata[3:0];
+            inject_write = wdata[4];
+            inject_predict = wdata[5];
+            inject_load = wdata[6];
+            provisional_valid = 1'b0;
+          end
+        end
+        default: result = RING_NO_REGISTER;
+      endcase
+      rdata = write ? 32'd0 : value;
+    endfunction
+
+    function logic [63:0] reg_data(int index);
+      return register_data[index];
+    endfunction
+
+    function logic [3:0] reg_residue(int index);
+      return stored_residue[index];
+    endfunction
+
+    function logic [3:0] reg_pipeline_residue(int index);
+      return pipeline_residue[index];
+    endfunction
+
+    function bit reg_known(int index);
+      return register_known[index];
+    endfunction
+
+    function bit reg_pending(int index);
+      return pending[index];
+    endfunction
+
+    function logic alarm();
+      return alarm_flag;
+    endfunction
+
+    function int credits();
+      return free_credits;
+    endfunction
+
+    function int anomalies();
+      return anomaly_count;
+    endfunction
+
+  endclass
+
+endpackage
