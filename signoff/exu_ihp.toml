@@ -1,0 +1,55 @@
+include = "signoff/exu_ihp.limits.toml"
+design = "designs/exu_ihp.json"
+patience = 4
+
+[files]
+synth = "build/flow/ihp/synth.v"
+odb = "build/flow/ihp/final.odb"
+gds = "build/flow/ihp/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/exu_ihp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/exu_ihp.shift.sdc"]
+
+# ring handshake: one bit each way through sync_2ff
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.node_req_q"]
+reason = "ring request into the core clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.resp_ack_q"]
+reason = "core acknowledge into the ring clock domain"
+
+# data held stable while its handshake bit is up
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.node_write_q", "u_ring.node_addr_q", "u_ring.node_wdata_q"]
+reason = "access held by the ring node until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.resp_rdata_q", "u_ring.resp_status_q"]
+reason = "response held by the responder until the request falls"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins into reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode passes the reset pins straight through reset_sync"
+
+[[crossing]]
+scheme = "static"
+from = ["ring_node_id"]
+reason = "strap fixed by the integration, read by the ring node and the ID register"

@@ -1,0 +1,815 @@
+`timescale 1ns / 1ps
+
+module core_tb;
+
+  import exu_pkg::*;
+
+  localparam logic [3:0] NODE = 4'd3;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        ring_rst_n = 1'b0;
+
+  logic        iss_valid = 1'b0;
+  logic        iss_ready;
+  logic [5:0]  iss_op = 6'd0;
+  logic        iss_word = 1'b0;
+  logic        iss_use_imm = 1'b0;
+  logic [4:0]  iss_rs1 = 5'd0;
+  logic [4:0]  iss_rs2 = 5'd0;
+  logic [4:0]  iss_rd = 5'd0;
+  logic [31:0] iss_imm = 32'd0;
+  logic [5:0]  iss_tag = 6'd0;
+  logic        iss_wake_valid;
+  logic [4:0]  iss_wake_rd;
+
+  logic        lsu_req_valid;
+  logic        lsu_req_store;
+  logic [1:0]  lsu_req_size;
+  logic        lsu_req_unsigned;
+  logic [5:0]  lsu_req_tag;
+  logic [63:0] lsu_req_addr;
+  logic [3:0]  lsu_req_addr_res;
+  logic [63:0] lsu_req_data;
+  logic [3:0]  lsu_req_data_res;
+  logic        lsu_req_credit = 1'b0;
+  logic        lsu_rsp_valid = 1'b0;
+  logic        lsu_rsp_ready;
+  logic [5:0]  lsu_rsp_tag = 6'd0;
+  logic [63:0] lsu_rsp_data = 64'd0;
+
+  logic        cmt_valid;
+  logic [5:0]  cmt_tag;
+  logic [2:0]  cmt_status;
+  logic        err_alarm;
+
+  logic        ring_in_valid = 1'b0;
+  logic [47:0] ring_in_frame = 48'd0;
+  logic        ring_out_valid;
+  logic [47:0] ring_out_frame;
+  logic [7:0]  scan_out;
+
+  exu dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .iss_valid        (iss_valid),
+    .iss_ready        (iss_ready),
+    .iss_op           (iss_op),
+    .iss_word         (iss_word),
+    .iss_use_imm      (iss_use_imm),
+    .iss_rs1          (iss_rs1),
+    .iss_rs2          (iss_rs2),
+    .iss_rd           (iss_rd),
+    .iss_imm          (iss_imm),
+    .iss_tag          (iss_tag),
+    .iss_wake_valid   (iss_wake_valid),
+    .iss_wake_rd      (iss_wake_rd),
+    .lsu_req_valid    (lsu_req_valid),
+    .lsu_req_store    (lsu_req_store),
+    .lsu_req_size     (lsu_req_size),
+    .lsu_req_unsigned (lsu_req_unsigned),
+    .lsu_req_tag      (lsu_req_tag),
+    .lsu_req_addr     (lsu_req_addr),
+    .lsu_req_addr_res (lsu_req_addr_res),
+    .lsu_req_data     (lsu_req_data),
+    .lsu_req_data_res (lsu_req_data_res),
+    .lsu_req_credit   (lsu_req_credit),
+    .lsu_rsp_valid    (lsu_rsp_valid),
+    .lsu_rsp_ready    (lsu_rsp_ready),
+    .lsu_rsp_tag      (lsu_rsp_tag),
+    .lsu_rsp_data     (lsu_rsp_data),
+    .cmt_valid        (cmt_valid),
+    .cmt_tag          (cmt_tag),
+    .cmt_status       (cmt_status),
+    .err_alarm        (err_alarm),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .ring_node_id     (NODE),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_frame    (ring_in_frame),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_frame   (ring_out_frame),
+    .scan_en          (1'b0),
+    .scan_mode        (1'b0),
+    .scan_in          (8'd0),
+    .scan_out         (scan_out)
+  );
+
+  always #1 clk = !clk;
+  always #5 ring_clk = !ring_clk;
+
+  int errors = 0;
+
+  task automatic fail(input string text);
+    $display("FAIL %0t: %s", $time, text);
+    errors++;
+  endtask
+
+  function automatic logic [3:0] residue(input logic [63:0] value);
+    int total;
+    total = 0;
+    for (int index = 0; index < 16; index++) begin
+      total += value[4*index +: 4];
+    end
+    return 4'(total % 15);
+  endfunction
+
+  // reference results
+  logic [63:0] model [32];
+
+  function automatic logic [63:0] word_extend(input logic [31:0] value);
+    return {{32{value[31]}}, value};
+  endfunction
+
+  function automatic logic [63:0] alu_model(input logic [5:0] op, input logic word, input logic [63:0] a, input logic [63:0] b);
+    logic [5:0]  amount;
+    logic [31:0] low;
+    amount = word ? {1'b0, b[4:0]} : b[5:0];
+    if (word) begin
+      case (op)
+        OP_ADD: low = a[31:0] + b[31:0];
+        OP_SUB: low = a[31:0] - b[31:0];
+        OP_SLL: low = a[31:0] << amount;
+        OP_SRL: low = a[31:0] >> amount;
+        OP_SRA: low = $signed(a[31:0]) >>> amount;
+        OP_ROL: low = (a[31:0] << amount) | (a[31:0] >> ((32 - amount) % 32));
+        OP_ROR: low = (a[31:0] >> amount) | (a[31:0] << ((32 - amount) % 32));
+        OP_MUL: low = a[31:0] * b[31:0];
+        default: low = 32'd0;
+      endcase
+      return word_extend(low);
+    end
+    case (op)
+      OP_ADD: return a + b;
+      OP_SUB: return a - b;
+      OP_SLL: return a << amount;
+      OP_SLT: return {63'd0, $signed(a) < $signed(b)};
+      OP_SLTU: return {63'd0, a < b};
+      OP_XOR: return a ^ b;
+      OP_SRL: return a >> amount;
+      OP_SRA: return $signed(a) >>> amount;
+      OP_OR: return a | b;
+      OP_AND: return a & b;
+      OP_ROL: return (a << amount) | (a >> ((64 - amount) % 64));
+      OP_ROR: return (a >> amount) | (a << ((64 - amount) % 64));
+      OP_MUL: return a * b;
+      default: return 64'd0;
+    endcase
+  endfunction
+
+  function automatic logic [63:0] mdu_model(input logic [5:0] op, input logic word, input logic [63:0] a, input logic [63:0] b);
+    logic [127:0] product;
+    logic [31:0]  a_low;
+    logic [31:0]  b_low;
+    a_low = a[31:0];
+    b_low = b[31:0];
+    if (word) begin
+      case (op)
+        OP_MUL: return word_extend(a_low * b_low);
+        OP_DIV: begin
+          if (b_low == 32'd0) return {64{1'b1}};
+          if (a_low == 32'h8000_0000 && b_low == 32'hffff_ffff) return word_extend(a_low);
+          return word_extend($signed(a_low) / $signed(b_low));
+        end
+        OP_DIVU: return (b_low == 32'd0) ? {64{1'b1}} : word_extend(a_low / b_low);
+        OP_REM: begin
+          if (b_low == 32'd0) return word_extend(a_low);
+          if (a_low == 32'h8000_0000 && b_low == 32'hffff_ffff) return 64'd0;
+          return word_extend($signed(a_low) % $signed(b_low));
+        end
+        OP_REMU: return (b_low == 32'd0) ? word_extend(a_low) : word_extend(a_low % b_low);
+        default: return 64'd0;
+      endcase
+    end
+    case (op)
+      OP_MUL: return a * b;
+      OP_MULH: begin
+        product = $signed({{64{a[63]}}, a}) * $signed({{64{b[63]}}, b});
+        return product[127:64];
+      end
+      OP_MULHSU: begin
+        product = {{64{a[63]}}, a} * {64'd0, b};
+        return product[127:64];
+      end
+      OP_MULHU: begin
+        product = {64'd0, a} * {64'd0, b};
+        return product[127:64];
+      end
+      OP_DIV: begin
+        if (b == 64'd0) return {64{1'b1}};
+        if (a == {1'b1, 63'd0} && b == {64{1'b1}}) return a;
+        return $signed(a) / $signed(b);
+      end
+      OP_DIVU: return (b == 64'd0) ? {64{1'b1}} : a / b;
+      OP_REM: begin
+        if (b == 64'd0) return a;
+        if (a == {1'b1, 63'd0} && b == {64{1'b1}}) return 64'd0;
+        return $signed(a) % $signed(b);
+      end
+      OP_REMU: return (b == 64'd0) ? a : a % b;
+      default: return 64'd0;
+    endcase
+  endfunction
+
+  // edge counter and port monitors, sampled mid-cycle
+  int edge_count = 0;
+
+  always @(posedge clk) begin
+    edge_count <= edge_count + 1;
+  end
+
+  int accept_edge [64];
+  int expect_latency [64];
+  logic [2:0] expect_status [64];
+  logic expect_pending [64];
+  int done_edge [64];
+  logic [2:0] done_status [64];
+  int completions = 0;
+  int wake_edge = -1;
+  logic [4:0] wake_rd_seen;
+
+  always @(negedge clk) begin
+    if (cmt_valid) begin
+      completions++;
+      done_edge[cmt_tag] = edge_count;
+      done_status[cmt_tag] = cmt_status;
+      if (!expect_pending[cmt_tag]) begin
+        fail($sformatf("completion of tag %0d not expected", cmt_tag));
+      end
+      expect_pending[cmt_tag] = 1'b0;
+      if (cmt_status != expect_status[cmt_tag]) begin
+        fail($sformatf("tag %0d status %0d, expected %0d", cmt_tag, cmt_status, expect_status[cmt_tag]));
+      end
+      if ((expect_latency[cmt_tag] < 0) && (edge_count - accept_edge[cmt_tag] != 6) && (edge_count - accept_edge[cmt_tag] != 7)) begin
+        fail($sformatf("tag %0d completes %0d edges after acceptance", cmt_tag, edge_count - accept_edge[cmt_tag]));
+      end
+      if ((expect_latency[cmt_tag] > 0) && (edge_count - accept_edge[cmt_tag] != expect_latency[cmt_tag])) begin
+        fail($sformatf("tag %0d completes %0d edges after acceptance, expected %0d", cmt_tag, edge_count - accept_edge[cmt_tag], expect_latency[cmt_tag]));
+      end
+    end
+    if (iss_wake_valid) begin
+      wake_edge = edge_count;
+      wake_rd_seen = iss_wake_rd;
+    end
+  end
+
+  // load-store unit
+  typedef struct {
+    int          at;
+    logic        store;
+    logic [5:0]  tag;
+    logic [63:0] addr;
+    logic [3:0]  addr_res;
+    logic [63:0] data;
+    logic [3:0]  data_res;
+  } request_t;
+
+  request_t requests [$];
+  int credit_delay = 3;
+  int credit_timer [$];
+
+  always @(negedge clk) begin
+    request_t request;
+    if (lsu_req_valid) begin
+      request.at = edge_count;
+      request.store = lsu_req_store;
+      request.tag = lsu_req_tag;
+      request.addr = lsu_req_addr;
+      request.addr_res = lsu_req_addr_res;
+      request.data = lsu_req_data;
+      request.data_res = lsu_req_data_res;
+      requests.push_back(request);
+      credit_timer.push_back(edge_count + credit_delay);
+    end
+    lsu_req_credit <= 1'b0;
+    if ((credit_timer.size() > 0) && (credit_timer[0] <= edge_count)) begin
+      void'(credit_timer.pop_front());
+      lsu_req_credit <= 1'b1;
+    end
+  end
+
+  // issue one operation; returns at the negedge after its acceptance
+  int next_tag = 0;
+  int issued = 0;
+
+  task automatic issue(input logic [5:0] op, input logic word, input logic use_imm, input logic [4:0] rs1, input logic [4:0] rs2, input logic [4:0] rd, input logic [31:0] imm, input int latency, input logic [2:0] status, output int tag);
+    while (expect_pending[next_tag]) begin
+      next_tag = (next_tag + 1) % 64;
+    end
+    tag = next_tag;
+    next_tag = (next_tag + 1) % 64;
+    issued++;
+    iss_valid = 1'b1;
+    iss_op = op;
+    iss_word = word;
+    iss_use_imm = use_imm;
+    iss_rs1 = rs1;
+    iss_rs2 = rs2;
+    iss_rd = rd;
+    iss_imm = imm;
+    iss_tag = 6'(tag);
+    while (!iss_ready) begin
+      @(negedge clk);
+    end
+    accept_edge[tag] = edge_count + 1;
+    expect_latency[tag] = latency;
+    expect_status[tag] = status;
+    expect_pending[tag] = 1'b1;
+    @(negedge clk);
+    iss_valid = 1'b0;
+  endtask
+
+  // issue an ALU operation and update the model
+  task automatic alu(input logic [5:0] op, input logic word, input logic use_imm, input logic [4:0] rs1, input logic [4:0] rs2, input logic [4:0] rd, input logic [31:0] imm, input int latency, output int tag);
+    logic [63:0] b;
+    b = use_imm ? word_extend(imm) : model[rs2];
+    issue(op, word, use_imm, rs1, rs2, rd, imm, latency, ST_OK, tag);
+    if (rd != 5'd0) begin
+      model[rd] = alu_model(op, word, model[rs1], b);
+    end
+  endtask
+
+  task automatic wait_idle(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic check_registers(input string where);
+    for (int index = 1; index < 32; index++) begin
+      logic [67:0] entry;
+      entry = read_entry(index);
+      if (entry[63:0] !== model[index]) begin
+        fail($sformatf("%s: x%0d = %h, expected %h", where, index, entry[63:0], model[index]));
+      end
+      if (entry[67:64] !== residue(model[index])) begin
+        fail($sformatf("%s: x%0d residue %h, expected %h", where, index, entry[67:64], residue(model[index])));
+      end
+    end
+  endtask
+
+  function automatic logic [67:0] read_entry(input int index);
+    logic [67:0] entry [32];
+    entry[0] = 68'd0;
+    entry[1] = dut.u_regfile.g_entry[1].entry_q;
+    entry[2] = dut.u_regfile.g_entry[2].entry_q;
+    entry[3] = dut.u_regfile.g_entry[3].entry_q;
+    entry[4] = dut.u_regfile.g_entry[4].entry_q;
+    entry[5] = dut.u_regfile.g_entry[5].entry_q;
+    entry[6] = dut.u_regfile.g_entry[6].entry_q;
+    entry[7] = dut.u_regfile.g_entry[7].entry_q;
+    entry[8] = dut.u_regfile.g_entry[8].entry_q;
+    entry[9] = dut.u_regfile.g_entry[9].entry_q;
+    entry[10] = dut.u_regfile.g_entry[10].entry_q;
+    entry[11] = dut.u_regfile.g_entry[11].entry_q;
+    entry[12] = dut.u_regfile.g_entry[12].entry_q;
+    entry[13] = dut.u_regfile.g_entry[13].entry_q;
+    entry[14] = dut.u_regfile.g_entry[14].entry_q;
+    entry[15] = dut.u_regfile.g_entry[15].entry_q;
+    entry[16] = dut.u_regfile.g_entry[16].entry_q;
+    entry[17] = dut.u_regfile.g_entry[17].entry_q;
+    entry[18] = dut.u_regfile.g_entry[18].entry_q;
+    entry[19] = dut.u_regfile.g_entry[19].entry_q;
+    entry[20] = dut.u_regfile.g_entry[20].entry_q;
+    entry[21] = dut.u_regfile.g_entry[21].entry_q;
+    entry[22] = dut.u_regfile.g_entry[22].entry_q;
+    entry[23] = dut.u_regfile.g_entry[23].entry_q;
+    entry[24] = dut.u_regfile.g_entry[24].entry_q;
+    entry[25] = dut.u_regfile.g_entry[25].entry_q;
+    entry[26] = dut.u_regfile.g_entry[26].entry_q;
+    entry[27] = dut.u_regfile.g_entry[27].entry_q;
+    entry[28] = dut.u_regfile.g_entry[28].entry_q;
+    entry[29] = dut.u_regfile.g_entry[29].entry_q;
+    entry[30] = dut.u_regfile.g_entry[30].entry_q;
+    entry[31] = dut.u_regfile.g_entry[31].entry_q;
+    return entry[index];
+  endfunction
+
+  // ring access to a register of this node
+  task automatic ring_access(input logic write, input logic [7:0] addr, input logic [31:0] data, output logic [31:0] rdata);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_frame = {NODE, 1'b0, write, 2'd0, addr, data};
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    forever begin
+      @(negedge ring_clk);
+      if (ring_out_valid && ring_out_frame[43] && (ring_out_frame[47:44] == NODE)) begin
+        break;
+      end
+    end
+    rdata = ring_out_frame[31:0];
+  endtask
+
+  // load return after a delay
+  task automatic load_return(input logic [5:0] tag, input logic [63:0] data);
+    lsu_rsp_valid = 1'b1;
+    lsu_rsp_tag = tag;
+    lsu_rsp_data = data;
+    while (!lsu_rsp_ready) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    lsu_rsp_valid = 1'b0;
+  endtask
+
+  // random mix of every operation, with loads answered out of order
+  logic [31:0] busy;
+  logic [4:0]  load_rd [64];
+  int          load_delay [64];
+  int          loads_waiting [$];
+
+  always @(negedge clk) begin
+    if (iss_wake_valid) begin
+      busy[iss_wake_rd] = 1'b0;
+    end
+  end
+
+  function automatic logic [63:0] random_value();
+    case ($urandom_range(0, 5))
+      0: return 64'd0;
+      1: return {64{1'b1}};
+      2: return {1'b1, 63'd0};
+      3: return 64'($urandom_range(0, 70));
+      4: return {{32{1'b1}}, 32'h8000_0000};
+      default: return {$urandom, $urandom};
+    endcase
+  endfunction
+
+  task automatic random_mix(input int count);
+    logic [5:0]  op;
+    logic        word;
+    logic        use_imm;
+    logic [4:0]  rs1;
+    logic [4:0]  rs2;
+    logic [4:0]  rd;
+    logic [31:0] imm;
+    logic [5:0]  alu_ops [12];
+    logic [5:0]  mdu_ops [8];
+    int          kind;
+    int          number;
+    alu_ops = '{OP_ADD, OP_SUB, OP_SLL, OP_SLT, OP_SLTU, OP_XOR, OP_SRL, OP_SRA, OP_OR, OP_AND, OP_ROL, OP_ROR};
+    mdu_ops = '{OP_MUL, OP_MULH, OP_MULHSU, OP_MULHU, OP_DIV, OP_DIVU, OP_REM, OP_REMU};
+    busy = 32'd0;
+    for (int index = 1; index < 12; index++) begin
+      alu(OP_ADD, 1'b0, 1'b1, 5'd0, 5'd0, 5'(index), 32'($urandom), 6, number);
+    end
+    for (int step = 0; step < count; step++) begin
+      // registers not waiting for a result
+      do begin
+        rs1 = 5'($urandom_range(0, 11));
+        rs2 = 5'($urandom_range(0, 11));
+        rd = 5'($urandom_range(0, 11));
+      end while (busy[rs1] || busy[rs2] || busy[rd]);
+      kind = $urandom_range(0, 19);
+      use_imm = $urandom_range(0, 2) == 0;
+      imm = ($urandom_range(0, 1) == 0) ? 32'($urandom_range(0, 70)) : $urandom;
+      if (kind < 14) begin
+        op = alu_ops[$urandom_range(0, 11)];
+        word = ((op == OP_ADD) || (op == OP_SUB) || (op == OP_SLL) || (op == OP_SRL) || (op == OP_SRA) || (op == OP_ROL) || (op == OP_ROR)) && ($urandom_range(0, 2) == 0);
+        alu(op, word, use_imm, rs1, rs2, rd, imm, -1, number);
+      end else if (kind < 16) begin
+        op = OP_LD - 6'($urandom_range(0, 3));
+        issue(op, 1'b0, 1'b0, rs1, rs2, rd, imm, 0, ST_OK, number);
+        busy[rd] = rd != 5'd0;
+        load_rd[number] = rd;
+        load_delay[number] = $urandom_range(5, 16);
+        loads_waiting.push_back(number);
+      end else if (kind < 18) begin
+        op = 6'h18 + 6'($urandom_range(0, 3));
+        issue(op, 1'b0, 1'b0, rs1, rs2, rd, imm, -1, ST_OK, number);
+      end else begin
+        op = mdu_ops[$urandom_range(0, ($urandom_range(0, 3) == 0) ? 7 : 3)];
+        word = ((op == OP_MUL) || op[2]) && ($urandom_range(0, 2) == 0);
+        issue(op, word, use_imm, rs1, rs2, rd, imm, 0, ST_OK, number);
+        if (rd != 5'd0) begin
+          model[rd] = mdu_model(op, word, model[rs1], use_imm ? word_extend(imm) : model[rs2]);
+          busy[rd] = 1'b1;
+        end
+      end
+      if ($urandom_range(0, 3) == 0) begin
+        @(negedge clk);
+      end
+    end
+    while (loads_waiting.size() > 0 || (expect_pending.sum() with (int'(item)) != 0)) begin
+      @(negedge clk);
+    end
+    wait_idle(4);
+    $display("- random mix of %0d operations completed", count);
+  endtask
+
+  // answers loads in random order after their delay
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (loads_waiting.size() > 0) begin
+        int pick;
+        int number;
+        logic [63:0] data;
+        pick = $urandom_range(0, loads_waiting.size() - 1);
+        number = loads_waiting[pick];
+        if (edge_count - accept_edge[number] > load_delay[number] + 4) begin
+          loads_waiting.delete(pick);
+          data = random_value();
+          if (load_rd[number] != 5'd0) begin
+            model[load_rd[number]] = data;
+          end
+          load_return(6'(number), data);
+        end
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      while (requests.size() > 8) begin
+        void'(requests.pop_front());
+      end
+    end
+  end
+
+  int tag;
+  int load_tag;
+  int return_edge;
+  int mul_tags [5];
+  int first_tag;
+  int last_tag;
+  int held_tag;
+  int start_edge;
+  logic [31:0] rdata;
+
+  initial begin
+    for (int index = 0; index < 32; index++) begin
+      model[index] = 64'd0;
+    end
+    for (int index = 0; index < 64; index++) begin
+      expect_pending[index] = 1'b0;
+    end
+
+    // resets and register-file initialization
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    start_edge = edge_count;
+    while (!iss_ready) begin
+      @(negedge clk);
+    end
+    $display("- iss_ready rises %0d edges after rst_n", edge_count - start_edge);
+    check_registers("after initialization");
+
+    // dependent adds at one per cycle, status 6 edges after acceptance
+    alu(OP_ADD, 1'b0, 1'b1, 5'd0, 5'd0, 5'd1, 32'd5, 6, first_tag);
+    alu(OP_ADD, 1'b0, 1'b0, 5'd1, 5'd1, 5'd2, 32'd0, 6, tag);
+    alu(OP_ADD, 1'b0, 1'b0, 5'd2, 5'd1, 5'd3, 32'd0, 6, tag);
+    alu(OP_SUB, 1'b0, 1'b0, 5'd3, 5'd2, 5'd4, 32'd0, 6, tag);
+    alu(OP_XOR, 1'b0, 1'b1, 5'd4, 5'd0, 5'd4, 32'hffff_fff0, 6, tag);
+    alu(OP_ADD, 1'b1, 1'b1, 5'd4, 5'd0, 5'd5, 32'h7fff_ffff, 6, tag);
+    alu(OP_OR, 1'b0, 1'b0, 5'd5, 5'd3, 5'd6, 32'd0, 6, tag);
+    alu(OP_AND, 1'b0, 1'b0, 5'd6, 5'd4, 5'd7, 32'd0, 6, last_tag);
+    if (accept_edge[last_tag] - accept_edge[first_tag] != 7) begin
+      fail($sformatf("8 dependent operations accepted over %0d edges", accept_edge[last_tag] - accept_edge[first_tag] + 1));
+    end else begin
+      $display("- 8 dependent ALU operations accepted on 8 consecutive edges");
+    end
+    wait_idle(10);
+    check_registers("dependent chain");
+
+    // shift-dependent hold: the add waits one cycle and completes at 7
+    alu(OP_SLL, 1'b0, 1'b1, 5'd3, 5'd0, 5'd8, 32'd3, 6, tag);
+    alu(OP_ADD, 1'b0, 1'b0, 5'd8, 5'd1, 5'd9, 32'd0, 7, held_tag);
+    if (iss_ready) begin
+      fail("iss_ready high in the cycle after a held acceptance");
+    end
+    alu(OP_SLT, 1'b0, 1'b0, 5'd4, 5'd9, 5'd10, 32'd0, 6, tag);
+    alu(OP_SRA, 1'b0, 1'b1, 5'd4, 5'd0, 5'd11, 32'd3, 6, tag);
+    alu(OP_ROR, 1'b1, 1'b0, 5'd9, 5'd10, 5'd12, 32'd0, 6, tag);
+    alu(OP_ADD, 1'b0, 1'b0, 5'd12, 5'd11, 5'd13, 32'd0, 7, tag);
+    wait_idle(12);
+    if (done_edge[held_tag] - accept_edge[held_tag] == 7) begin
+      $display("- add after a shift held one cycle, status 7 edges after acceptance");
+    end
+    check_registers("shift hold");
+
+    // load through its write-back pass
+    issue(OP_LD, 1'b0, 1'b0, 5'd1, 5'd0, 5'd14, 32'd16, 0, ST_OK, tag);
+    model[14] = 64'h0123_4567_89ab_cdef;
+    repeat (5) @(negedge clk);
+    if (requests.size() != 1) begin
+      fail("no load request");
+    end else begin
+      if (requests[0].at - accept_edge[tag] != 4) begin
+        fail($sformatf("load request %0d edges after acceptance", requests[0].at - accept_edge[tag]));
+      end
+      if (requests[0].addr != model[1] + 64'd16 || requests[0].addr_res != residue(model[1] + 64'd16) || requests[0].store || requests[0].tag != 6'(tag)) begin
+        fail("load request fields");
+      end
+      void'(requests.pop_front());
+    end
+    repeat (3) @(negedge clk);
+    load_return(6'(tag), model[14]);
+    wait_idle(8);
+    if (wake_rd_seen != 5'd14 || (done_edge[tag] - wake_edge != 5)) begin
+      fail($sformatf("load wake-up rd %0d, completion %0d edges after the pass", wake_rd_seen, done_edge[tag] - wake_edge));
+    end else begin
+      $display("- load completes 5 edges after its write-back pass");
+    end
+    check_registers("load");
+
+    // multiply through its write-back pass, then a dependent add
+    issue(OP_MUL, 1'b0, 1'b0, 5'd14, 5'd9, 5'd15, 32'd0, 0, ST_OK, tag);
+    model[15] = model[14] * model[9];
+    issue(OP_MUL, 1'b1, 1'b0, 5'd14, 5'd9, 5'd16, 32'd0, 0, ST_OK, tag);
+    model[16] = word_extend(model[14][31:0] * model[9][31:0]);
+    while (expect_pending[tag]) begin
+      @(negedge clk);
+    end
+    if (done_edge[tag] - wake_edge != 5) begin
+      fail("multiply completion not 5 edges after its pass");
+    end else begin
+      $display("- multiply completes 5 edges after its write-back pass");
+    end
+    alu(OP_ADD, 1'b0, 1'b0, 5'd15, 5'd16, 5'd17, 32'd0, 6, tag);
+    wait_idle(10);
+    check_registers("multiply");
+
+    // back-to-back independent multiplies: one every four cycles
+    for (int index = 0; index < 5; index++) begin
+      issue(OP_MUL, 1'b0, 1'b0, 5'd14, 5'(index + 1), 5'(index + 20), 32'd0, 0, ST_OK, tag);
+      model[index + 20] = model[14] * model[index + 1];
+      mul_tags[index] = tag;
+    end
+    while (expect_pending[tag]) begin
+      @(negedge clk);
+    end
+    for (int index = 1; index < 5; index++) begin
+      if ((index > 1 && accept_edge[mul_tags[index]] - accept_edge[mul_tags[index-1]] != 4) || done_edge[mul_tags[index]] - done_edge[mul_tags[index-1]] != 4) begin
+        fail($sformatf("multiply %0d accepted at %0d, done at %0d; previous at %0d, %0d", index, accept_edge[mul_tags[index]], done_edge[mul_tags[index]], accept_edge[mul_tags[index-1]], done_edge[mul_tags[index-1]]));
+      end
+    end
+    $display("- independent multiplies accepted and completed every %0d cycles", done_edge[mul_tags[4]] - done_edge[mul_tags[3]]);
+    wait_idle(4);
+    check_registers("multiply stream");
+
+    // a load return finds a slot in a dense operation stream
+    issue(OP_LD, 1'b0, 1'b0, 5'd1, 5'd0, 5'd25, 32'd64, 0, ST_OK, load_tag);
+    model[25] = 64'hfedc_ba98_7654_3210;
+    repeat (8) @(negedge clk);
+    fork
+      begin
+        load_return(6'(load_tag), model[25]);
+        return_edge = edge_count;
+      end
+      begin
+        for (int index = 0; index < 12; index++) begin
+          alu(OP_ADD, 1'b0, 1'b1, 5'(index % 4 + 1), 5'd0, 5'(index % 4 + 26), 32'(index), 6, tag);
+        end
+      end
+    join
+    wait_idle(10);
+    requests.delete();
+    if (expect_pending[load_tag] || wake_edge - return_edge > 3) begin
+      fail($sformatf("load write-back waited %0d edges in a dense stream", wake_edge - return_edge));
+    end else begin
+      $display("- load write-back dispatched %0d edges after its return in a dense stream", wake_edge - return_edge);
+    end
+    check_registers("dense stream");
+
+    // store request with address, data and residues
+    alu(OP_ADD, 1'b0, 1'b1, 5'd17, 5'd0, 5'd18, 32'd1, 6, tag);
+    issue(OP_SD, 1'b0, 1'b0, 5'd2, 5'd18, 5'd0, 32'hffff_fff8, 6, ST_OK, tag);
+    repeat (5) @(negedge clk);
+    if (requests.size() != 1) begin
+      fail("no store request");
+    end else begin
+      if (!requests[0].store || requests[0].addr != model[2] - 64'd8 || requests[0].addr_res != residue(model[2] - 64'd8) || requests[0].data != model[18] || requests[0].data_res != residue(model[18])) begin
+        fail("store request fields");
+      end else begin
+        $display("- store request with address, data and both residues");
+      end
+      void'(requests.pop_front());
+    end
+    wait_idle(6);
+
+    // every shift amount of every shift and rotate
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      alu(OP_ADD, 1'b0, 1'b1, 5'd0, 5'd0, 5'd1, (pattern == 0) ? 32'h8765_4321 : ((pattern == 1) ? 32'h7fff_ffff : 32'h0000_0001), 6, tag);
+      alu(OP_SLL, 1'b0, 1'b1, 5'd1, 5'd0, 5'd1, 32'd32, 6, tag);
+      alu(OP_ADD, 1'b0, 1'b1, 5'd1, 5'd0, 5'd1, 32'h9abc_def0 + pattern, 7, tag);
+      for (int amount = 0; amount < 64; amount++) begin
+        alu(OP_SLL, 1'b0, 1'b1, 5'd1, 5'd0, 5'd2, 32'(amount), -1, tag);
+        alu(OP_SRL, 1'b0, 1'b1, 5'd1, 5'd0, 5'd3, 32'(amount), -1, tag);
+        alu(OP_SRA, 1'b0, 1'b1, 5'd1, 5'd0, 5'd4, 32'(amount), -1, tag);
+        alu(OP_ROL, 1'b0, 1'b1, 5'd1, 5'd0, 5'd5, 32'(amount), -1, tag);
+        alu(OP_ROR, 1'b0, 1'b1, 5'd1, 5'd0, 5'd6, 32'(amount), -1, tag);
+        alu(OP_SLL, 1'b1, 1'b1, 5'd1, 5'd0, 5'd7, 32'(amount), -1, tag);
+        alu(OP_SRL, 1'b1, 1'b1, 5'd1, 5'd0, 5'd8, 32'(amount), -1, tag);
+        alu(OP_SRA, 1'b1, 1'b1, 5'd1, 5'd0, 5'd9, 32'(amount), -1, tag);
+        alu(OP_ROL, 1'b1, 1'b1, 5'd1, 5'd0, 5'd10, 32'(amount), -1, tag);
+        alu(OP_ROR, 1'b1, 1'b1, 5'd1, 5'd0, 5'd11, 32'(amount), -1, tag);
+        alu(OP_ADD, 1'b0, 1'b0, 5'd11, 5'd4, 5'd12, 32'd0, 7, tag);
+      end
+    end
+    wait_idle(10);
+    check_registers("shift sweep");
+    $display("- all shift amounts of every shift and rotate and their W forms");
+
+    random_mix(400);
+    check_registers("random mix");
+
+    // injection at the predicted residue: the next add reports ALU
+    if (err_alarm) begin
+      fail("alarm before any injection");
+    end
+    ring_access(1'b1, 8'h09, 32'h0000_0021, rdata);
+    issue(OP_ADD, 1'b0, 1'b0, 5'd1, 5'd2, 5'd19, 32'd0, 6, ST_ALU, tag);
+    model[19] = model[1] + model[2];
+    wait_idle(10);
+    if (!err_alarm) begin
+      fail("no alarm after the injected error");
+    end
+    ring_access(1'b0, 8'h04, 32'd0, rdata);
+    if (rdata[2:0] != ST_ALU || rdata[8:3] != 6'(tag) || rdata[23] != 1'b1) begin
+      fail($sformatf("syndrome %h", rdata));
+    end else begin
+      $display("- injected predicted-residue flip detected: ALU status, alarm, syndrome %h", rdata);
+    end
+
+    // the flipped residue was stored: the next reader reports OPERAND
+    issue(OP_ADD, 1'b0, 1'b0, 5'd19, 5'd0, 5'd20, 32'd0, 6, ST_OPERAND, tag);
+    model[20] = model[19];
+    wait_idle(10);
+    if (done_status[tag] == ST_OPERAND) begin
+      $display("- reader of the flipped residue reports OPERAND");
+    end
+
+    // register-file write injection: a bypassed reader passes, the stored copy fails
+    ring_access(1'b1, 8'h09, 32'h0000_0012, rdata);
+    issue(OP_ADD, 1'b0, 1'b0, 5'd1, 5'd2, 5'd21, 32'd0, 6, ST_OK, tag);
+    model[21] = model[1] + model[2];
+    alu(OP_ADD, 1'b0, 1'b0, 5'd21, 5'd0, 5'd22, 32'd0, 6, tag);
+    wait_idle(6);
+    issue(OP_ADD, 1'b0, 1'b0, 5'd21, 5'd0, 5'd23, 32'd0, 6, ST_OPERAND, tag);
+    model[23] = model[21];
+    wait_idle(8);
+    if (done_status[tag] == ST_OPERAND) begin
+      $display("- write injection: bypassed reader passes, stored-copy reader reports OPERAND");
+    end
+
+    // load residue injection: the loaded register fails at its next read
+    ring_access(1'b1, 8'h09, 32'h0000_0044, rdata);
+    issue(OP_LD, 1'b0, 1'b0, 5'd1, 5'd0, 5'd24, 32'd8, 0, ST_OK, load_tag);
+    model[24] = 64'h5555_0000_aaaa_1111;
+    repeat (8) @(negedge clk);
+    load_return(6'(load_tag), model[24]);
+    wait_idle(10);
+    issue(OP_ADD, 1'b0, 1'b0, 5'd24, 5'd0, 5'd25, 32'd0, 6, ST_OPERAND, tag);
+    model[25] = model[24];
+    wait_idle(8);
+    ring_access(1'b0, 8'h09, 32'd0, rdata);
+    if (done_status[tag] == ST_OPERAND && rdata == 32'h0000_0004) begin
+      $display("- load injection: loaded register reports OPERAND, arm bit cleared");
+    end else begin
+      fail($sformatf("load injection: status %0d, inject register %h", done_status[tag], rdata));
+    end
+
+    // pending-register breach and illegal operations
+    issue(OP_LD, 1'b0, 1'b0, 5'd1, 5'd0, 5'd26, 32'd0, 0, ST_OK, load_tag);
+    model[26] = 64'd77;
+    issue(OP_ADD, 1'b0, 1'b0, 5'd26, 5'd1, 5'd27, 32'd0, 6, ST_INTERFACE, tag);
+    issue(OP_ADD, 1'b0, 1'b1, 5'd1, 5'd0, 5'd26, 32'd1, 6, ST_INTERFACE, tag);
+    issue(6'h0c, 1'b0, 1'b0, 5'd1, 5'd2, 5'd28, 32'd0, 6, ST_ILLEGAL, tag);
+    issue(OP_XOR, 1'b1, 1'b0, 5'd1, 5'd2, 5'd28, 32'd0, 6, ST_ILLEGAL, tag);
+    repeat (6) @(negedge clk);
+    load_return(6'(load_tag), model[26]);
+    wait_idle(10);
+    requests.delete();
+    alu(OP_ADD, 1'b0, 1'b0, 5'd26, 5'd0, 5'd27, 32'd0, 6, tag);
+    wait_idle(8);
+    $display("- breach reported as INTERFACE, illegal codes as ILLEGAL");
+    for (int index = 19; index < 28; index++) begin
+      alu(OP_ADD, 1'b0, 1'b1, 5'd0, 5'd0, 5'(index), 32'(index), 6, tag);
+    end
+    wait_idle(8);
+    check_registers("after injections");
+
+    if (completions != issued) begin
+      fail($sformatf("%0d completions for %0d operations", completions, issued));
+    end
+
+    if (errors == 0) begin
+      $display("UNIT PASS");
+    end else begin
+      $display("UNIT FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $display("FAIL timeout");
+    $display("UNIT FAIL");
+    $finish;
+  end
+
+endmodule
