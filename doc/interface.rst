@@ -174,25 +174,29 @@ Issue and completion
 An operation accepted at edge 0 is dispatched at edge 1, or at edge 2 when held (below). ALU operations,
 stores and illegal operations complete from edge 6 (7 when held): ``cmt_valid`` is high for the one cycle
 from that edge. Loads and multiply/divide operations complete at their write-back pass: a pass that starts
-at edge w raises ``iss_wake_valid`` from edge w and completes from edge w+5.
+at edge w raises ``iss_wake_valid`` from edge w and completes from edge w+5. Every write-back pass raises
+``iss_wake_valid``, one with ``rd`` x0 included.
 
 An operation accepted at edge a is held for one cycle when the operation dispatched at that same edge a is a
 set-less-than, shift or rotate (SLT, SLTU, SLL, SRL, SRA, ROL, ROR and their W forms) whose destination, not
 x0, the accepted operation reads. ``iss_ready`` is then low in the cycle after the acceptance. An accepted operation is never delayed by more
-than this hold, except a load, store or multiply/divide operation that waits for its resource as listed
-below.
+than this hold, except a load, store or multiply/divide operation, which is accepted whatever the state of
+its resource and then waits in the operation register as listed below.
 
 ``iss_ready`` is low in the cycle after edge n when the operation register will not be free at edge n+1:
 
 - during core reset and the 31 cycles of register-file initialization after it
 - for the dependent-operation hold
-- for a multiply/divide operation while the multiply/divide unit cannot take it
-- for a load or store while no credit is left, and for a load while the outstanding-load table is full
+- while an accepted multiply/divide operation waits in the operation register for the unit
+- while an accepted load or store waits there for a credit, or a load for an outstanding-load table entry
 - for one cycle when a write-back pass is waiting, to leave a bubble for it
 
 A dependent stream of ADD, SUB, AND, OR, XOR and address operations is accepted at one operation per cycle.
 Back-to-back independent multiplies are accepted every 64/``MUL_PASS_WIDTH`` cycles (4 at the chosen width
 of 16) and complete at the same interval.
+
+The request fields (``lsu_req_*`` other than ``lsu_req_valid``) hold the last request's values while
+``lsu_req_valid`` is low.
 
 Loads and stores
 ^^^^^^^^^^^^^^^^
@@ -250,7 +254,7 @@ address name      access content
 0x03    CLEAR     W      write 1 to [0] clear the alarm, [1] clear the syndrome, [2] clear all counters;
                          reads as zero
 0x04    SYNDROME  R      first non-OK completion since the syndrome was cleared: [2:0] status class,
-                         [8:3] tag, [13:9] ``rd``, [19:14] ``iss_op``, [20] ``iss_word``, [21] operand A
+                         [8:3] tag, [13:9] ``iss_rd`` as issued (stores too), [19:14] ``iss_op``, [20] ``iss_word``, [21] operand A
                          check failed, [22] operand B check failed, [23] result check failed
 0x05    OPERAND   R      [15:0] count of OPERAND completions, saturating at 0xffff
 0x06    ALU       R      [15:0] count of ALU completions

@@ -1,0 +1,430 @@
+`timescale 1ns/1ps
+
+package exu_runs_core_pkg;
+
+  import exu_pkg::*;
+  import exu_bench_pkg::*;
+  import exu_run_pkg::*;
+
+  class core_tests extends bench_base;
+    int result_index;
+
+    function new(virtual exu_bench_if vif, realtime period, realtime ring_period, longint seed, logic [3:0] node);
+      super.new(vif, period, ring_period, seed, node);
+      result_index = 0;
+    endfunction
+
+    // results rotate over x27 to x31
+    function logic [4:0] next_result();
+      result_index++;
+      return 5'(27 + result_index % 5);
+    endfunction
+
+    task workload();
+      logic [5:0] stream [5];
+      operation_t entry;
+      logic [4:0] source;
+      longint accepts[$];
+      longint finishes[$];
+      real ops_per_cycle;
+      real interval;
+      int expected_interval;
+      start();
+      load_random_registers();
+
+      // dependent add, subtract and logic stream
+      begin_case("dependent_alu_stream");
+      stream = '{OP_ADD, OP_SUB, OP_AND, OP_OR, OP_XOR};
+      source = 5'd7;
+      for (int index = 0; index < 200; index++) begin
+        entry = register_form(stream[index % 5], 1'b0, index % 2 == 0 ? 5'd5 : 5'd6, source, 5'(8 + index % 8));
+        entry.mark = 1;
+        push(entry);
+        source = entry.rd;
+      end
+      wait_idle();
+      accepts = core.mark_accepts[1];
+      finishes = core.mark_completions[1];
+      ops_per_cycle = real'(finishes.size()) / real'(finishes[finishes.size() - 1] - finishes[0] + 1);
+      $display("FIGURE alu_ops_per_cycle %0.3f", ops_per_cycle);
+      foreach (accepts[index]) begin
+        if (accepts[index] != accepts[0] + index) begin
+          fail($sformatf("dependent stream operation %0d accepted at edge %0d, not one per cycle", index, accepts[index]));
+          return;
+        end
+      end
+
+      // independent multiplies back to back
+      begin_case("multiply_stream");
+      for (int index = 0; index < 16; index++) begin
+        entry = register_form(OP_MUL, 1'b0, 5'(16 + index), 5'(1 + index % 4), 5'(8 + index % 6));
+        entry.mark = 2;
+        push(entry);
+      end
+      wait_idle();
+      finishes = core.mark_completions[2];
+      interval = real'(finishes[finishes.size() - 1] - finishes[0]) / real'(finishes.size() - 1);
+      $display("FIGURE mul_interval_cycles %0.2f", interval);
+      $display("FIGURE mul_pass_width %0d", MUL_PASS_WIDTH);
+      expected_interval = 64 / MUL_PASS_WIDTH;
+      for (int index = 1; index < finishes.size(); index++) begin
+        if (finishes[index] - finishes[index - 1] != expected_interval) begin
+          fail($sformatf("multiply %0d completed %0d cycles after the one before, not %0d", index,
+                         finishes[index] - finishes[index - 1], expected_interval));
+          return;
+        end
+      end
+
+      // mixed traffic for activity
+      begin_case("mixed_traffic");
+      core.random_left = 1200;
+      wait_idle(40000);
+      finish_run();
+    endtask
+
+    task random_run(int seed);
+      case (seed)
+        1: begin
+          core.lsu.settings.latency_min = 1;
+          core.lsu.settings.latency_max = 6;
+          core.lsu.settings.credit_mode = CREDIT_AT_RETURN;
+        end
+        2: begin
+          core.lsu.settings.latency_min = 1;
+          core.lsu.settings.latency_max = 15;
+          core.lsu.settings.credit_mode = CREDIT_DELAYED;
+          core.lsu.settings.credit_delay_max = 8;
+          core.lsu.settings.offer_percent = 60;
+          core.stray_percent = 1;
+          core.generator.mix.word_percent = 50;
+          core.generator.mix.zero_percent = 10;
+          core.generator.mix.gap_percent = 30;
+        end
+        default: begin
+          core.lsu.settings.latency_min = 12;
+          core.lsu.settings.latency_max = 20;
+          core.lsu.settings.credit_mode = CREDIT_AT_REQUEST;
+          core.generator.mix.burst_every = 25;
+          core.generator.mix.burst_length = 7;
+        end
+      endcase
+      start();
+      load_random_registers();
+      begin_case(seed == 3 ? "long_latency_loads" : "random_mix");
+      core.random_left = 1200;
+      wait_idle(60000);
+      if (seed == 3 && core.table_full_edges == 0) begin
+        fail("the outstanding-load table never filled");
+        return;
+      end
+      finish_run();
+    endtask
+
+    task corners();
+      logic [63:0] bank [32];
+      logic [5:0] multiplies [5];
+      logic [5:0] divides [4];
+      logic [5:0] shifts [5];
+      int amounts [8];
+      int pairs [12][2];
+      int value_registers [4];
+      logic [63:0] a;
+      logic [63:0] b;
+      logic [31:0] imm;
+      start();
+
+      // operand bank
+      bank = '{default: 64'd0};
+      bank[1] = 64'h8000_0000_0000_0002;
+      bank[2] = 64'hfedc_ba98_7654_3211;
+      bank[3] = 64'd2;
+      bank[4] = ALL_ONES;
+      bank[5] = 64'h0000_0000_8000_0001;
+      bank[6] = MOST_NEGATIVE;
+      bank[7] = 64'd1;
+      bank[8] = -64'd2;
+      bank[9] = 64'd3;
+      bank[10] = MOST_POSITIVE;
+      amounts = '{0, 1, 2, 3, 4, 31, 32, 63};
+      for (int index = 0; index < 8; index++) begin
+        bank[11 + index] = 64'ha5a5_1234_0000_0000 | (64'(index) << 9) | 64'(amounts[index]);
+      end
+      bank[19] = 64'd7;
+      bank[20] = -64'd7;
+      bank[21] = 64'h1234_5678_ffff_fff9;
+      bank[22] = 64'habcd_0000_0000_0002;
+      bank[23] = 64'h0000_0001_8000_0000;
+      bank[24] = 64'h0000_0000_ffff_ffff;
+      load_registers(bank);
+
+      // multiply signs
+      begin_case("multiply_signs");
+      multiplies = '{OP_MUL, OP_MULH, OP_MULHSU, OP_MULHU, OP_MUL};
+      pairs = '{'{4, 7}, '{7, 4}, '{8, 9}, '{9, 8}, '{4, 4}, '{6, 4}, '{4, 6}, '{6, 6}, '{10, 10}, '{10, 6}, '{2, 1}, '{5, 8}};
+      foreach (pairs[pair]) begin
+        for (int index = 0; index < 5; index++) begin
+          check_result(register_form(multiplies[index], index == 4, 5'd0, 5'(pairs[pair][0]), 5'(pairs[pair][1])),
+                       next_result(), expected_mdu(multiplies[index], index == 4, bank[pairs[pair][0]],
+                                                   bank[pairs[pair][1]]));
+        end
+      end
+      begin_case("multiply_random_signs");
+      for (int trial = 0; trial < 6; trial++) begin
+        a = core.random.next();
+        b = core.random.next();
+        a[63] = trial[0];
+        b[63] = trial[1];
+        push(load_value(5'd25, a, 2));
+        push(load_value(5'd26, b, 2));
+        for (int index = 0; index < 5; index++) begin
+          check_result(register_form(multiplies[index], index == 4, 5'd0, 5'd25, 5'd26), next_result(),
+                       expected_mdu(multiplies[index], index == 4, a, b));
+        end
+      end
+
+      // shift and rotate amounts
+      begin_case("shift_amounts");
+      shifts = '{OP_SLL, OP_SRL, OP_SRA, OP_ROL, OP_ROR};
+      value_registers = '{1, 2, 3, 5};
+      for (int word = 0; word < 2; word++) begin
+        foreach (shifts[shift]) begin
+          foreach (amounts[index]) begin
+            imm = 32'h0000_0a40 | 32'(amounts[index]);
+            foreach (value_registers[value]) begin
+              check_result(immediate_form(shifts[shift], word[0], 5'd0, 5'(value_registers[value]), imm), next_result(),
+                           expected_alu(shifts[shift], word[0], bank[value_registers[value]], word_result(imm)));
+            end
+            for (int value = 0; value < 2; value++) begin
+              check_result(register_form(shifts[shift], word[0], 5'd0, 5'(value_registers[value]), 5'(11 + index)),
+                           next_result(), expected_alu(shifts[shift], word[0], bank[value_registers[value]],
+                                                       bank[11 + index]));
+            end
+          end
+        end
+      end
+
+      // set-less-than limits
+      begin_case("compare_corners");
+      pairs = '{'{6, 10}, '{10, 6}, '{4, 0}, '{0, 4}, '{7, 7}, '{4, 7}, '{7, 4}, '{6, 0}, '{8, 4}, '{4, 8}, '{2, 1}, '{1, 2}};
+      foreach (pairs[pair]) begin
+        check_result(register_form(OP_SLT, 1'b0, 5'd0, 5'(pairs[pair][0]), 5'(pairs[pair][1])), next_result(),
+                     expected_alu(OP_SLT, 1'b0, bank[pairs[pair][0]], bank[pairs[pair][1]]));
+        check_result(register_form(OP_SLTU, 1'b0, 5'd0, 5'(pairs[pair][0]), 5'(pairs[pair][1])), next_result(),
+                     expected_alu(OP_SLTU, 1'b0, bank[pairs[pair][0]], bank[pairs[pair][1]]));
+      end
+      value_registers = '{4, 6, 7, 10};
+      foreach (value_registers[value]) begin
+        foreach (shifts[index]) begin
+          imm = index == 0 ? 32'hffff_ffff : index == 1 ? 32'd0 : index == 2 ? 32'h7fff_ffff : index == 3 ? 32'h8000_0000 :
+                32'd1;
+          check_result(immediate_form(OP_SLT, 1'b0, 5'd0, 5'(value_registers[value]), imm), next_result(),
+                       expected_alu(OP_SLT, 1'b0, bank[value_registers[value]], word_result(imm)));
+          check_result(immediate_form(OP_SLTU, 1'b0, 5'd0, 5'(value_registers[value]), imm), next_result(),
+                       expected_alu(OP_SLTU, 1'b0, bank[value_registers[value]], word_result(imm)));
+        end
+      end
+
+      // divide signs, by zero and overflow
+      begin_case("divide_corners");
+      divides = '{OP_DIV, OP_DIVU, OP_REM, OP_REMU};
+      pairs = '{'{19, 3}, '{20, 3}, '{19, 8}, '{20, 8}, '{19, 0}, '{20, 0}, '{6, 4}, '{10, 6}, '{23, 24}, '{21, 22},
+                '{24, 24}, '{0, 0}};
+      foreach (pairs[pair]) begin
+        for (int word = 0; word < 2; word++) begin
+          if ((pair == 6 || pair == 7) && word == 1) begin
+            continue;
+          end
+          if ((pair >= 8) && word == 0) begin
+            continue;
+          end
+          foreach (divides[index]) begin
+            check_result(register_form(divides[index], word[0], 5'd0, 5'(pairs[pair][0]), 5'(pairs[pair][1])),
+                         next_result(), expected_mdu(divides[index], word[0], bank[pairs[pair][0]],
+                                                     bank[pairs[pair][1]]));
+          end
+        end
+      end
+      wait_idle(60000);
+      finish_run();
+    endtask
+
+    task hazards();
+      operation_t entry;
+      int holds;
+      int accepts;
+      logic [4:0] previous;
+      logic [5:0] illegal_codes [13];
+      logic [5:0] wordless [10];
+      start();
+      load_random_registers();
+
+      // held dependent chains
+      begin_case("held_chains");
+      holds = core.held_count;
+      push(immediate_form(OP_SLL, 1'b0, 5'd5, 5'd1, 32'd3));
+      push(register_form(OP_SRL, 1'b0, 5'd6, 5'd5, 5'd2));
+      push(immediate_form(OP_SRA, 1'b0, 5'd7, 5'd6, 32'd5));
+      push(register_form(OP_SLT, 1'b0, 5'd8, 5'd7, 5'd3));
+      push(register_form(OP_SLTU, 1'b0, 5'd9, 5'd3, 5'd8));
+      push(register_form(OP_ROL, 1'b0, 5'd10, 5'd9, 5'd4));
+      push(immediate_form(OP_ROR, 1'b1, 5'd11, 5'd10, 32'd7));
+      push(register_form(OP_SLL, 1'b1, 5'd12, 5'd11, 5'd4));
+      push(immediate_form(OP_SRA, 1'b1, 5'd13, 5'd12, 32'd2));
+      push(register_form(OP_ADD, 1'b0, 5'd14, 5'd13, 5'd1));
+      push(register_form(OP_SLT, 1'b0, 5'd15, 5'd14, 5'd1));
+      push(store_register(5'd15, 100));
+      push(immediate_form(OP_SRL, 1'b0, 5'd16, 5'd2, 32'd1));
+      push(operation(OP_LD, 1'b0, 1'b0, 5'd16, 5'd0, 5'd17, 32'd8));
+      push(register_form(OP_SLTU, 1'b0, 5'd18, 5'd1, 5'd2));
+      push(register_form(OP_MUL, 1'b0, 5'd19, 5'd18, 5'd3));
+      push(register_form(OP_SLT, 1'b0, 5'd20, 5'd1, 5'd2));
+      push(register_form(OP_SLT, 1'b0, 5'd21, 5'd3, 5'd4));
+      push(register_form(OP_ADD, 1'b0, 5'd22, 5'd20, 5'd21));
+      push(immediate_form(OP_SLL, 1'b0, 5'd0, 5'd1, 32'd2));
+      push(register_form(OP_ADD, 1'b0, 5'd23, 5'd0, 5'd1));
+      push(immediate_form(OP_SLL, 1'b0, 5'd24, 5'd1, 32'd1));
+      push(operation(OP_ADD, 1'b0, 1'b1, 5'd2, 5'd24, 5'd25, 32'd9));
+      previous = 5'd1;
+      for (int index = 0; index < 8; index++) begin
+        push(register_form(index % 2 == 0 ? OP_SLT : OP_SLTU, 1'b0, 5'(26 + index % 2), previous, 5'(3 + index)));
+        previous = 5'(26 + index % 2);
+      end
+      wait_idle();
+      if (core.held_count - holds < 9) begin
+        fail($sformatf("only %0d operations were held behind a shift or set-less-than", core.held_count - holds));
+        return;
+      end
+      store_out();
+
+      // bypass distances 1 to 4
+      begin_case("bypass_distances");
+      for (int producer = 0; producer < 4; producer++) begin
+        for (int distance = 1; distance <= 4; distance++) begin
+          for (int position = 0; position < 2; position++) begin
+            push(register_form(producer == 0 ? OP_ADD : producer == 1 ? OP_XOR : producer == 2 ? OP_SLL : OP_SLTU,
+                               1'b0, 5'd5, 5'd1, 5'd2));
+            for (int filler = 1; filler < distance; filler++) begin
+              push(register_form(OP_ADD, 1'b0, 5'(20 + filler), 5'd3, 5'd4));
+            end
+            push(position == 0 ? register_form(OP_SUB, 1'b0, 5'd6, 5'd5, 5'd7) :
+                                 register_form(OP_SUB, 1'b0, 5'd6, 5'd7, 5'd5));
+            push(store_register(5'd6, 200));
+          end
+          entry = register_form(OP_OR, 1'b0, 5'd8, 5'd5, 5'd6);
+          entry.gap = distance - 1;
+          push(register_form(OP_AND, 1'b0, 5'd5, 5'd2, 5'd3));
+          push(entry);
+          push(store_register(5'd8, 201));
+        end
+      end
+      wait_idle();
+
+      // reader at the wake-up edge
+      begin_case("wake_edge_reader");
+      accepts = core.wake_edge_accepts;
+      for (int delay = 0; delay < 3; delay++) begin
+        for (int latency = 2; latency < 5; latency++) begin
+          push(load_value(5'd9, core.random.next(), latency));
+          entry = register_form(OP_XOR, 1'b0, 5'd10, 5'd9, 5'd1);
+          entry.breach = 1'b1;
+          entry.after_return = delay;
+          push(entry);
+          wait_idle();
+          push(immediate_form(OP_ADD, 1'b0, 5'd10, 5'd1, 32'd5));
+          wait_idle();
+        end
+      end
+      if (core.wake_edge_accepts == accepts) begin
+        fail("no operation was accepted at the wake-up edge of its operand");
+        return;
+      end
+
+      // write-backs meeting a stream
+      begin_case("write_back_meets_stream");
+      push(load_value(5'd11, core.random.next(), 3));
+      push(load_value(5'd12, core.random.next(), 7));
+      push(register_form(OP_MUL, 1'b0, 5'd13, 5'd1, 5'd2));
+      push(load_value(5'd14, core.random.next(), 12));
+      push(register_form(OP_DIV, 1'b0, 5'd15, 5'd1, 5'd3));
+      for (int index = 0; index < 60; index++) begin
+        push(register_form(index % 3 == 0 ? OP_ADD : index % 3 == 1 ? OP_XOR : OP_SUB, 1'b0,
+                           index % 2 == 0 ? 5'd16 : 5'd17, index == 0 ? 5'd1 : index % 2 == 0 ? 5'd17 : 5'd16, 5'd4));
+      end
+      wait_idle();
+
+      // load and multiply waiting together
+      begin_case("load_and_multiply_waiting");
+      for (int latency = 1; latency <= 10; latency++) begin
+        push(register_form(OP_MUL, 1'b0, 5'd18, 5'd1, 5'd2));
+        push(load_value(5'd19, core.random.next(), latency));
+        for (int index = 0; index < 12; index++) begin
+          push(register_form(OP_ADD, 1'b0, 5'(20 + index % 4), 5'd3, 5'd4));
+        end
+      end
+      wait_idle();
+      store_out();
+
+      // pending-register breaches
+      begin_case("pending_breach");
+      push(load_value(5'd20, core.random.next(), 20));
+      entry = register_form(OP_ADD, 1'b0, 5'd21, 5'd20, 5'd1);
+      entry.breach = 1'b1;
+      entry.expect_status = int'(ST_INTERFACE);
+      push(entry);
+      entry = register_form(OP_ADD, 1'b0, 5'd20, 5'd1, 5'd2);
+      entry.breach = 1'b1;
+      entry.expect_status = int'(ST_INTERFACE);
+      push(entry);
+      entry = store_register(5'd20, 300);
+      entry.breach = 1'b1;
+      entry.expect_status = int'(ST_INTERFACE);
+      push(entry);
+      push(register_form(OP_MUL, 1'b0, 5'd22, 5'd1, 5'd2));
+      entry = register_form(OP_XOR, 1'b0, 5'd23, 5'd1, 5'd22);
+      entry.breach = 1'b1;
+      entry.expect_status = int'(ST_INTERFACE);
+      push(entry);
+      push(load_value(5'd24, core.random.next(), 20));
+      entry = operation(6'h0d, 1'b0, 1'b0, 5'd24, 5'd24, 5'd24, 32'd0);
+      entry.breach = 1'b1;
+      entry.expect_status = int'(ST_ILLEGAL);
+      push(entry);
+      wait_idle();
+      push(immediate_form(OP_ADD, 1'b0, 5'd20, 5'd1, 32'd11));
+      push(immediate_form(OP_ADD, 1'b0, 5'd21, 5'd2, 32'd12));
+      push(immediate_form(OP_ADD, 1'b0, 5'd23, 5'd3, 32'd13));
+
+      // illegal operations have no effect
+      begin_case("illegal_operations");
+      illegal_codes = '{6'h0c, 6'h0e, 6'h0f, 6'h17, 6'h1c, 6'h1d, 6'h1e, 6'h1f, 6'h28, 6'h2f, 6'h30, 6'h38, 6'h3f};
+      wordless = '{OP_SLT, OP_SLTU, OP_XOR, OP_OR, OP_AND, OP_LD, OP_SD, OP_MULH, OP_MULHSU, OP_MULHU};
+      foreach (illegal_codes[index]) begin
+        entry = operation(illegal_codes[index], index[0], index[1], 5'd1, 5'd2, 5'd25, 32'h0000_0040);
+        entry.expect_status = int'(ST_ILLEGAL);
+        push(entry);
+      end
+      foreach (wordless[index]) begin
+        entry = operation(wordless[index], 1'b1, 1'b0, 5'd1, 5'd2, 5'd25, 32'h0000_0040);
+        entry.expect_status = int'(ST_ILLEGAL);
+        push(entry);
+      end
+      wait_idle();
+
+      // stray return and extra credit
+      begin_case("stray_return_and_credits");
+      core.offer_stray(core.random.next());
+      wait_idle();
+      core.lsu.extra_credit(core.cycle);
+      wait_idle();
+      core.lsu.settings.credit_mode = CREDIT_DELAYED;
+      core.lsu.settings.credit_delay_max = 12;
+      for (int index = 0; index < 8; index++) begin
+        push(store_register(5'(1 + index), 400 + index));
+      end
+      wait_idle();
+      core.lsu.settings.credit_mode = CREDIT_AT_REQUEST;
+      finish_run();
+    endtask
+  endclass
+
+endpackage
