@@ -1,11 +1,12 @@
 #!/bin/sh
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/bench
+build=${BENCH_BUILD:-$root/build/bench}
 mkdir -p "$build"
 cd "$root" || exit 1
 
 export LC_ALL=C
-rtl="rtl/exu_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/exu_pkg\.sv$')"
+source_dir=${BENCH_RTL:-rtl}
+rtl="$source_dir/exu_pkg.sv $(ls "$source_dir"/*.sv | grep -v '/exu_pkg\.sv$')"
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
     --top-module exu_tb -Mdir "$build/obj" -o exu_tb \
     $rtl model/exu_model_pkg.sv tb/*.sv > "$build/build.log" 2>&1; then

@@ -1,0 +1,70 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_units_time 1e-12
+
+# views
+set flow_tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set flow_cell_lefs {}
+foreach vt {L R SL} {
+  lappend flow_cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach {corner tag} {slow SS fast FF} {
+  set flow_libs($corner) {}
+  foreach vt {LVT RVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      lappend flow_libs($corner) {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib*]
+    }
+  }
+}
+set flow_dff_lib [lsearch -inline $flow_libs(slow) *SEQ_LVT*]
+set flow_rc_script $platform/setRC.tcl
+set flow_tracks_script $platform/openRoad/make_tracks.tcl
+
+# the platform gives M8 and M9 no resistance; values of the extraction rules
+set flow_extra_rc {M8 8.4e-3 M9 8.9e-3}
+
+# floorplan
+set flow_remove_synthesis_buffers 0
+set flow_site asap7sc7p5t
+set flow_utilization 0.58
+set flow_margin 1.08
+
+# area added by taps, port buffers and repair, as a share of the synthesized area
+set flow_growth 0.02
+
+# pins: vertical layer on north and south, horizontal on east and west
+set flow_pin_layer_vertical M5
+set flow_pin_layer_horizontal M4
+set flow_pin_length 0.192
+
+# placement and repair
+set flow_density_margin 0.10
+set flow_repair_timing {-max_passes 50}
+
+# routing
+set flow_signal_layers M2-M7
+set flow_clock_layers M4-M7
+set flow_top_signal_layer M7
+
+# cells
+set flow_tap_cell TAPCELL_ASAP7_75t_L
+set flow_tap_distance 25
+set flow_tie_low {TIELOx1_ASAP7_75t_L L}
+set flow_tie_high {TIEHIx1_ASAP7_75t_L H}
+set flow_buffer_cell BUFx2_ASAP7_75t_L
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# scan twins: plain flip-flop, scan flip-flop, and the scan pins
+set flow_scan_twins {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set flow_scan_enable_pin SE
+set flow_scan_data_pin SI
+set flow_scan_output_pin QN

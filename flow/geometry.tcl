@@ -1,0 +1,114 @@
+# bands, south to north, with their share of the core height on each kit, from
+# the cell area of the units at the first synthesis with scan flip-flops
+set flow_bands {
+  mdu      {asap7 0.37  ihp 0.33}
+  execute  {asap7 0.22  ihp 0.21}
+  regfile  {asap7 0.36  ihp 0.41}
+  lsu      {asap7 0.05  ihp 0.05}
+}
+
+# bit slices from west, then the control column at the east end
+set flow_slices 64
+set flow_control_share 0.17
+
+# datapath registers: instance patterns, band, place in the band
+# the last [*] is the bit; bits from 64 up go to the control column; a register
+# that drives a port directly takes the port's name in synthesis
+set flow_registers {
+  {u_dispatch.op_imm_q[*]           mdu      south}
+  {u_operand.opa_q[*]               execute  spread}
+  {u_operand.opb_q[*]               execute  spread}
+  {u_alu.e1_result_q[*]             execute  spread}
+  {u_alu.e2_result_q[*]             execute  spread}
+  {u_operand.store_data_q[*]        execute  spread}
+  {u_regfile.g_entry[*].entry_q[*]  regfile  spread}
+  {{u_lsu.req_addr_q[*] lsu_req_addr[*]}  lsu  north}
+  {{u_lsu.req_data_q[*] lsu_req_data[*]}  lsu  north}
+  {u_lsu.rsp_data_q[*]              lsu      north}
+}
+
+# pin edges; buses listed under slices put bit N over slice N, and control
+# fields of the issue and load-store edges sit at the east end beside the control column
+set flow_pin_edges {
+  south  {iss_* clk rst_n}
+  north  {lsu_*}
+  east   {cmt_* err_* ring_*}
+  west   {scan_*}
+}
+set flow_pin_slices {iss_imm lsu_req_addr lsu_req_data lsu_rsp_data}
+set flow_pin_centre {clk rst_n}
+
+# register name to {bit indices}: the glob's [*] become numbers
+proc register_regexp {pattern} {
+  set expression [string map {. \\. [ \\[ ] \\] * (\\d+)} $pattern]
+  return "^${expression}(\\\$_\\w*_)?\$"
+}
+
+proc register_matches {patterns name} {
+  set name [string map {\\ {}} $name]
+  set found {}
+  foreach pattern $patterns {
+    set found [regexp -inline [register_regexp $pattern] $name]
+    if {[llength $found]} {
+      break
+    }
+  }
+  if {![llength $found]} {
+    return {}
+  }
+  set indices {}
+  foreach value [lrange $found 1 end] {
+    if {[string is integer -strict $value]} {
+      lappend indices $value
+    }
+  }
+  return $indices
+}
+
+proc pin_edge {name} {
+  foreach {edge patterns} $::flow_pin_edges {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $edge
+      }
+    }
+  }
+  return {}
+}
+
+# geometry of the core in database units: slices, control column and bands
+proc flow_geometry {block} {
+  set core [$block getCoreArea]
+  set x0 [$core xMin]
+  set y0 [$core yMin]
+  set x1 [$core xMax]
+  set y1 [$core yMax]
+  set row [lindex [$block getRows] 0]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+
+  set sites [expr {($x1 - $x0) / $site_width}]
+  set pitch [expr {int(round($sites * (1.0 - $::flow_control_share) / $::flow_slices)) * $site_width}]
+  set control [expr {$x0 + $::flow_slices * $pitch}]
+
+  set rows [expr {($y1 - $y0) / $row_height}]
+  set bands {}
+  set first 0
+  set share_sum 0.0
+  foreach {band shares} $::flow_bands {
+    set share_sum [expr {$share_sum + [dict get $shares $::env(FLOW_KIT)]}]
+    set last [expr {int(round($share_sum * $rows))}]
+    dict set bands $band [list $first $last [expr {$y0 + $first * $row_height}] [expr {$y0 + $last * $row_height}]]
+    set first $last
+  }
+
+  return [dict create x0 $x0 y0 $y0 x1 $x1 y1 $y1 pitch $pitch control $control \
+            site_width $site_width row_height $row_height rows $rows bands $bands]
+}
+
+# x range of a slice; bits from 64 up are columns of the same pitch in the control column
+proc slice_range {geometry bit} {
+  set x [expr {[dict get $geometry x0] + $bit * [dict get $geometry pitch]}]
+  return [list $x [expr {$x + [dict get $geometry pitch]}]]
+}

@@ -1,0 +1,52 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set flow_units_time 1e-9
+
+# views
+set flow_tech_lef $platform/lef/sg13g2_tech.lef
+set flow_cell_lefs [list $platform/lef/sg13g2_stdcell.lef]
+set flow_libs(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set flow_libs(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set flow_dff_lib [lindex $flow_libs(slow) 0]
+set flow_rc_script $platform/setRC.tcl
+set flow_tracks_script $platform/make_tracks.tcl
+
+# floorplan
+set flow_remove_synthesis_buffers 1
+set flow_site CoreSite
+set flow_utilization 0.60
+set flow_margin 7.56
+
+# area added by port buffers and repair, as a share of the synthesized area
+set flow_growth 0.15
+
+# pins: vertical layer on north and south, horizontal on east and west
+set flow_pin_layer_vertical Metal2
+set flow_pin_layer_horizontal Metal3
+set flow_pin_length 1.0
+
+# placement and repair
+set flow_density_margin 0.10
+set flow_repair_timing {-max_passes 20 -repair_tns 100}
+
+# routing
+set flow_signal_layers Metal2-Metal5
+set flow_clock_layers Metal2-Metal5
+set flow_top_signal_layer Metal5
+
+# cells
+set flow_tap_cell {}
+set flow_tie_low {sg13g2_tielo L_LO}
+set flow_tie_high {sg13g2_tiehi L_HI}
+set flow_buffer_cell sg13g2_buf_1
+set flow_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 sg13g2_dfrbp_2}
+
+# scan twins: plain flip-flop, scan flip-flop, and the scan pins
+set flow_scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set flow_scan_enable_pin SCE
+set flow_scan_data_pin SCD
+set flow_scan_output_pin Q
