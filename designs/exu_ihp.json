@@ -3,6 +3,7 @@
   "files": [
     "rtl/exu_pkg.sv",
     "rtl/exu_residue.sv",
+    "rtl/exu_adder.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",

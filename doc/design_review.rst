@@ -21,21 +21,22 @@ Bench runs are named as the signoff bench names them (``test=corners`` and so on
        0 against a prediction of 14, so every negative signed product raised a false error.
      - serious
      - Compare ``|Phi| + |Plo| - sP`` with ``(|A| - sA)(|B| - sB)``, sP the sign of a signed product.
-     - bench ``test=corners``: -1 x 1, -2 x 3, -1 x -1 and the most negative number x -1 for MUL, MULH,
-       MULHSU, MULHU and MULW, plus random signed operands, all with OK status
+     - bench ``test=corners`` cases ``multiply_signs`` (-1 x 1, -2 x 3, -1 x -1 and the most negative
+       number x -1 for every multiply form) and ``multiply_random_signs``, all with OK status
    * - R2
      - Right shifts and rotates were predicted with the left-shift equation: SRLI of 2 by 1 gives 1, the
        equation 4.
      - serious
      - ``2^k (|A| - |S|) + |F|`` with k the amount for left moves and 64 (or 32) minus it for right moves.
-     - bench ``test=corners``: SLL, SRL, SRA, ROL, ROR and W forms at amounts 0, 1, 2, 3, 4, 31, 32, 63
+     - bench ``test=corners`` case ``shift_amounts``: every shift and rotate and their W forms at amounts
+       0, 1, 2, 3, 4, 31, 32 and 63
    * - R3
      - Credits did not bound the outstanding-load table: an LSU that returns credits early lets a fifth
        load find the table full and lose its destination.
      - serious
      - A load needs a credit and a free table entry; ``iss_ready`` falls otherwise.
-     - bench ``test=random,seed=3``: load latency of 12 cycles or more, credits returned at once, six or
-       more independent loads in a row
+     - bench ``test=random +seed=3`` (``long_latency_loads``): load latency of 12 cycles or more, credits
+       returned at once, six or more independent loads in a row
    * - R4
      - Multiply throughput was not held by any limit.
      - minor
@@ -51,12 +52,13 @@ Bench runs are named as the signoff bench names them (``test=corners`` and so on
      - One-cycle residue trees behind the bypass mux needed 7.1 ns on IHP against 5.82 ns.
      - serious
      - Two-cycle trees with 16-bit group residues registered in the slices; status at edge 6.
-     - slow-corner timing on both kits; bench checks the status at 6 edges, 7 when held, in every run
+     - slow-corner timing on both kits (run records); the bench checks the status at 6 edges, 7 when
+       held, in every run
    * - R7
      - Set-less-than and shifts crossed the block twice in one cycle on IHP.
      - serious
      - Their results come from a second execute stage; a dependent operation is held one cycle.
-     - slow-corner timing on both kits; bench ``test=hazards``: chains of dependent shifts and SLTs
+     - slow-corner timing on both kits; bench ``test=hazards`` case ``held_chains``
    * - R8
      - The locked cell ceiling is twice the plan.
      - minor
@@ -68,38 +70,40 @@ Bench runs are named as the signoff bench names them (``test=corners`` and so on
        transfer was accepted and lost.
      - serious
      - Every ready and valid output is forced low by its domain's asynchronously asserted reset.
-     - bench ``test=reset_core`` and ``test=reset_ring``: resets asserted between edges with transfers
-       offered
+     - bench ``test=reset_core`` cases ``reset_with_issue_offered`` and ``reset_with_return_offered``,
+       ``test=reset_ring`` case ``ring_reset_mid_access``
    * - R10
      - The ring node abandoned a handshake on core reset, and every later read returned the previous
        access's data.
      - serious
      - The node never abandons a request; the responder is reset by the ring reset only and answers with
        a core-in-reset result.
-     - bench ``test=reset_core``: core reset during a ring access, then an access at once after it
+     - bench ``test=reset_core`` cases ``reset_during_ring_access``, ``reset_in_handshake`` and
+       ``first_cycle_after_reset``
    * - R11
      - A core reset of the slice alone stranded its neighbours' credits and load tags.
      - serious
      - ``rst_n`` resets the whole core clock domain, neighbours included.
-     - bench ``test=reset_core``: issue, LSU and commit models reset with ``rst_n`` in mid-traffic
+     - bench ``test=reset_core`` cases ``reset_with_issue_offered`` and ``traffic_after_resets``
    * - R12
      - A core reset cleared the alarm and syndrome.
      - minor
      - Error capture is reset by the ring reset only.
-     - bench ``test=reset_core``: error, core reset, then ring reads of alarm and syndrome
+     - bench ``test=reset_core`` case ``evidence_after_reset``
    * - R13
      - Injection armed after a core reset hit an initialization write.
      - minor
      - Injection applies only to operation and write-back writes.
-     - bench ``test=inject``: injection armed during initialization hits the first operation
+     - bench ``test=inject`` cases ``armed_in_reset`` and ``armed_after_reset``
    * - R14
      - A fault in the set-less-than comparator's second half wrote a wrong bit whose residue, generated
        from the same bit, agreed with it, so no check saw it.
      - serious
      - Predict the bit from the checked subtraction's carry out and the operand signs, compare it with the
        registered result in C, and store the predicted bit as the residue.
-     - specification (Checks); bench ``test=corners`` and ``test=hazards`` check SLT results and status;
-       the comparator fault itself has no injection point, so it rests on mutants
+     - bench ``test=corners`` case ``compare_corners`` and ``test=hazards`` check results and status;
+       the comparator fault itself has no injection point, so it rests on the mutants of the sign-off
+       run
    * - R15
      - A reset synchronizer that asserts asynchronously drove synchronous resets, so flip-flops cleared at
        two different edges and a false error could reach error capture, which survives the core reset.
@@ -113,7 +117,8 @@ Bench runs are named as the signoff bench names them (``test=corners`` and so on
        write enable.
      - serious
      - The clock gates' test enable is ``scan_en``, so capture uses the functional enables.
-     - RTL (``exu_regfile``); scan shift simulation of the stitched netlist once the chains exist
+     - the floorplan check (``make flow-check``) traces every clock gate's test enable to ``scan_en`` in
+       the placed netlist; a capture test of the stitched netlist is not built yet
    * - R17
      - A shift's result residues formed one cycle too late for the plan's table, which would push its
        status to edge 7 and onto the next operation's completion.
@@ -131,5 +136,5 @@ Bench runs are named as the signoff bench names them (``test=corners`` and so on
      - serious
      - Regenerate from the operand as used and compare with the producer's residue when bypassed; an
        injected register-file write flip is seen only by reads of the stored copy.
-     - bench ``test=inject``: bypassed reader passes, later stored-copy reader fails; ``test=hazards``
-       bypass at distances 1 to 4
+     - bench ``test=inject`` case ``write_injection_readers`` (bypassed reader clean, later stored-copy
+       reader OPERAND); ``test=hazards`` cases ``bypass_distances`` and ``wake_edge_reader``

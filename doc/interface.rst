@@ -160,7 +160,8 @@ value  class       meaning
 4      INTERFACE   the operation read or wrote a register with a load or multiply/divide result
                    outstanding; it was executed as issued
 1      OPERAND     a source register's data does not match its residue
-3      MDU         the product or division check failed
+3      MDU         the product or division check failed, or the data written by the write-back pass
+                   do not match the residue that the unit formed for the result
 2      ALU         a residue, parity or set-less-than check of the ALU or address adder failed
 0      OK          no check failed
 ====== =========== ===================================================================================
@@ -175,7 +176,10 @@ An operation accepted at edge 0 is dispatched at edge 1, or at edge 2 when held 
 stores and illegal operations complete from edge 6 (7 when held): ``cmt_valid`` is high for the one cycle
 from that edge. Loads and multiply/divide operations complete at their write-back pass: a pass that starts
 at edge w raises ``iss_wake_valid`` from edge w and completes from edge w+5. Every write-back pass raises
-``iss_wake_valid``, one with ``rd`` x0 included.
+``iss_wake_valid``, one with ``rd`` x0 included. With the multiply/divide unit idle and the dispatch slot
+free when the result is ready, the pass of a multiply accepted at edge 0 and not held starts at edge
+6 + 64/``MUL_PASS_WIDTH`` (8 at the chosen width of 32), so it completes from edge 11 + 64/``MUL_PASS_WIDTH``
+(13), and the pass of a division starts at edge 73 and completes from edge 78.
 
 An operation accepted at edge a is held for one cycle when the operation dispatched at that same edge a is a
 set-less-than, shift or rotate (SLT, SLTU, SLL, SRL, SRA, ROL, ROR and their W forms) whose destination, not
@@ -189,11 +193,14 @@ its resource and then waits in the operation register as listed below.
 - for the dependent-operation hold
 - while an accepted multiply/divide operation waits in the operation register for the unit
 - while an accepted load or store waits there for a credit, or a load for an outstanding-load table entry
-- for one cycle when a write-back pass is waiting, to leave a bubble for it
+- for one cycle when a write-back pass is waiting, to leave a bubble for it, unless the pass is a
+  multiply/divide result and the operation in the register is a multiply/divide operation dispatched in
+  that cycle, whose slot the pass takes as well
 
 A dependent stream of ADD, SUB, AND, OR, XOR and address operations is accepted at one operation per cycle.
-Back-to-back independent multiplies are accepted every 64/``MUL_PASS_WIDTH`` cycles (4 at the chosen width
-of 16) and complete at the same interval.
+Of back-to-back independent multiplies, the second is accepted at the edge after the first and waits in the
+operation register. From then on one is accepted every 64/``MUL_PASS_WIDTH`` cycles (2 at the chosen width
+of 32), and they complete at the same interval.
 
 The request fields (``lsu_req_*`` other than ``lsu_req_valid``) hold the last request's values while
 ``lsu_req_valid`` is low.
@@ -255,7 +262,8 @@ address name      access content
                          reads as zero
 0x04    SYNDROME  R      first non-OK completion since the syndrome was cleared: [2:0] status class,
                          [8:3] tag, [13:9] ``iss_rd`` as issued (stores too), [19:14] ``iss_op``, [20] ``iss_word``, [21] operand A
-                         check failed, [22] operand B check failed, [23] result check failed
+                         check failed, [22] operand B check failed, [23] result check failed (for a
+                         multiply/divide operation, the unit's check or the write-back comparison)
 0x05    OPERAND   R      [15:0] count of OPERAND completions, saturating at 0xffff
 0x06    ALU       R      [15:0] count of ALU completions
 0x07    MDU       R      [15:0] count of MDU completions
@@ -278,13 +286,18 @@ Where requests meet
 ============================================== ===============================================================
 case                                           outcome
 ============================================== ===============================================================
-write port: ALU result and a write-back        cannot meet: write-back passes use bubbles in the operation
-                                               stream and are written in their own W stage
+write port: ALU result and a write-back        cannot meet: a write-back pass uses a bubble in the operation
+                                               stream or the slot of a multiply/divide operation, which
+                                               writes nothing, and is written in its own W stage
 write port: load return and MDU result both    the MDU result is dispatched first, the load return at the
 waiting                                        next free slot
 write-back waiting, operation register holds   the write-back takes the next edge at which the operation
 a held or waiting operation                    register has no operation that can be dispatched; an ALU
                                                operation is never delayed by it
+multiply/divide result waiting, operation      the result's pass takes the same slot: the operation starts
+register holds a multiply/divide operation     in the unit, the pass is written and completes five edges
+                                               later; a load return waits for the next bubble. The result
+                                               also takes the slot when the operation waits for the unit
 credit pulse at the edge where a load or store the request needs a credit counted before that edge; the
 is dispatched                                  pulse is added at the same edge
 credit pulse with four credits held            ignored
@@ -323,10 +336,11 @@ core reset in progress                          the register ring works; ring ac
                                                 answered with result 1
 core reset released                             internal reset ends at the second ``clk`` edge after
                                                 ``rst_n`` rises; registers x1 to x31 are then written with
-                                                zero, one per cycle, and ``iss_ready`` and
-                                                ``lsu_rsp_ready`` rise after the last one. An operation or
-                                                return offered in the first cycle after the reset waits for
-                                                the ready
+                                                zero, one per cycle at edges 3 to 33, and ``iss_ready`` and
+                                                ``lsu_rsp_ready`` are high from edge 33, so the first
+                                                operation or return is accepted at the 34th edge after
+                                                ``rst_n`` rises. An operation or return offered in the first
+                                                cycle after the reset waits for the ready
 completions gated off by a core reset           a completion whose ``cmt_valid`` falls with ``rst_n`` in the
                                                 two cycles before the internal reset acts can still be
                                                 recorded by the error capture unit

@@ -14,26 +14,28 @@ and the outcome wherever requests meet are given in the interface document (Gera
 Units
 -----
 
-=============== ===========================================================================================
-unit            contents
-=============== ===========================================================================================
+================ ==========================================================================================
+unit             contents
+================ ==========================================================================================
 ``exu_dispatch`` operation register, ``iss_ready`` and ``lsu_rsp_ready``, dispatch select, dependent-operation
-                hold, register-file initialization, pending-register bits, LSU credits
+                 hold, register-file initialization, pending-register bits, LSU credits
 ``exu_regfile``  entries 1 to 31 of 68 flip-flops, one clock gate per entry, two read ports, one write port
 ``exu_operand``  bypass network, operand and store-data flip-flops, operand residues and parities
 ``exu_alu``      adder, logic, shifter and rotator, comparator, 32-bit forms, address generation
-``exu_mdu``      64 x ``MUL_PASS_WIDTH`` multiplier array, 128-bit accumulator, radix-2 divider, their checks
+``exu_mdu``      multiply/divide control, 128-bit accumulator, radix-2 divider, product and division checks
+``exu_mdu_mul``  one pass of the 64 x ``MUL_PASS_WIDTH`` multiplier, radix-4 recoded rows in carry-save form
+``exu_adder``    parallel-prefix adder of any width, for the MDU's carry-propagate adds
 ``exu_residue``  mod-15 generator with an end-around-carry adder tree, any width
 ``exu_checker``  residue and parity prediction, comparison, status encoding
 ``exu_lsu``      request and return registers, outstanding-load table
 ``exu_errcap``   syndrome, counters, injection control, alarm
 ``exu_ring``     ring node on ``ring_clk``, four-phase handshake, responder on ``clk``
-wrappers        ``clock_gate``, ``sync_2ff``, ``reset_sync``; the flow maps ``clock_gate`` to the kit's
-                integrated clock gate
-=============== ===========================================================================================
+wrappers         ``clock_gate``, ``sync_2ff``, ``reset_sync``; the flow maps ``clock_gate`` to the kit's
+                 integrated clock gate
+================ ==========================================================================================
 
 ``MUL_PASS_WIDTH`` in ``exu_pkg`` sets the multiplier: 64/``MUL_PASS_WIDTH`` passes per 64 x 64 product. It
-is 16, chosen at the first synthesis (see the run records), and the same for both kits.
+is 32, chosen at sizing (see the run records), and the same for both kits.
 
 Pipeline
 --------
@@ -65,7 +67,10 @@ Dispatch
 ^^^^^^^^
 
 The operation register holds one operation. At each edge the dispatch slot goes to the operation in the
-register if it can advance, else to a waiting write-back pass, else it stays empty. An operation cannot
+register if it can advance, else to a waiting write-back pass, else it stays empty. A multiply/divide
+operation writes nothing and completes nothing in its own pass, so a waiting multiply/divide result also
+takes the slot of a multiply/divide operation. The operation goes on to the unit, and the result is
+written and completed as the pass of that slot. A load return never shares a slot. An operation cannot
 advance while:
 
 - it is held one cycle behind a set-less-than, shift or rotate whose result it reads (below)
@@ -75,7 +80,9 @@ advance while:
 ``iss_ready`` is registered. It is computed from the issue inputs and the state of the slice at the edge
 before it applies, and it is high only if the operation register can take an operation at the next edge.
 When a write-back pass waits, ``iss_ready`` is low for one cycle so that the register is empty at the
-following edge and the pass takes the slot. An ALU operation is therefore never delayed by a write-back.
+following edge and the pass takes the slot. It stays high when the waiting pass is a multiply/divide result
+and the operation in the register is a multiply/divide operation that is dispatched in that cycle, because
+the pass joins it. An ALU operation is therefore never delayed by a write-back.
 
 Bypass
 ^^^^^^
@@ -96,11 +103,15 @@ Write-back passes
 ^^^^^^^^^^^^^^^^^
 
 Loads and multiply/divide operations complete at their write-back pass. A load return, held in the return
-register, or a multiply/divide result waits for a free dispatch slot. The pass is dispatched like an
-operation and goes through E1, E2, W and C, so it is bypassed, written and completed like one: its data
-are written with a residue generated from them, and it completes five edges after its dispatch with the
-status of its operation. ``iss_wake_valid`` is high for the cycle after the dispatch edge. When a load
-return and a multiply/divide result both wait, the multiply/divide result goes first.
+register, or a multiply/divide result waits for a free dispatch slot, or a multiply/divide result for the
+slot of a multiply/divide operation. The pass is dispatched like an operation and goes through E1, E2, W
+and C, so it is bypassed, written and completed like one, and it completes five edges after its dispatch
+with the status of its operation. Its data travel in the store-data flip-flops and enter the E1 result
+register, which leaves the operand flip-flops to an operation in the same slot. Load data are written with
+a residue generated from them. A multiply/divide result is written with the residue that the unit formed
+from its checked group residues (see Checks), and in C the residue regenerated from the data written is
+compared with it. ``iss_wake_valid`` is high for the cycle after the dispatch edge. When a load return and
+a multiply/divide result both wait, the multiply/divide result goes first.
 
 Pending registers
 ^^^^^^^^^^^^^^^^^
@@ -124,11 +135,27 @@ Multiply and divide
 ^^^^^^^^^^^^^^^^^^^
 
 The multiply/divide unit takes its operands, after the bypass, at the end of E1 and their residues one
-cycle later. A multiply makes 64/``MUL_PASS_WIDTH`` passes through the 64 x ``MUL_PASS_WIDTH`` array,
-keeping the accumulator in carry-save form, then adds the 128-bit product, checks it and waits for its
-write-back pass. A new multiply can start every 64/``MUL_PASS_WIDTH`` cycles while the previous one is
-checked and written. Division is radix-2, one quotient bit per cycle, 64 iterations for every form. Only
-one division is in progress at a time, and a multiply waits for it.
+cycle later. A multiply makes 64/``MUL_PASS_WIDTH`` radix-4 recoded passes through the 64 x
+``MUL_PASS_WIDTH`` array, keeping the accumulator in carry-save form and adding the low bits of each pass
+one pass later, then adds the 128-bit product, checks it and waits for its write-back pass. A new multiply
+can start every 64/``MUL_PASS_WIDTH`` cycles while the previous one is checked and written. Division is
+radix-2, one quotient bit per cycle, 64 iterations for every form, and the remainder is checked to be
+smaller than the divisor in magnitude. Only one division is in progress at a time, and a multiply waits for
+it. The issue-pass status of up to eight multiply/divide operations is kept from dispatch to their
+write-back passes.
+
+With the unit idle and the dispatch slot free when the result is ready, the write-back pass starts at the
+edge below, counted from the acceptance at edge 0 of an operation that is not held. The unit loads the
+operands at edge 2.
+
+=========== ================================ ================================
+operation   write-back pass starts at edge   completes from edge
+=========== ================================ ================================
+multiply    6 + 64/``MUL_PASS_WIDTH``        11 + 64/``MUL_PASS_WIDTH``
+divide      73                               78
+=========== ================================ ================================
+
+At the chosen width of 32 a multiply's pass starts at edge 8 and it completes from edge 13.
 
 Register-file initialization
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -162,26 +189,26 @@ Equations
 A and B are the operands as used (after the bypass and the immediate), co the carry out of bit 63 of the
 adder, co32 the carry out of bit 31. Low-word residues ``|X|32`` are those of bits 31:0.
 
-============================ ================================================== =================
-operation                    prediction, modulo 15                              stored residue
-============================ ================================================== =================
-ADD, address                 ``|A| + |B| - co``                                 predicted
-SUB                          ``|A| - |B| + 1 - co`` (A + not B + 1)             predicted
-ADDW, SUBW                   the same on ``|A|32``, ``|B|32`` with co32          predicted
-SLL, SRL, SRA, ROL, ROR      ``2^k (|A| - |S|) + |F|``                          predicted
-the same, W forms            ``2^k (|A|32 - |S|) + |F|`` on the low word         predicted
-SLT, SLTU                    subtraction check as SUB on the difference; result predicted bit
-                             bit predicted as ``not co`` (SLTU) or ``sA`` when
-                             the signs differ, else ``not co`` (SLT)
-AND, OR, XOR                 parity: P(A^B) = P(A)^P(B),                        generated
+============================ ==================================================== =================
+operation                    prediction, modulo 15                                stored residue
+============================ ==================================================== =================
+ADD, address                 ``|A| + |B| - co``                                   predicted
+SUB                          ``|A| - |B| + 1 - co`` (A + not B + 1)               predicted
+ADDW, SUBW                   the same on ``|A|32``, ``|B|32`` with co32           predicted
+SLL, SRL, SRA, ROL, ROR      ``2^k (|A| - |S|) + |F|``                            predicted
+the same, W forms            ``2^k (|A|32 - |S|) + |F|`` on the low word          predicted
+SLT, SLTU                    subtraction check as SUB on the difference;          predicted bit
+                             result bit predicted as ``not co`` (SLTU) or
+                             ``sA`` when the signs differ, else ``not co`` (SLT)
+AND, OR, XOR                 parity: P(A^B) = P(A)^P(B),                          generated
                              P(A|B) = P(A)^P(B)^P(A&B),
                              P(A&B) = P(A)^P(B)^P(A|B)
-multiply                     ``|Phi| + |Plo| - sP`` against                     generated
+multiply                     ``|Phi| + |Plo| - sP`` against                       the unit's
                              ``(|A| - sA)(|B| - sB)``
-divide, remainder            ``|N| - sN`` against                              generated
+divide, remainder            ``|N| - sN`` against                                 the unit's
                              ``(|D| - sD)(|Q| - sQ) + (|R| - sR) - ovf``
-load data                    none                                               generated
-============================ ================================================== =================
+load data                    none                                                 generated
+============================ ==================================================== =================
 
 Shifts and rotates: k is the shift amount for left moves and 64 minus it for right moves (32 minus it for
 the W forms), S is the pattern of the bits shifted out, left in their original places, and F is the fill in
@@ -203,7 +230,17 @@ plus 2^128, which is 1 modulo 15. W forms use the low-word operand residues.
 
 Divide and remainder: N dividend, D divisor, Q and R quotient and remainder as the divider formed them, s
 the signs for signed forms, ovf 1 only for signed overflow (the most negative dividend divided by -1, a
-2^64 or 2^32 term). Division by zero (Q all ones, R = N) satisfies the equation unchanged.
+2^64 or 2^32 term). Division by zero (Q all ones, R = N) satisfies the equation unchanged. A quotient bit
+lost in a step leaves the equation true with a remainder that is too large, so the remainder is also
+checked, by an adder of its own, to be smaller than the divisor in magnitude (except for division by
+zero).
+
+Multiply/divide results: the unit checks the 32-bit group residues of the full product, or of quotient and
+remainder, and adds up the groups of the selected double word or word into the result residue, apart from
+the selection of the result data. That residue is stored with the result. The write-back pass regenerates
+the residue of the data it writes and compares the two in C, so a fault in the selection, the sign
+extension of a W form or the pass itself is reported as MDU, and a later reader of the register also fails
+its operand check.
 
 Operand check
 ^^^^^^^^^^^^^
@@ -219,8 +256,8 @@ Status
 
 Each operation's checks are combined in C into one status class, with the priority ILLEGAL, INTERFACE,
 OPERAND, MDU, ALU. A load's completion carries the status of its issue pass (interface, operand and
-address checks). A multiply/divide completion carries its issue pass's interface and operand status and the
-unit's own check.
+address checks). A multiply/divide completion carries its issue pass's interface and operand status, the
+unit's own checks and the write-back comparison.
 
 Injection
 ^^^^^^^^^
@@ -238,7 +275,8 @@ write           never an initialization write) is stored flipped; the next read 
 predicted       the predicted residue of the next ADD, SUB, shift, rotate, set-less-than, ALU W form, load
 residue         or store is flipped, in the comparison (ALU status) and wherever it is stored or sent
                 (register file, ``lsu_req_addr_res``, the residue bypassed to later readers); a set-less-than
-                then stores its predicted bit flipped. Logic and multiply/divide operations leave it armed
+                then stores its predicted bit flipped. Logic and multiply/divide operations and the
+                write-back passes leave it armed
 load residue    the residue generated for the next load write-back pass (x0 included, where the flip is
                 lost) is flipped as it is formed, so every later reader fails its operand check, bypassed or
                 not

@@ -120,6 +120,7 @@ module exu (
   logic [4:0]  mdu_result_rd;
   logic [5:0]  mdu_result_tag;
   logic        mdu_result_error;
+  logic [3:0]  mdu_result_residue;
   logic        mdu_result_take;
   logic [4:0]  read_addr_a;
   logic [4:0]  read_addr_b;
@@ -153,10 +154,11 @@ module exu (
   logic        e1_word;
   logic        e1_wb;
   logic        e1_mdu;
-  logic [4:0]  e1_rd;
-  logic [5:0]  e1_tag;
+  logic [4:0]  e1_mdu_rd;
+  logic [5:0]  e1_mdu_tag;
   logic [63:0] a_used;
   logic [63:0] b_used;
+  logic [63:0] pass_data;
   logic [63:0] e1_result;
   logic        e1_carry;
   logic        e1_carry_low;
@@ -183,6 +185,7 @@ module exu (
   logic        w_load;
   logic        w_store;
   logic [5:0]  w_tag;
+  logic [3:0]  w_wb_residue;
   logic [3:0]  w_residue_a;
   logic [3:0]  w_residue_a_low;
   logic [3:0]  w_residue_b;
@@ -280,6 +283,7 @@ module exu (
     .mdu_result_rd      (mdu_result_rd),
     .mdu_result_tag     (mdu_result_tag),
     .mdu_result_error   (mdu_result_error),
+    .mdu_result_residue (mdu_result_residue),
     .mdu_result_take    (mdu_result_take),
     .read_addr_a        (read_addr_a),
     .read_addr_b        (read_addr_b),
@@ -305,8 +309,8 @@ module exu (
     .e1_word            (e1_word),
     .e1_wb              (e1_wb),
     .e1_mdu             (e1_mdu),
-    .e1_rd              (e1_rd),
-    .e1_tag             (e1_tag),
+    .e1_mdu_rd          (e1_mdu_rd),
+    .e1_mdu_tag         (e1_mdu_tag),
     .e2_valid           (e2_valid),
     .e2_op              (e2_op),
     .e2_wb              (e2_wb),
@@ -323,6 +327,7 @@ module exu (
     .w_load             (w_load),
     .w_store            (w_store),
     .w_tag              (w_tag),
+    .w_wb_residue       (w_wb_residue),
     .c_valid            (c_valid),
     .c_op               (c_op),
     .c_word             (c_word),
@@ -383,6 +388,7 @@ module exu (
     .e2_result        (e2_result),
     .a_used           (a_used),
     .b_used           (b_used),
+    .pass_data        (pass_data),
     .residue_a        (residue_a),
     .residue_a_low    (residue_a_low),
     .residue_b        (residue_b),
@@ -411,6 +417,7 @@ module exu (
     .e1_valid     (e1_valid),
     .a_used       (a_used),
     .b_used       (b_used),
+    .pass_data    (pass_data),
     .e1_result    (e1_result),
     .e1_carry     (e1_carry),
     .e1_carry_low (e1_carry_low),
@@ -450,6 +457,7 @@ module exu (
     .w_residue_imm       (w_residue_imm),
     .w_fail_a            (w_fail_a),
     .w_fail_b            (w_fail_b),
+    .w_wb_residue        (w_wb_residue),
     .e2_result           (e2_result),
     .pipe_residue        (pipe_residue),
     .write_residue       (write_residue),
@@ -493,8 +501,8 @@ module exu (
     .start_valid  (e1_mdu),
     .start_func   (e1_op[2:0]),
     .start_word   (e1_word),
-    .start_rd     (e1_rd),
-    .start_tag    (e1_tag),
+    .start_rd     (e1_mdu_rd),
+    .start_tag    (e1_mdu_tag),
     .start_a      (a_used),
     .start_b      (b_used),
     .res_a        (residue_a),
@@ -505,6 +513,7 @@ module exu (
     .ready_next   (mdu_ready_next),
     .result_valid (mdu_result_valid),
     .result_data  (mdu_result_data),
+    .result_residue (mdu_result_residue),
     .result_rd    (mdu_result_rd),
     .result_tag   (mdu_result_tag),
     .result_error (mdu_result_error),

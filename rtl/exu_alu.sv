@@ -11,6 +11,7 @@ module exu_alu (
   input  logic        e1_valid,
   input  logic [63:0] a_used,
   input  logic [63:0] b_used,
+  input  logic [63:0] pass_data,
   output logic [63:0] e1_result,
   output logic        e1_carry,
   output logic        e1_carry_low,
@@ -44,6 +45,7 @@ module exu_alu (
   logic xor_q;
   logic or_q;
   logic and_q;
+  logic pass_q;
   logic rotate_q;
   logic word_q;
   logic right_q;
@@ -60,8 +62,9 @@ module exu_alu (
       word_sum_q <= d_sum && d_word;
       invert_q <= d_sub || d_compare;
       xor_q <= d_alu && (d_op == OP_XOR);
-      or_q <= d_wb || (d_alu && (d_op == OP_OR));
+      or_q <= d_alu && (d_op == OP_OR);
       and_q <= d_alu && (d_op == OP_AND);
+      pass_q <= d_wb;
       rotate_q <= d_shift;
       word_q <= d_word;
       right_q <= (d_op == OP_SRL) || (d_op == OP_SRA) || (d_op == OP_ROR);
@@ -140,12 +143,14 @@ module exu_alu (
     assign byte_equal[index] = compare_a[8*index +: 8] == compare_b[8*index +: 8];
   end
 
-  // first result
+  // first result; a write-back pass puts its data here
   logic [63:0] result;
+  logic [63:0] pass_result;
   logic [63:0] e1_result_q;
 
-  assign result[31:0] = ({32{sum_low_q}} & sum[31:0]) | logic_result[31:0] | ({32{rotate_q}} & coarse[31:0]);
-  assign result[63:32] = ({32{sum_q}} & sum[63:32]) | {32{word_sum_q && sum[31]}} | logic_result[63:32] | ({32{rotate_q}} & coarse[63:32]);
+  assign pass_result = {64{pass_q}} & pass_data;
+  assign result[31:0] = ({32{sum_low_q}} & sum[31:0]) | logic_result[31:0] | ({32{rotate_q}} & coarse[31:0]) | pass_result[31:0];
+  assign result[63:32] = ({32{sum_q}} & sum[63:32]) | {32{word_sum_q && sum[31]}} | logic_result[63:32] | ({32{rotate_q}} & coarse[63:32]) | pass_result[63:32];
 
   always_ff @(posedge clk) begin
     if (e1_valid) begin

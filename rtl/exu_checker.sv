@@ -36,6 +36,7 @@ module exu_checker (
   input  logic [3:0]  w_residue_imm,
   input  logic        w_fail_a,
   input  logic        w_fail_b,
+  input  logic [3:0]  w_wb_residue,
   input  logic [63:0] e2_result,
   output logic [3:0]  pipe_residue,
   output logic [3:0]  write_residue,
@@ -333,14 +334,19 @@ module exu_checker (
   assign early_flip = (inject_fire_predict && !(w_shift || w_compare)) ? inject_mask : 4'd0;
   assign late_flip = (inject_fire_predict && (w_shift || w_compare)) ? inject_mask : 4'd0;
 
-  // residue written with the result
+  // residue written with the result; a multiply/divide result keeps the unit's residue
+  logic       w_mdu_pass;
   logic [3:0] base_residue;
+
+  assign w_mdu_pass = w_wb && w_wb_mdu;
 
   always_comb begin
     if (w_add || w_sub) begin
       base_residue = adder_predicted;
     end else if (w_shift || w_compare) begin
       base_residue = late_predicted;
+    end else if (w_mdu_pass) begin
+      base_residue = w_wb_residue;
     end else begin
       base_residue = generated;
     end
@@ -351,7 +357,7 @@ module exu_checker (
   assign write_residue = base_residue ^ (flip_store ? inject_mask : 4'd0);
   assign address_residue = adder_predicted ^ early_flip;
 
-  // group residues of the second result
+  // group residues of the second result, which is the data written
   logic [15:0] e2_group;
 
   for (genvar group = 0; group < 4; group++) begin : g_w_group
@@ -391,10 +397,11 @@ module exu_checker (
     end
   end
 
+  // the late comparator also checks a multiply/divide result's data against the unit's residue
   always_ff @(posedge clk) begin
     c_early_q <= adder_predicted ^ early_flip;
     c_generated_q <= generated;
-    c_late_q <= late_predicted ^ late_flip;
+    c_late_q <= w_mdu_pass ? w_wb_residue : (late_predicted ^ late_flip);
     c_parity_predicted_q <= parity_predicted;
     c_parity_generated_q <= generated_parity;
     c_e2_group_q <= e2_group;
@@ -408,14 +415,16 @@ module exu_checker (
     .residue_raw ()
   );
 
+  logic late_mismatch;
   logic result_fail;
 
-  assign result_fail = (c_check_early_q && (c_early_q != c_generated_q)) || (c_check_late_q && (c_late_q != late_generated)) || (c_check_parity_q && (c_parity_predicted_q != c_parity_generated_q));
+  assign late_mismatch = (c_late_q != late_generated);
+  assign result_fail = (c_check_early_q && (c_early_q != c_generated_q)) || (c_check_late_q && late_mismatch) || (c_check_parity_q && (c_parity_predicted_q != c_parity_generated_q));
 
   // issue-pass status of multiply and divide operations, kept until their write-back
-  logic [6:0] fifo_entry_q [4];
-  logic [1:0] fifo_head_q;
-  logic [1:0] fifo_tail_q;
+  logic [6:0] fifo_entry_q [8];
+  logic [2:0] fifo_head_q;
+  logic [2:0] fifo_tail_q;
   logic       fifo_push;
   logic       fifo_pop;
   logic [6:0] fifo_head;
@@ -426,14 +435,14 @@ module exu_checker (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fifo_head_q <= 2'd0;
-      fifo_tail_q <= 2'd0;
+      fifo_head_q <= 3'd0;
+      fifo_tail_q <= 3'd0;
     end else begin
       if (fifo_push) begin
-        fifo_tail_q <= fifo_tail_q + 2'd1;
+        fifo_tail_q <= fifo_tail_q + 3'd1;
       end
       if (fifo_pop) begin
-        fifo_head_q <= fifo_head_q + 2'd1;
+        fifo_head_q <= fifo_head_q + 3'd1;
       end
     end
   end
@@ -461,7 +470,7 @@ module exu_checker (
   assign fail_a = mdu_done ? fifo_head[1] : (load_done ? c_flags[1] : c_fail_a_q);
   assign fail_b = mdu_done ? fifo_head[2] : (load_done ? c_flags[2] : c_fail_b_q);
   assign alu_flag = load_done ? c_flags[3] : (!mdu_done && result_fail);
-  assign mdu_flag = mdu_done && c_error;
+  assign mdu_flag = mdu_done && (c_error || late_mismatch);
   assign done_op = mdu_done ? {GROUP_MDU, 1'b0, fifo_head[6:4]} : c_op;
   assign done_word = mdu_done ? fifo_head[3] : c_word;
 
@@ -498,7 +507,9 @@ module exu_checker (
   logic       status_word_q;
   logic [2:0] status_checks_q;
 
-  assign complete = c_valid && !c_load && !c_mdu;
+  // the issue pass of a load or multiply/divide operation completes nothing, a write-back
+  // pass in its slot does
+  assign complete = c_valid && (c_wb || (!c_load && !c_mdu));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -41,6 +41,7 @@ module exu_dispatch (
   input  logic [4:0]  mdu_result_rd,
   input  logic [5:0]  mdu_result_tag,
   input  logic        mdu_result_error,
+  input  logic [3:0]  mdu_result_residue,
   output logic        mdu_result_take,
 
   // register file
@@ -72,8 +73,8 @@ module exu_dispatch (
   output logic        e1_word,
   output logic        e1_wb,
   output logic        e1_mdu,
-  output logic [4:0]  e1_rd,
-  output logic [5:0]  e1_tag,
+  output logic [4:0]  e1_mdu_rd,
+  output logic [5:0]  e1_mdu_tag,
 
   // second execute stage
   output logic        e2_valid,
@@ -94,6 +95,7 @@ module exu_dispatch (
   output logic        w_load,
   output logic        w_store,
   output logic [5:0]  w_tag,
+  output logic [3:0]  w_wb_residue,
 
   // check stage
   output logic        c_valid,
@@ -115,7 +117,7 @@ module exu_dispatch (
   import exu_pkg::*;
 
   localparam logic [2:0] CREDITS = 3'd4;
-  localparam logic [2:0] MDU_SLOTS = 3'd4;
+  localparam logic [3:0] MDU_SLOTS = 4'd8;
 
   // decode of the offered operation
   logic in_legal;
@@ -210,6 +212,7 @@ module exu_dispatch (
   end
 
   // stage registers
+  logic [4:0] e1_rd;
   logic       e1_late_q;
   logic       e1_writes_q;
   logic       e1_mdu_q;
@@ -219,7 +222,7 @@ module exu_dispatch (
 
   // resources
   logic [2:0] credits_q;
-  logic [2:0] mdu_count_q;
+  logic [3:0] mdu_count_q;
   logic       init_busy_q;
   logic [4:0] init_index_q;
 
@@ -228,6 +231,8 @@ module exu_dispatch (
   logic mdu_block;
   logic mem_block;
   logic load_block;
+  logic op_free;
+  logic slot_closed;
   logic dispatch_wb;
   logic mdu_pop;
 
@@ -235,10 +240,16 @@ module exu_dispatch (
   assign mdu_block = op_mdu_q && !(mdu_ready && !e1_mdu_q && (mdu_count_q != MDU_SLOTS));
   assign mem_block = op_mem_q && (credits_q == 3'd0);
   assign load_block = op_load_q && table_full;
-  assign dispatch_op = op_valid_q && !init_busy_q && !hold && !mdu_block && !mem_block && !load_block;
-  assign dispatch_wb = !dispatch_op && !init_busy_q && (mdu_result_valid || return_valid);
-  assign mdu_result_take = dispatch_wb && mdu_result_valid;
-  assign return_take = dispatch_wb && !mdu_result_valid;
+  assign op_free = op_valid_q && !init_busy_q && !hold && !mem_block && !load_block;
+  assign dispatch_op = op_free && !mdu_block;
+
+  // A multiply/divide result also takes the slot of a multiply/divide operation, which writes
+  // nothing and completes nothing in its own pass. The take is decided without the unit's
+  // ready, so that no path runs from the unit's state through dispatch back into the unit.
+  assign slot_closed = op_free && !op_mdu_q;
+  assign mdu_result_take = !init_busy_q && mdu_result_valid && !slot_closed;
+  assign return_take = !init_busy_q && return_valid && !mdu_result_valid && !dispatch_op;
+  assign dispatch_wb = mdu_result_take || return_take;
   assign load_alloc = dispatch_op && op_load_q;
   assign mdu_pop = c_valid && c_wb && c_wb_mdu;
 
@@ -261,13 +272,13 @@ module exu_dispatch (
 
   // multiply and divide operations between dispatch and completion, at most
   // the depth of the checker's status queue
-  logic [2:0] mdu_count_next;
+  logic [3:0] mdu_count_next;
 
-  assign mdu_count_next = mdu_count_q + {2'd0, dispatch_op && op_mdu_q} - {2'd0, mdu_pop};
+  assign mdu_count_next = mdu_count_q + {3'd0, dispatch_op && op_mdu_q} - {3'd0, mdu_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mdu_count_q <= 3'd0;
+      mdu_count_q <= 4'd0;
     end else begin
       mdu_count_q <= mdu_count_next;
     end
@@ -299,6 +310,7 @@ module exu_dispatch (
   logic       next_hold;
   logic       next_mdu_ready;
   logic       next_advance;
+  logic       next_mdu_wait;
   logic       next_wb_wait;
   logic       ready_next;
 
@@ -307,9 +319,12 @@ module exu_dispatch (
   assign next_mem = accept ? in_mem : op_mem_q;
   assign next_load = accept ? in_load : op_load_q;
   assign next_hold = accept && dispatch_op && op_late_q && ((in_legal && (iss_rs1 == op_rd_q)) || (in_reads_b && (iss_rs2 == op_rd_q)));
-  assign next_mdu_ready = mdu_ready_next && !(dispatch_op && op_mdu_q) && !e1_mdu_q && (mdu_count_next != MDU_SLOTS);
+  assign next_mdu_ready = mdu_ready_next && !(dispatch_op && op_mdu_q) && (mdu_count_next != MDU_SLOTS);
   assign next_advance = !next_hold && !(next_mdu && !next_mdu_ready) && !(next_mem && (credits_next == 3'd0)) && !(next_load && table_full_next);
-  assign next_wb_wait = (mdu_result_valid && !mdu_result_take) || return_valid_next;
+  assign next_mdu_wait = mdu_result_valid && !mdu_result_take;
+
+  // a waiting result leaves with a multiply/divide operation, a load return needs a bubble
+  assign next_wb_wait = return_valid_next || (next_mdu_wait && !next_mdu);
   assign ready_next = !init_busy_next && (!next_valid || (next_advance && !next_wb_wait));
 
   always_ff @(posedge clk) begin
@@ -377,24 +392,26 @@ module exu_dispatch (
   logic d_reads_b;
   logic d_breach;
 
+  // operation fields come from the operation when one is dispatched; destination and tag,
+  // which the write and the completion use, from the pass when one is dispatched
   assign d_valid = dispatch_op || dispatch_wb;
   assign d_wb = dispatch_wb;
   assign d_wb_mdu = mdu_result_take;
-  assign d_op = dispatch_wb ? (mdu_result_take ? {GROUP_MDU, 4'd0} : return_op) : op_code_q;
-  assign d_word = !dispatch_wb && op_word_q;
+  assign d_op = dispatch_op ? op_code_q : (mdu_result_take ? {GROUP_MDU, 4'd0} : return_op);
+  assign d_word = dispatch_op && op_word_q;
   assign d_imm = op_imm_q;
   assign d_b_imm = op_b_imm_q;
-  assign d_store = !dispatch_wb && op_store_q;
+  assign d_store = dispatch_op && op_store_q;
   assign d_rd = dispatch_wb ? wb_rd : op_rd_q;
   assign d_tag = dispatch_wb ? (mdu_result_take ? mdu_result_tag : return_tag) : op_tag_q;
-  assign d_illegal = !dispatch_wb && op_illegal_q;
-  assign d_mdu = !dispatch_wb && op_mdu_q;
-  assign d_load = !dispatch_wb && op_load_q;
-  assign d_late = !dispatch_wb && op_late_q;
+  assign d_illegal = dispatch_op && op_illegal_q;
+  assign d_mdu = dispatch_op && op_mdu_q;
+  assign d_load = dispatch_op && op_load_q;
+  assign d_late = dispatch_op && op_late_q;
   assign d_writes = dispatch_wb ? (wb_rd != 5'd0) : (op_writes_q && !op_load_q && !op_mdu_q);
-  assign d_reads_a = !dispatch_wb && !op_illegal_q;
-  assign d_reads_b = !dispatch_wb && op_reads_b_q;
-  assign d_breach = !dispatch_wb && (op_breach_q || breach_now);
+  assign d_reads_a = dispatch_op && !op_illegal_q;
+  assign d_reads_b = dispatch_op && op_reads_b_q;
+  assign d_breach = dispatch_op && (op_breach_q || breach_now);
 
   // bypass compares, nearest producer first
   assign d_a_e1 = e1_valid && e1_writes_q && (e1_rd == op_rs1_q);
@@ -403,6 +420,7 @@ module exu_dispatch (
   assign d_b_e2 = e2_valid && e2_writes_q && (e2_rd_q == op_rs2_q);
 
   // first execute stage
+  logic [5:0] e1_tag;
   logic       e1_illegal_q;
   logic       e1_store_q;
   logic       e1_wb_mdu_q;
@@ -413,6 +431,7 @@ module exu_dispatch (
   logic [1:0] e1_index_q;
   logic [3:0] e1_flags_q;
   logic       e1_error_q;
+  logic [3:0] e1_residue_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -441,6 +460,15 @@ module exu_dispatch (
       e1_index_q <= table_index;
       e1_flags_q <= return_flags;
       e1_error_q <= mdu_result_error;
+      e1_residue_q <= mdu_result_residue;
+    end
+  end
+
+  // destination and tag of a multiply/divide operation, for the unit's start
+  always_ff @(posedge clk) begin
+    if (d_mdu) begin
+      e1_mdu_rd <= op_rd_q;
+      e1_mdu_tag <= op_tag_q;
     end
   end
 
@@ -468,6 +496,7 @@ module exu_dispatch (
   logic [1:0] e2_index_q;
   logic [3:0] e2_flags_q;
   logic       e2_error_q;
+  logic [3:0] e2_residue_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -496,6 +525,7 @@ module exu_dispatch (
       e2_index_q <= e1_index_q;
       e2_flags_q <= e1_flags_q;
       e2_error_q <= e1_error_q;
+      e2_residue_q <= e1_residue_q;
     end
   end
 
@@ -533,6 +563,7 @@ module exu_dispatch (
       w_index_q <= e2_index_q;
       w_flags_q <= e2_flags_q;
       w_error_q <= e2_error_q;
+      w_wb_residue <= e2_residue_q;
     end
   end
 

@@ -24,6 +24,7 @@ module exu_mdu (
   // write-back
   output logic        result_valid,
   output logic [63:0] result_data,
+  output logic [3:0]  result_residue,
   output logic [4:0]  result_rd,
   output logic [5:0]  result_tag,
   output logic        result_error,
@@ -32,16 +33,19 @@ module exu_mdu (
 
   localparam int PASS_WIDTH = exu_pkg::MUL_PASS_WIDTH;
   localparam int PASSES = 64 / PASS_WIDTH;
-  localparam int ACC = 66;
+  localparam int DIGITS = PASS_WIDTH / 2;
+  localparam int ACC = 67;
   localparam int SPAN = ACC + PASS_WIDTH;
   localparam logic [6:0] LAST_PASS = 7'(PASSES - 1);
-  localparam logic [6:0] LAST_STEP = 7'd64;
+  localparam logic [6:0] LAST_STEP = 7'd65;
 
   // start decode, W forms take operands extended from bit 31
   logic        start_mulw;
   logic        start_divide_signed;
   logic        start_a_signed;
   logic        start_b_signed;
+  logic        start_high;
+  logic [3:0]  start_pick;
   logic [63:0] load_a;
   logic [63:0] load_b;
 
@@ -49,24 +53,31 @@ module exu_mdu (
   assign start_divide_signed = (start_func == exu_pkg::MDU_DIV) || (start_func == exu_pkg::MDU_REM);
   assign start_b_signed = (start_func == exu_pkg::MDU_MULH) || start_mulw || start_divide_signed;
   assign start_a_signed = start_b_signed || (start_func == exu_pkg::MDU_MULHSU);
+  assign start_high = (start_func != exu_pkg::MDU_MUL) && (start_func != exu_pkg::MDU_DIV) && (start_func != exu_pkg::MDU_DIVU);
+
+  // residue pick, one-hot: high double word, high word, low double word, low word. It is
+  // carried apart from the function code, so that a fault in either shows at write-back.
+  assign start_pick = {start_high && !start_word, start_high && start_word, !start_high && !start_word, !start_high && start_word};
+
   assign load_a = start_word ? {{32{start_a_signed && start_a[31]}}, start_a[31:0]} : start_a;
   assign load_b = start_word ? {{32{start_b_signed && start_b[31]}}, start_b[31:0]} : start_b;
 
   // operation stage
   logic        op_busy;
   logic [6:0]  op_count;
+  logic        op_first;
   logic [2:0]  op_func;
   logic        op_word;
   logic [4:0]  op_rd;
   logic [5:0]  op_tag;
   logic        op_a_signed;
   logic        op_b_signed;
+  logic [3:0]  op_pick;
   logic [63:0] operand_a;
   logic [63:0] operand_b;
 
   logic        op_divide;
   logic [6:0]  last_count;
-  logic        op_first;
   logic        op_last;
   logic        op_advance;
   logic        op_complete;
@@ -77,7 +88,6 @@ module exu_mdu (
 
   assign op_divide = op_func[2];
   assign last_count = op_divide ? LAST_STEP : LAST_PASS;
-  assign op_first = (op_count == 7'd0);
   assign op_last = (op_count == last_count);
 
   // the first cycle of an operation overwrites the accumulator
@@ -85,7 +95,7 @@ module exu_mdu (
   assign op_complete = op_advance && op_last;
   assign mul_pass = op_advance && !op_divide;
   assign div_prep = op_advance && op_divide && op_first;
-  assign div_step = op_advance && op_divide && !op_first;
+  assign div_step = op_advance && op_divide && !op_first && !op_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -97,17 +107,21 @@ module exu_mdu (
     end
   end
 
+  // op_first is a flip-flop of its own because it selects the accumulator input of every pass
   always_ff @(posedge clk) begin
     if (start_valid) begin
       op_count <= 7'd0;
+      op_first <= 1'b1;
       op_func <= start_func;
       op_word <= start_word;
       op_rd <= start_rd;
       op_tag <= start_tag;
       op_a_signed <= start_a_signed;
       op_b_signed <= start_b_signed;
+      op_pick <= start_pick;
     end else if (op_advance && !op_last) begin
       op_count <= op_count + 7'd1;
+      op_first <= 1'b0;
     end
   end
 
@@ -154,29 +168,76 @@ module exu_mdu (
     end
   end
 
+  // radix-4 digits of the next pass, digit i from multiplier bits 2i+2, 2i+1 and 2i of the
+  // window. Bit 0 of the multiplier is left out of the first window and added as a row of its
+  // own, so the top digit reaches bit 64, the sign of a signed multiplier or zero.
+  logic                  multiplier_sign;
+  logic                  multiplier_low;
+  logic [64:0]           multiplier;
+  logic [PASS_WIDTH:0]   window;
+  logic [DIGITS-1:0]     window_one;
+  logic [DIGITS-1:0]     window_two;
+  logic [DIGITS-1:0]     window_negative;
+  logic [DIGITS-1:0]     select_one;
+  logic [DIGITS-1:0]     select_two;
+  logic [DIGITS-1:0]     select_negative;
+
+  assign multiplier = {multiplier_sign, operand_b};
+  assign window = start_valid ? {load_b[PASS_WIDTH:1], 1'b0} : multiplier[2*PASS_WIDTH:PASS_WIDTH];
+
+  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+    logic high;
+    logic middle;
+    logic low_bit;
+
+    assign high = window[2*digit+2];
+    assign middle = window[2*digit+1];
+    assign low_bit = window[2*digit];
+    assign window_one[digit] = middle ^ low_bit;
+    assign window_two[digit] = high ? !(middle || low_bit) : (middle && low_bit);
+    assign window_negative[digit] = high && !(middle && low_bit);
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_valid || mul_pass) begin
+      select_one <= window_one;
+      select_two <= window_two;
+      select_negative <= window_negative;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_valid) begin
+      multiplier_sign <= start_b_signed && load_b[63];
+      multiplier_low <= load_b[0];
+    end
+  end
+
   // multiplier pass
   logic [ACC-1:0]        accumulator_sum;
   logic [ACC-1:0]        accumulator_carry;
-  logic                  pass_carry;
+  logic [PASS_WIDTH-1:0] pending_sum;
+  logic [PASS_WIDTH-1:0] pending_carry;
+  logic                  chain;
   logic [63:0]           low;
 
-  logic [ACC-1:0]        pass_constant;
+  logic                  multiplicand_top;
+  logic                  first_sign;
+  logic [ACC-1:0]        first_row;
   logic [ACC-1:0]        pass_sum_in;
   logic [ACC-1:0]        pass_carry_in;
-  logic                  multiplicand_top;
-  logic                  negate_top_row;
   logic [SPAN-1:0]       mul_sum;
   logic [SPAN-1:0]       mul_carry;
-  logic [PASS_WIDTH-1:0] pass_low;
-  logic                  pass_carry_out;
+  logic [PASS_WIDTH-1:0] resolved;
+  logic                  resolved_carry;
 
-  // each row is kept nonnegative by adding 2^64 at its weight, which sums to -2^64 mod 2^128
-  // over all rows, so the first pass preloads 2^64 and the +1 of a negated top row at bit 63
-  assign pass_constant = {1'b0, 1'b1, op_b_signed && operand_b[63], 63'd0};
-  assign pass_sum_in = op_first ? pass_constant : accumulator_sum;
-  assign pass_carry_in = op_first ? '0 : accumulator_carry;
+  // the row of multiplier bit 0 enters the first pass in place of the accumulator carry, its
+  // sign extended as not-s, s, s, which starts the chain of constants that the digit rows close
   assign multiplicand_top = op_a_signed && operand_a[63];
-  assign negate_top_row = op_b_signed && (op_count == LAST_PASS);
+  assign first_sign = multiplicand_top && multiplier_low;
+  assign first_row = {!first_sign, first_sign, first_sign, operand_a & {64{multiplier_low}}};
+  assign pass_sum_in = op_first ? '0 : accumulator_sum;
+  assign pass_carry_in = op_first ? first_row : accumulator_carry;
 
   exu_mdu_mul #(
     .WIDTH (PASS_WIDTH),
@@ -184,16 +245,24 @@ module exu_mdu (
   ) u_mul (
     .multiplicand     (operand_a),
     .multiplicand_top (multiplicand_top),
-    .multiplier       (operand_b[PASS_WIDTH-1:0]),
-    .negate_top_row   (negate_top_row),
+    .select_one       (select_one),
+    .select_two       (select_two),
+    .select_negative  (select_negative),
     .sum_in           (pass_sum_in),
     .carry_in         (pass_carry_in),
     .sum_out          (mul_sum),
     .carry_out        (mul_carry)
   );
 
-  // low bits leaving the pass
-  assign {pass_carry_out, pass_low} = mul_sum[PASS_WIDTH-1:0] + mul_carry[PASS_WIDTH-1:0] + PASS_WIDTH'(pass_carry && !op_first);
+  // low bits leaving a pass are added one pass later, with the carry chained from pass to pass.
+  // the last pass's low bits are added in the final add.
+  exu_adder #(.WIDTH(PASS_WIDTH)) u_resolve (
+    .a         (pending_sum),
+    .b         (pending_carry),
+    .carry_in  (chain),
+    .sum       (resolved),
+    .carry_out (resolved_carry)
+  );
 
   // divider step
   logic        div_add_one;
@@ -214,11 +283,23 @@ module exu_mdu (
   assign prep_negate_d = op_b_signed && operand_b[63];
   assign prep_zero = (operand_b == 64'd0);
   assign prep_overflow = op_a_signed && (&operand_b) && (op_word ? (operand_a[31:0] == 32'h8000_0000) : (operand_a == {1'b1, 63'd0}));
-  assign div_dividend = (operand_a ^ {64{prep_negate_n}}) + 64'(prep_negate_n);
+  exu_adder #(.WIDTH(64)) u_dividend (
+    .a         (operand_a ^ {64{prep_negate_n}}),
+    .b         (64'd0),
+    .carry_in  (prep_negate_n),
+    .sum       (div_dividend),
+    .carry_out ()
+  );
 
   // remainder minus the divisor magnitude, with a carry out when the difference is not negative
   assign div_partial = {accumulator_sum[63:0], operand_a[63]};
-  assign div_trial = {1'b0, div_partial} + {2'b01, operand_b} + 66'(div_add_one);
+  exu_adder #(.WIDTH(65)) u_trial (
+    .a         (div_partial),
+    .b         ({1'b1, operand_b}),
+    .carry_in  (div_add_one),
+    .sum       (div_trial[64:0]),
+    .carry_out (div_trial[65])
+  );
   assign div_bit = div_trial[65];
   assign div_remainder = div_bit ? div_trial[63:0] : div_partial[63:0];
 
@@ -230,6 +311,20 @@ module exu_mdu (
       div_overflow <= prep_overflow;
     end
   end
+
+  // remainder range, in the cycle after the last step, with an adder of its own, because a
+  // quotient bit lost in a step leaves the division identity true and the remainder too large
+  logic [64:0] range_difference;
+  logic        range_error;
+
+  exu_adder #(.WIDTH(64)) u_range (
+    .a         (accumulator_sum[63:0]),
+    .b         (operand_b),
+    .carry_in  (div_add_one),
+    .sum       (range_difference[63:0]),
+    .carry_out (range_difference[64])
+  );
+  assign range_error = range_difference[64] && !div_zero;
 
   // operand registers
   always_ff @(posedge clk) begin
@@ -247,25 +342,43 @@ module exu_mdu (
     if (start_valid) begin
       operand_b <= load_b;
     end else if (mul_pass) begin
-      operand_b <= operand_b >> PASS_WIDTH;
+      operand_b <= {{PASS_WIDTH{multiplier_sign}}, operand_b[63:PASS_WIDTH]};
     end else if (div_prep) begin
       operand_b <= operand_b ^ {64{!prep_negate_d}};
     end
   end
 
-  // accumulator, low product and quotient
+  // accumulator, quotient and remainder
   always_ff @(posedge clk) begin
     if (mul_pass) begin
       accumulator_sum <= mul_sum[SPAN-1:PASS_WIDTH];
       accumulator_carry <= mul_carry[SPAN-1:PASS_WIDTH];
-      pass_carry <= pass_carry_out;
-      low <= {pass_low, low[63:PASS_WIDTH]};
     end else if (div_prep) begin
       accumulator_sum <= '0;
       accumulator_carry <= '0;
-      pass_carry <= 1'b0;
     end else if (div_step) begin
-      accumulator_sum <= {2'b00, div_remainder};
+      accumulator_sum <= {3'b000, div_remainder};
+    end
+  end
+
+  // a divide leaves ones and a carry here when its remainder is negated, so that the final add
+  // forms the two's complement
+  always_ff @(posedge clk) begin
+    if (mul_pass) begin
+      pending_sum <= mul_sum[PASS_WIDTH-1:0];
+      pending_carry <= mul_carry[PASS_WIDTH-1:0];
+      chain <= !op_first && resolved_carry;
+    end else if (div_prep) begin
+      pending_sum <= {PASS_WIDTH{prep_negate_n}};
+      pending_carry <= '0;
+      chain <= prep_negate_n;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mul_pass && !op_first) begin
+      low <= {resolved, low[63:PASS_WIDTH]};
+    end else if (div_step) begin
       low <= {low[62:0], div_bit};
     end
   end
@@ -278,11 +391,13 @@ module exu_mdu (
   logic [4:0] done_rd;
   logic [5:0] done_tag;
   logic       done_signed;
+  logic [3:0] done_pick;
   logic [3:0] done_term_a;
   logic [3:0] done_term_b;
   logic       done_overflow;
   logic       done_negate_q;
   logic       done_negate_r;
+  logic       done_range_error;
   logic       done_divide;
   logic       slot_free;
 
@@ -307,23 +422,40 @@ module exu_mdu (
       done_rd <= op_rd;
       done_tag <= op_tag;
       done_signed <= op_a_signed;
+      done_pick <= op_pick;
       done_term_a <= term_a;
       done_term_b <= term_b;
       done_overflow <= op_divide && div_overflow;
       done_negate_q <= op_divide && (div_negate_n == div_add_one) && !div_zero;
       done_negate_r <= op_divide && div_negate_n;
+      done_range_error <= op_divide && range_error;
     end
   end
 
-  // final carry-propagate add and sign of quotient and remainder
-  logic [63:0] high_sum;
-  logic [63:0] low_result;
+  // final carry-propagate add with the last pass's low bits, and sign of quotient and remainder
+  logic [63:0]           high_sum;
+  logic [PASS_WIDTH-1:0] low_top;
+  logic [63:0]           low_product;
+  logic [63:0]           low_result;
   logic [3:0]  expected_product;
   logic [3:0]  expected;
   logic [3:0]  factor;
 
-  assign high_sum = (accumulator_sum[63:0] ^ {64{done_negate_r}}) + accumulator_carry[63:0] + 64'(pass_carry || done_negate_r);
-  assign low_result = (low ^ {64{done_negate_q}}) + 64'(done_negate_q);
+  exu_adder #(.WIDTH(64 + PASS_WIDTH)) u_final (
+    .a         ({accumulator_sum[63:0] ^ {64{done_negate_r}}, pending_sum}),
+    .b         ({accumulator_carry[63:0], pending_carry}),
+    .carry_in  (chain),
+    .sum       ({high_sum, low_top}),
+    .carry_out ()
+  );
+  assign low_product = {low_top, low[63:PASS_WIDTH]};
+  exu_adder #(.WIDTH(64)) u_quotient_sign (
+    .a         (low ^ {64{done_negate_q}}),
+    .b         (64'd0),
+    .carry_in  (done_negate_q),
+    .sum       (low_result),
+    .carry_out ()
+  );
 
   // a times b mod 15 as a sum of copies of a rotated by the set bits of b
   exu_residue #(.WIDTH(16)) u_expected (
@@ -347,7 +479,9 @@ module exu_mdu (
   logic [4:0]   slot_rd;
   logic [5:0]   slot_tag;
   logic         slot_signed;
+  logic [3:0]   slot_pick;
   logic         slot_overflow;
+  logic         slot_range_error;
   logic [3:0]   slot_expected;
   logic [3:0]   slot_factor;
   logic         slot_divide;
@@ -381,13 +515,15 @@ module exu_mdu (
 
   always_ff @(posedge clk) begin
     if (done_move) begin
-      product <= {high_sum, done_divide ? low_result : low};
+      product <= {high_sum, done_divide ? low_result : low_product};
       slot_func <= done_func;
       slot_word <= done_word;
       slot_rd <= done_rd;
       slot_tag <= done_tag;
       slot_signed <= done_signed;
+      slot_pick <= done_pick;
       slot_overflow <= done_overflow;
+      slot_range_error <= done_range_error;
       slot_expected <= expected;
       slot_factor <= factor;
     end
@@ -469,6 +605,27 @@ module exu_mdu (
     .residue_raw ()
   );
 
+  // result residue from the checked group residues of phase 1, not from the selected result,
+  // so that the write-back check covers selection and sign extension. A W result has the
+  // residue of its low word. A divide keeps it through phase 2, which reuses the group registers.
+  logic [3:0] selected_residue;
+  logic [3:0] slot_residue;
+
+  exu_residue #(.WIDTH(16)) u_selected (
+    .data        ({group_residue[3] & {4{slot_pick[3]}},
+                   group_residue[2] & {4{slot_pick[3] || slot_pick[2]}},
+                   group_residue[1] & {4{slot_pick[1]}},
+                   group_residue[0] & {4{slot_pick[1] || slot_pick[0]}}}),
+    .residue     (selected_residue),
+    .residue_raw ()
+  );
+
+  always_ff @(posedge clk) begin
+    if (slot_valid && slot_phase == 2'd2) begin
+      slot_residue <= selected_residue;
+    end
+  end
+
   // result selection
   logic        select_high;
   logic [63:0] chosen;
@@ -478,7 +635,7 @@ module exu_mdu (
   assign select_high = (slot_func != exu_pkg::MDU_MUL) && (slot_func != exu_pkg::MDU_DIV) && (slot_func != exu_pkg::MDU_DIVU);
   assign chosen = select_high ? product[127:64] : product[63:0];
   assign slot_result = slot_word ? {{32{chosen[31]}}, chosen[31:0]} : chosen;
-  assign slot_error = slot_divide ? (div_check != 4'd0) : (mul_check != 4'd0);
+  assign slot_error = slot_divide ? (div_check != 4'd0 || slot_range_error) : (mul_check != 4'd0);
 
   // result register
   always_ff @(posedge clk) begin
@@ -496,12 +653,14 @@ module exu_mdu (
   always_ff @(posedge clk) begin
     if (slot_leave) begin
       result_data <= slot_result;
+      result_residue <= slot_divide ? slot_residue : selected_residue;
       result_rd <= slot_rd;
       result_tag <= slot_tag;
     end
   end
 
-  // dispatch handshake from state alone, which does not yet include an operation in its start cycle
+  // dispatch handshake; ready comes from state alone, which does not yet include an operation in
+  // its start cycle
   logic slot_free_sure;
   logic accumulator_free_sure;
   logic count_next_last;
@@ -512,6 +671,15 @@ module exu_mdu (
   assign count_next_last = (op_count + 7'd1 == last_count);
   assign count_two_before = (op_count + 7'd2 == last_count);
   assign ready = !op_busy || op_last || (count_next_last && (!op_first || accumulator_free_sure));
-  assign ready_next = !op_busy || op_last || ((count_next_last || count_two_before) && (!op_first || accumulator_free_sure));
+
+  // ready_next also covers an operation in its start cycle. A two-pass multiply is ready for
+  // the next start after its first pass, which advances when the slot is empty then or at
+  // its last phase with the result register free.
+  logic slot_next_last;
+  logic start_ready_next;
+
+  assign slot_next_last = slot_valid && !slot_last && (slot_phase == (slot_divide ? 2'd2 : 2'd1));
+  assign start_ready_next = (PASSES == 2) && !start_func[2] && ((!done_valid && !slot_valid) || (slot_next_last && result_free));
+  assign ready_next = start_valid ? start_ready_next : (!op_busy || op_last || ((count_next_last || count_two_before) && (!op_first || accumulator_free_sure)));
 
 endmodule

@@ -1,11 +1,12 @@
 module exu_mdu_mul #(
   parameter int WIDTH = 16,
-  parameter int ACC = 66
+  parameter int ACC = 67
 ) (
   input  logic [63:0]          multiplicand,
   input  logic                 multiplicand_top,
-  input  logic [WIDTH-1:0]     multiplier,
-  input  logic                 negate_top_row,
+  input  logic [WIDTH/2-1:0]   select_one,
+  input  logic [WIDTH/2-1:0]   select_two,
+  input  logic [WIDTH/2-1:0]   select_negative,
   input  logic [ACC-1:0]       sum_in,
   input  logic [ACC-1:0]       carry_in,
   output logic [ACC+WIDTH-1:0] sum_out,
@@ -13,7 +14,8 @@ module exu_mdu_mul #(
 );
 
   localparam int SPAN = ACC + WIDTH;
-  localparam int TERMS = WIDTH + 2;
+  localparam int DIGITS = WIDTH / 2;
+  localparam int TERMS = DIGITS + 3;
 
   // terms left after a number of 3:2 levels
   function automatic int terms_after(input int levels);
@@ -48,22 +50,38 @@ module exu_mdu_mul #(
   localparam int NODES = level_base(LEVELS) + 2;
 
   logic [SPAN-1:0] node [NODES];
+  logic [65:0]     single;
+  logic [65:0]     double;
 
   assign node[0] = SPAN'(sum_in);
   assign node[1] = SPAN'(carry_in);
 
-  // one 65-bit row per multiplier bit, its sign bit inverted to keep it nonnegative.
-  // the caller adds the constant this leaves in the first pass.
-  for (genvar row = 0; row < WIDTH; row++) begin : g_row
-    logic        negate;
-    logic [63:0] bits;
-    logic        top;
+  assign single = {multiplicand_top, multiplicand_top, multiplicand};
+  assign double = {multiplicand_top, multiplicand, 1'b0};
 
-    assign negate = (row == WIDTH - 1) && negate_top_row;
-    assign bits = (multiplicand ^ {64{negate}}) & {64{multiplier[row]}};
-    assign top = ~((multiplicand_top ^ negate) & multiplier[row]);
-    assign node[2+row] = SPAN'({top, bits}) << row;
+  // one radix-4 row per digit at bit 2*digit+1. The row's sign bit is inverted and a one is set
+  // above it, so every row is nonnegative and the added constants cancel over the 32 rows of a
+  // product. The +1 of a negative row goes into the free bits below the next row.
+  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_row
+    logic [65:0]     chosen;
+    logic [65:0]     signed_row;
+    logic [ACC-1:0]  pattern;
+    logic [SPAN-1:0] round;
+
+    assign chosen = (single & {66{select_one[digit]}}) | (double & {66{select_two[digit]}});
+    assign signed_row = chosen ^ {66{select_negative[digit]}};
+    assign pattern = ACC'({1'b1, ~signed_row[65], signed_row[64:0]});
+
+    if (digit == 0) begin : g_first
+      assign round = '0;
+    end else begin : g_next
+      assign round = SPAN'(select_negative[digit-1]) << (2 * digit - 1);
+    end
+
+    assign node[2+digit] = (SPAN'(pattern) << (2 * digit + 1)) | round;
   end
+
+  assign node[2+DIGITS] = SPAN'(select_negative[DIGITS-1]) << (WIDTH - 1);
 
   // carry-save reduction
   for (genvar level = 0; level < LEVELS; level++) begin : g_level

@@ -34,9 +34,10 @@ module exu_operand (
   input  logic [63:0] e1_result,
   input  logic [63:0] e2_result,
 
-  // operands as used
+  // operands as used, and the data of a write-back pass
   output logic [63:0] a_used,
   output logic [63:0] b_used,
+  output logic [63:0] pass_data,
 
   // operand residues in the second execute stage
   output logic [3:0]  residue_a,
@@ -88,23 +89,26 @@ module exu_operand (
     .residue_raw ()
   );
 
-  // operand flip-flops
+  // operand flip-flops. The store-data flip-flops also carry the data of a write-back pass,
+  // which may share its slot with a multiply/divide operation and its operands.
   logic [63:0] opa_q;
   logic [63:0] opb_q;
   logic [63:0] store_data_q;
-  logic [63:0] opa_next;
   logic [63:0] opb_next;
+  logic [63:0] side_next;
 
-  assign opa_next = d_wb ? (d_wb_mdu ? mdu_data : load_data) : reg_a;
-  assign opb_next = d_wb ? 64'd0 : (d_b_imm ? {{32{d_imm[31]}}, d_imm} : reg_b);
+  assign opb_next = d_b_imm ? {{32{d_imm[31]}}, d_imm} : reg_b;
+  assign side_next = d_wb ? (d_wb_mdu ? mdu_data : load_data) : reg_b;
 
   always_ff @(posedge clk) begin
     if (d_valid) begin
-      opa_q <= opa_next;
+      opa_q <= reg_a;
       opb_q <= opb_next;
-      store_data_q <= reg_b;
+      store_data_q <= side_next;
     end
   end
+
+  assign pass_data = store_data_q;
 
   // bypass selects and reference residues
   logic       a_own_q;
@@ -123,17 +127,18 @@ module exu_operand (
   logic       rs2_e1;
   logic       rs2_e2;
 
-  assign rs2_e1 = !d_wb && d_b_e1;
-  assign rs2_e2 = !d_wb && !d_b_e1 && d_b_e2;
+  // a pass alone uses no operand, so the selects follow the operation register
+  assign rs2_e1 = d_b_e1;
+  assign rs2_e2 = !d_b_e1 && d_b_e2;
 
   always_ff @(posedge clk) begin
     if (d_valid) begin
-      a_e1_q <= !d_wb && d_a_e1;
-      a_e2_q <= !d_wb && !d_a_e1 && d_a_e2;
-      a_own_q <= d_wb || !(d_a_e1 || d_a_e2);
+      a_e1_q <= d_a_e1;
+      a_e2_q <= !d_a_e1 && d_a_e2;
+      a_own_q <= !(d_a_e1 || d_a_e2);
       b_e1_q <= !d_b_imm && rs2_e1;
       b_e2_q <= !d_b_imm && rs2_e2;
-      b_own_q <= d_wb || d_b_imm || !(rs2_e1 || rs2_e2);
+      b_own_q <= d_b_imm || !(rs2_e1 || rs2_e2);
       s_e1_q <= rs2_e1;
       s_e2_q <= rs2_e2;
       s_own_q <= !(rs2_e1 || rs2_e2);

@@ -3,7 +3,7 @@ design = "designs/exu_asap7.json"
 patience = 4
 
 [files]
-synth = "build/flow/asap7/synth.v"
+synth = "build/flow/asap7/1_synth.v"
 odb = "build/flow/asap7/final.odb"
 gds = "build/flow/asap7/final.gds"
 

@@ -3,7 +3,7 @@ design = "designs/exu_ihp.json"
 patience = 4
 
 [files]
-synth = "build/flow/ihp/synth.v"
+synth = "build/flow/ihp/1_synth.v"
 odb = "build/flow/ihp/final.odb"
 gds = "build/flow/ihp/final.gds"
 

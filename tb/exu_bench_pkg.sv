@@ -46,6 +46,7 @@ package exu_bench_pkg;
   localparam int CREDIT_AT_REQUEST = 0;
   localparam int CREDIT_AT_RETURN = 1;
   localparam int CREDIT_DELAYED = 2;
+  localparam int CREDIT_LATE = 3;
 
   // random operation mix
   typedef struct {
@@ -94,11 +95,57 @@ package exu_bench_pkg;
     logic [7:0] scan_out;
   } core_sample_t;
 
+  // request fields that hold between requests
+  typedef struct packed {
+    logic lsu_req_store;
+    logic [1:0] lsu_req_size;
+    logic lsu_req_unsigned;
+    logic [5:0] lsu_req_tag;
+    logic [63:0] lsu_req_addr;
+    logic [3:0] lsu_req_addr_res;
+    logic [63:0] lsu_req_data;
+    logic [3:0] lsu_req_data_res;
+  } request_fields_t;
+
+  // core-domain outputs
+  typedef struct packed {
+    logic iss_ready;
+    logic iss_wake_valid;
+    logic [4:0] iss_wake_rd;
+    logic lsu_req_valid;
+    request_fields_t request;
+    logic lsu_rsp_ready;
+    logic cmt_valid;
+    logic [5:0] cmt_tag;
+    logic [2:0] cmt_status;
+    logic err_alarm;
+    logic [7:0] scan_out;
+  } core_outputs_t;
+
   typedef struct packed {
     logic ring_rst_n;
     logic ring_out_valid;
     logic [47:0] ring_out_frame;
   } ring_sample_t;
+
+  function automatic request_fields_t request_fields(core_sample_t now);
+    return {now.lsu_req_store, now.lsu_req_size, now.lsu_req_unsigned, now.lsu_req_tag, now.lsu_req_addr,
+            now.lsu_req_addr_res, now.lsu_req_data, now.lsu_req_data_res};
+  endfunction
+
+  function automatic core_outputs_t core_outputs(core_sample_t now);
+    return {now.iss_ready, now.iss_wake_valid, now.iss_wake_rd, now.lsu_req_valid, request_fields(now), now.lsu_rsp_ready,
+            now.cmt_valid, now.cmt_tag, now.cmt_status, now.err_alarm, now.scan_out};
+  endfunction
+
+  function automatic string describe_request(request_fields_t fields);
+    return $sformatf("store %b size %0d unsigned %b tag %0d address %h residue %0d data %h residue %0d", fields.lsu_req_store,
+                     fields.lsu_req_size, fields.lsu_req_unsigned, fields.lsu_req_tag, fields.lsu_req_addr,
+                     fields.lsu_req_addr_res, fields.lsu_req_data, fields.lsu_req_data_res);
+  endfunction
+
+  // a division takes 64 steps, and the rest covers operand capture, the check and the wait for a dispatch slot
+  localparam int WRITE_BACK_LIMIT = 128;
 
   // ring registers
   localparam logic [7:0] ADDRESS_ID = 8'h00;

@@ -55,6 +55,7 @@ package exu_bench_stimulus_pkg;
       case (settings.credit_mode)
         CREDIT_AT_REQUEST: credit_due.push_back(cycle);
         CREDIT_AT_RETURN: credit_due.push_back(cycle + longint'(store ? random.span(0, 3) : delay));
+        CREDIT_LATE: credit_due.push_back(cycle + longint'(settings.credit_delay_max));
         default: credit_due.push_back(cycle + longint'(random.span(0, settings.credit_delay_max)));
       endcase
     endfunction

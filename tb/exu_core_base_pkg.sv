@@ -16,6 +16,11 @@ package exu_core_base_pkg;
     longint dispatch_edge;
     longint request_edge;
     longint complete_edge;
+    longint return_edge;
+    longint wake_sample;
+    flight previous_result;
+    longint idle_pass_edge;
+    bit dispatch_known;
     bit held;
     bit requested;
     bit returned;
@@ -46,6 +51,7 @@ package exu_core_base_pkg;
     exu_model model;
     core_sample_t sample;
     core_sample_t middle;
+    core_sample_t early;
     random_source random;
     lsu_neighbour lsu;
     random_program generator;
@@ -83,6 +89,13 @@ package exu_core_base_pkg;
     int return_count;
     longint last_return_edge;
     longint hold_edge;
+    flight last_result;
+    longint stray_edges[$];
+    longint unexplained_lows[$];
+
+    // request fields after the first request since reset
+    bit request_seen;
+    request_fields_t held_request;
 
     // error output
     int alarm_unsure;
@@ -100,6 +113,12 @@ package exu_core_base_pkg;
     int wakes;
     int returns;
     int wake_edge_accepts;
+    int result_accepted;
+    int result_completed;
+    int result_discarded;
+    int longest_result_wait;
+    int bubbles;
+    int idle_passes;
 
     function new(exu_model model, longint seed);
       this.model = model;
@@ -129,6 +148,13 @@ package exu_core_base_pkg;
       wakes = 0;
       returns = 0;
       wake_edge_accepts = 0;
+      result_accepted = 0;
+      result_completed = 0;
+      result_discarded = 0;
+      longest_result_wait = 0;
+      bubbles = 0;
+      idle_passes = 0;
+      early = '0;
       drive = '0;
       reset_state();
     endfunction
@@ -137,8 +163,10 @@ package exu_core_base_pkg;
       string counts;
       counts = $sformatf("%0d accepted, %0d held, %0d waited, %0d completed, %0d requests, %0d returns, %0d wake-ups",
                          accepted_count, held_count, waited_count, completions, requests, returns, wakes);
-      return $sformatf("%s, %0d accepted at the wake-up edge of an operand, %0d cycles with a full load table, iss_ready %0d edges after rst_n rose",
-                       counts, wake_edge_accepts, table_full_edges, ready_after);
+      counts = $sformatf("%s, %0d multiply/divide accepted, %0d completed, %0d discarded by reset, %0d passes timed from an idle unit, longest wait for a write-back %0d cycles",
+                         counts, result_accepted, result_completed, result_discarded, idle_passes, longest_result_wait);
+      return $sformatf("%s, %0d write-back bubbles, %0d accepted at the wake-up edge of an operand, %0d cycles with a full load table, iss_ready %0d edges after rst_n rose",
+                       counts, bubbles, wake_edge_accepts, table_full_edges, ready_after);
     endfunction
 
     function void fail(string reason);
@@ -152,6 +180,11 @@ package exu_core_base_pkg;
     // neighbours reset with the slice
     function void reset_state();
       model.core_reset();
+      foreach (active[index]) begin
+        if (active[index].kind == KIND_MDU) begin
+          result_discarded++;
+        end
+      end
       foreach (by_tag[index]) begin
         by_tag[index] = null;
       end
@@ -168,6 +201,10 @@ package exu_core_base_pkg;
       return_count = 0;
       last_return_edge = -16;
       hold_edge = -1;
+      last_result = null;
+      stray_edges.delete();
+      unexplained_lows.delete();
+      request_seen = 1'b0;
       planned.delete();
       random_left = 0;
       offering = 1'b0;

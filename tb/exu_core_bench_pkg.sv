@@ -33,6 +33,7 @@ package exu_core_bench_pkg;
           busy_change_time = $realtime;
         end
         in_reset = 1'b1;
+        request_seen = 1'b0;
         init_edges = 0;
         issue_ready_seen = 1'b0;
         return_ready_seen = 1'b0;
@@ -55,6 +56,8 @@ package exu_core_bench_pkg;
       if (hold_edge == cycle && sample.iss_ready === 1'b1) begin
         fail("iss_ready is high in the cycle after a held acceptance");
       end
+      check_steady_outputs();
+      check_request_hold();
 
       // a wake-up counts before an acceptance
       if (sample.iss_wake_valid === 1'b1) begin
@@ -66,6 +69,8 @@ package exu_core_bench_pkg;
       if (sample.lsu_req_valid === 1'b1) begin
         take_request();
       end
+      check_write_back_slot();
+      check_return_register();
       if (sample.lsu_rsp_valid === 1'b1 && sample.lsu_rsp_ready === 1'b1) begin
         take_return(sample.lsu_rsp_tag, sample.lsu_rsp_data);
       end
@@ -73,6 +78,7 @@ package exu_core_bench_pkg;
       if (sample.lsu_req_credit === 1'b1 && credits < 4) begin
         credits++;
       end
+      check_ready_cause();
       if (sample.iss_valid === 1'b1 && sample.iss_ready === 1'b1) begin
         take_acceptance();
       end
@@ -93,29 +99,242 @@ package exu_core_bench_pkg;
       end
     endfunction
 
-    // 31 initialization writes after the internal reset ends at the second edge
+    // the internal reset ends at the second edge after rst_n rises, x1 to x31 are written at edges 3 to 33, and both
+    // readies are loaded at edge 33, so the neighbours first see them high at edge 34
     function void check_initialization();
       if (!issue_ready_seen) begin
         if (sample.iss_ready === 1'b1) begin
-          if (init_edges <= 33) begin
-            fail($sformatf("iss_ready high %0d edges after rst_n rose, during initialization", init_edges));
+          if (init_edges != 34) begin
+            fail($sformatf("iss_ready rose %0d edges after rst_n rose, not 34", init_edges));
           end
           issue_ready_seen = 1'b1;
           ready_after = init_edges;
           busy_change_time = $realtime;
-        end else if (init_edges > 40) begin
-          fail("iss_ready still low 40 edges after rst_n rose");
+        end else if (init_edges >= 34) begin
+          fail($sformatf("iss_ready still low %0d edges after rst_n rose", init_edges));
         end
       end
       if (!return_ready_seen) begin
         if (sample.lsu_rsp_ready === 1'b1) begin
-          if (init_edges <= 33) begin
-            fail($sformatf("lsu_rsp_ready high %0d edges after rst_n rose, during initialization", init_edges));
+          if (init_edges != 34) begin
+            fail($sformatf("lsu_rsp_ready rose %0d edges after rst_n rose, not 34", init_edges));
           end
           return_ready_seen = 1'b1;
-        end else if (init_edges > 40) begin
-          fail("lsu_rsp_ready still low 40 edges after rst_n rose");
+        end else if (init_edges >= 34) begin
+          fail($sformatf("lsu_rsp_ready still low %0d edges after rst_n rose", init_edges));
         end
+      end
+    endfunction
+
+    // registered outputs change only at the clock edge
+    function void check_steady_outputs();
+      core_outputs_t after_edge;
+      core_outputs_t before_edge;
+      if (early.rst_n !== 1'b1 || cycle < 3) begin
+        return;
+      end
+      after_edge = core_outputs(early);
+      before_edge = core_outputs(sample);
+      if (after_edge !== before_edge) begin
+        fail($sformatf("outputs changed within the cycle after the inputs changed:%s", changed_outputs(after_edge, before_edge)));
+      end
+    endfunction
+
+    function string changed_outputs(core_outputs_t first, core_outputs_t second);
+      string names;
+      names = "";
+      if (first.iss_ready !== second.iss_ready) begin
+        names = {names, $sformatf(" iss_ready %b to %b", first.iss_ready, second.iss_ready)};
+      end
+      if (first.iss_wake_valid !== second.iss_wake_valid || first.iss_wake_rd !== second.iss_wake_rd) begin
+        names = {names, $sformatf(" iss_wake %b x%0d to %b x%0d", first.iss_wake_valid, first.iss_wake_rd, second.iss_wake_valid,
+                                  second.iss_wake_rd)};
+      end
+      if (first.lsu_req_valid !== second.lsu_req_valid) begin
+        names = {names, $sformatf(" lsu_req_valid %b to %b", first.lsu_req_valid, second.lsu_req_valid)};
+      end
+      if (first.request !== second.request) begin
+        names = {names, $sformatf(" request fields %s to %s", describe_request(first.request), describe_request(second.request))};
+      end
+      if (first.lsu_rsp_ready !== second.lsu_rsp_ready) begin
+        names = {names, $sformatf(" lsu_rsp_ready %b to %b", first.lsu_rsp_ready, second.lsu_rsp_ready)};
+      end
+      if (first.cmt_valid !== second.cmt_valid || first.cmt_tag !== second.cmt_tag || first.cmt_status !== second.cmt_status) begin
+        names = {names, $sformatf(" commit %b tag %0d status %0d to %b tag %0d status %0d", first.cmt_valid, first.cmt_tag,
+                                  first.cmt_status, second.cmt_valid, second.cmt_tag, second.cmt_status)};
+      end
+      if (first.err_alarm !== second.err_alarm) begin
+        names = {names, $sformatf(" err_alarm %b to %b", first.err_alarm, second.err_alarm)};
+      end
+      if (first.scan_out !== second.scan_out) begin
+        names = {names, $sformatf(" scan_out %h to %h", first.scan_out, second.scan_out)};
+      end
+      return names;
+    endfunction
+
+    // request fields hold the last request's values, and are undefined before the first request after a reset
+    function void check_request_hold();
+      request_fields_t now;
+      now = request_fields(sample);
+      if (sample.lsu_req_valid === 1'b1) begin
+        held_request = now;
+        request_seen = 1'b1;
+        return;
+      end
+      if (request_seen && now !== held_request) begin
+        fail($sformatf("request fields changed while lsu_req_valid is low: %s, the last request had %s", describe_request(now),
+                       describe_request(held_request)));
+      end
+    endfunction
+
+    function flight waiting_return();
+      foreach (active[index]) begin
+        if (active[index].kind == KIND_LOAD && active[index].returned && !active[index].woken) begin
+          return active[index];
+        end
+      end
+      return null;
+    endfunction
+
+    // lsu_rsp_ready is low exactly while the return register is full, and a discarded return may hold it for two cycles
+    function void check_return_register();
+      flight held_return;
+      held_return = waiting_return();
+      if (held_return != null) begin
+        if (sample.lsu_rsp_ready === 1'b1) begin
+          fail($sformatf("lsu_rsp_ready high while the return of tag %0d, accepted at edge %0d, waits for its write-back pass",
+                         held_return.tag, held_return.return_edge));
+        end
+        return;
+      end
+      if (return_ready_seen && sample.lsu_rsp_ready !== 1'b1 &&
+          (stray_edges.size() == 0 || stray_edges[stray_edges.size() - 1] < cycle - 2)) begin
+        fail("lsu_rsp_ready low with the return register empty");
+      end
+    endfunction
+
+    // a waiting load return takes the first edge with a free dispatch slot and no multiply/divide result ahead of it
+    function void check_write_back_slot();
+      flight held_return;
+      longint slot_edge;
+      held_return = waiting_return();
+      slot_edge = cycle - 1;
+      if (held_return == null) begin
+        return;
+      end
+      if (held_return.return_edge >= slot_edge) begin
+        return;
+      end
+      foreach (active[index]) begin
+        if (active[index].dispatch_known && active[index].dispatch_edge == slot_edge) begin
+          return;
+        end
+        if (active[index].kind == KIND_MDU && active[index].accept_edge < slot_edge &&
+            (!active[index].woken || active[index].wake_sample > slot_edge)) begin
+          return;
+        end
+      end
+      fail($sformatf("the return of tag %0d, accepted at edge %0d, was not dispatched at edge %0d, where the dispatch slot was free",
+                     held_return.tag, held_return.return_edge, slot_edge));
+    endfunction
+
+    // latest edge at which a multiply/divide operation leaves the operation register, at once with the unit empty,
+    // else one edge after the write-back pass of the operation before it
+    function longint result_dispatch_bound(flight entry);
+      longint bound;
+      bound = entry.accept_edge + 1 + longint'(entry.held);
+      if (entry.previous_result != null) begin
+        if (!entry.previous_result.woken) begin
+          return cycle + 1;
+        end
+        if (entry.previous_result.wake_sample + 1 > bound) begin
+          bound = entry.previous_result.wake_sample + 1;
+        end
+      end
+      return bound;
+    endfunction
+
+    // iss_ready is low only for a hold, an operation waiting in the register, or a bubble before a write-back pass
+    function void check_ready_cause();
+      longint low_edge;
+      bit matched;
+      if (!issue_ready_seen) begin
+        return;
+      end
+
+      // a write-back pass or a discarded return takes one earlier bubble
+      if (sample.iss_wake_valid === 1'b1) begin
+        foreach (unexplained_lows[index]) begin
+          if (unexplained_lows[index] >= cycle - 3) begin
+            unexplained_lows.delete(index);
+            bubbles++;
+            break;
+          end
+        end
+      end
+      while (unexplained_lows.size() > 0 && unexplained_lows[0] < cycle - 2) begin
+        low_edge = unexplained_lows.pop_front();
+        matched = 1'b0;
+        foreach (stray_edges[index]) begin
+          if (low_edge > stray_edges[index] && low_edge <= stray_edges[index] + 3) begin
+            stray_edges.delete(index);
+            matched = 1'b1;
+            break;
+          end
+        end
+        if (!matched) begin
+          fail($sformatf("iss_ready low at edge %0d with no hold, no operation waiting in the register and no write-back pass after it",
+                         low_edge));
+          return;
+        end
+      end
+      while (stray_edges.size() > 0 && stray_edges[0] < cycle - 8) begin
+        void'(stray_edges.pop_front());
+      end
+
+      if (sample.iss_ready !== 1'b0 || hold_edge == cycle) begin
+        return;
+      end
+      foreach (active[index]) begin
+        if (active[index].accept_edge >= cycle) begin
+          continue;
+        end
+        if (active[index].dispatch_known && active[index].dispatch_edge > cycle) begin
+          return;
+        end
+
+        // a load or store may be seen waiting up to the edge of its dispatch
+        if ((active[index].kind == KIND_LOAD || active[index].kind == KIND_STORE) &&
+            (!active[index].dispatch_known || active[index].dispatch_edge == cycle)) begin
+          return;
+        end
+        if (active[index].kind == KIND_MDU && !active[index].woken && result_dispatch_bound(active[index]) > cycle) begin
+          return;
+        end
+      end
+      unexplained_lows.push_back(cycle);
+    endfunction
+
+    // a multiply/divide result shares the slot of a multiply/divide operation and goes before a load return, so only
+    // other operations take its slot
+    function bit slot_free(longint slot_edge);
+      foreach (active[index]) begin
+        if (active[index].kind != KIND_MDU && active[index].dispatch_known && active[index].dispatch_edge == slot_edge) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    function void final_check();
+      if (active.size() > 0) begin
+        fail($sformatf("%0d operations never completed, the first tag %0d (%s) accepted at edge %0d", active.size(),
+                       active[0].tag, describe(active[0].entry), active[0].accept_edge));
+        return;
+      end
+      if (result_accepted != result_completed + result_discarded) begin
+        fail($sformatf("%0d multiply/divide operations accepted, %0d completed and %0d discarded by a core reset",
+                       result_accepted, result_completed, result_discarded));
       end
     endfunction
 
@@ -158,6 +377,23 @@ package exu_core_bench_pkg;
       end
 
       chosen.woken = 1'b1;
+      chosen.wake_sample = cycle;
+      if (chosen.kind == KIND_MDU && chosen.idle_pass_edge >= 0) begin
+        if (cycle - 1 < chosen.idle_pass_edge) begin
+          fail($sformatf("write-back pass of tag %0d (%s), accepted at edge %0d with the unit idle, started at edge %0d, not %0d",
+                         chosen.tag, describe(chosen.entry), chosen.accept_edge, cycle - 1, chosen.idle_pass_edge));
+          return;
+        end
+        if (cycle - 1 == chosen.idle_pass_edge) begin
+          idle_passes++;
+        end
+      end
+      if (chosen.kind == KIND_MDU) begin
+        if (cycle - result_reference(chosen) > longest_result_wait) begin
+          longest_result_wait = int'(cycle - result_reference(chosen));
+        end
+        chosen.previous_result = null;
+      end
       wakes++;
       chosen.complete_edge = cycle + 5;
       if (chosen.kind == KIND_LOAD) begin
@@ -168,6 +404,14 @@ package exu_core_bench_pkg;
       if (rd != 5'd0 && writer_dispatch[rd] < cycle - 1) begin
         writer_dispatch[rd] = cycle - 1;
       end
+    endfunction
+
+    // edge from which the unit is free for a multiply/divide operation
+    function longint result_reference(flight entry);
+      if (entry.previous_result != null && entry.previous_result.wake_sample > entry.accept_edge) begin
+        return entry.previous_result.wake_sample;
+      end
+      return entry.accept_edge;
     endfunction
 
     function void take_completion(logic [5:0] tag, logic [2:0] status);
@@ -211,6 +455,9 @@ package exu_core_bench_pkg;
       end
       if (entry.entry.mark > 0 && entry.entry.mark < 8) begin
         mark_completions[entry.entry.mark].push_back(cycle);
+      end
+      if (entry.kind == KIND_MDU) begin
+        result_completed++;
       end
       completions++;
     endfunction
@@ -269,6 +516,7 @@ package exu_core_bench_pkg;
       model.load_return(tag, data);
       if (reserved[tag]) begin
         reserved[tag] = 1'b0;
+        stray_edges.push_back(cycle);
         return;
       end
       entry = by_tag[tag];
@@ -277,6 +525,7 @@ package exu_core_bench_pkg;
         return;
       end
       entry.returned = 1'b1;
+      entry.return_edge = cycle;
       last_return_edge = cycle;
       entry.return_order = return_count;
       return_count++;
@@ -299,6 +548,7 @@ package exu_core_bench_pkg;
         waited_count++;
       end
       entry.dispatch_edge = cycle;
+      entry.dispatch_known = 1'b1;
       entry.request_edge = cycle + 4;
       credits--;
       if (entry.kind == KIND_LOAD) begin
@@ -331,7 +581,10 @@ package exu_core_bench_pkg;
       entry.accept_edge = cycle;
       entry.request_edge = -1;
       entry.complete_edge = -1;
+      entry.return_edge = -1;
+      entry.wake_sample = -1;
       entry.return_order = -1;
+      entry.previous_result = null;
       reads_b = reads_second(offer.op, offer.word, offer.use_imm);
 
       // dependent-operation hold
@@ -364,10 +617,19 @@ package exu_core_bench_pkg;
       if (entry.kind == KIND_ALU && offer.rd != 5'd0 && writer_dispatch[offer.rd] < entry.dispatch_edge) begin
         writer_dispatch[offer.rd] = entry.dispatch_edge;
       end
+      entry.dispatch_known = entry.kind == KIND_ALU || entry.kind == KIND_ILLEGAL;
       case (entry.kind)
         KIND_ALU, KIND_ILLEGAL: entry.complete_edge = entry.dispatch_edge + 6;
         KIND_LOAD, KIND_STORE: memory_waiting.push_back(entry);
-        default: ;
+        default: begin
+          entry.previous_result = last_result;
+          entry.idle_pass_edge = -1;
+          if (!entry.held && (last_result == null || (last_result.woken && last_result.wake_sample <= cycle))) begin
+            entry.idle_pass_edge = cycle + (offer.op[2] ? 73 : 6 + 64 / MUL_PASS_WIDTH);
+          end
+          last_result = entry;
+          result_accepted++;
+        end
       endcase
       by_tag[offer_tag] = entry;
       active.push_back(entry);
@@ -380,7 +642,26 @@ package exu_core_bench_pkg;
     endfunction
 
     function void check_deadlines();
+      flight entry;
       foreach (active[index]) begin
+        entry = active[index];
+        if (entry.kind == KIND_MDU && !entry.woken &&
+            (entry.previous_result == null || entry.previous_result.woken) &&
+            cycle - result_reference(entry) > WRITE_BACK_LIMIT) begin
+          fail($sformatf("no write-back pass for multiply/divide tag %0d (%s), accepted at edge %0d, %0d cycles after the unit was free",
+                         entry.tag, describe(entry.entry), entry.accept_edge, WRITE_BACK_LIMIT));
+          return;
+        end
+        if (entry.kind == KIND_MDU && !entry.woken && entry.idle_pass_edge == cycle - 1 && slot_free(cycle - 1)) begin
+          fail($sformatf("no write-back pass at edge %0d for tag %0d (%s), accepted at edge %0d with the unit idle, with the slot free",
+                         cycle - 1, entry.tag, describe(entry.entry), entry.accept_edge));
+          return;
+        end
+        if (entry.kind == KIND_LOAD && entry.returned && !entry.woken && cycle - entry.return_edge > WRITE_BACK_LIMIT) begin
+          fail($sformatf("no write-back pass for the load of tag %0d (%s) %0d cycles after its return", entry.tag,
+                         describe(entry.entry), WRITE_BACK_LIMIT));
+          return;
+        end
         if (active[index].complete_edge >= 0 && active[index].complete_edge < cycle) begin
           fail($sformatf("no completion for tag %0d (%s) at edge %0d", active[index].tag, describe(active[index].entry),
                          active[index].complete_edge));

@@ -108,9 +108,13 @@ package exu_run_pkg;
       while (!core.idle() && !core.failed) begin
         tick();
         count++;
-        if (count > limit) begin
-          fail($sformatf("operations still outstanding after %0d cycles (%0d queued, %0d in flight)", limit,
-                         core.planned.size(), core.active.size()));
+        if (count > limit && core.active.size() > 0) begin
+          fail($sformatf("operations still outstanding after %0d cycles (%0d queued, %0d in flight, the first tag %0d (%s) accepted at edge %0d)",
+                         limit, core.planned.size(), core.active.size(), core.active[0].tag,
+                         describe(core.active[0].entry), core.active[0].accept_edge));
+        end else if (count > limit) begin
+          fail($sformatf("operations still outstanding after %0d cycles (%0d queued, none in flight)", limit,
+                         core.planned.size()));
         end
       end
       tick(2);

@@ -62,11 +62,25 @@ package exu_runs_core_pkg;
         push(entry);
       end
       wait_idle();
+      accepts = core.mark_accepts[2];
       finishes = core.mark_completions[2];
       interval = real'(finishes[finishes.size() - 1] - finishes[0]) / real'(finishes.size() - 1);
       $display("FIGURE mul_interval_cycles %0.2f", interval);
       $display("FIGURE mul_pass_width %0d", MUL_PASS_WIDTH);
       expected_interval = 64 / MUL_PASS_WIDTH;
+
+      // the second multiply enters the register while the first starts, then one every interval
+      if (accepts[1] - accepts[0] != 1) begin
+        fail($sformatf("second multiply accepted %0d cycles after the first, not 1", accepts[1] - accepts[0]));
+        return;
+      end
+      for (int index = 2; index < accepts.size(); index++) begin
+        if (accepts[index] - accepts[index - 1] != expected_interval) begin
+          fail($sformatf("multiply %0d accepted %0d cycles after the one before, not %0d (accepted at %p, completed at %p)",
+                         index, accepts[index] - accepts[index - 1], expected_interval, accepts, finishes));
+          return;
+        end
+      end
       for (int index = 1; index < finishes.size(); index++) begin
         if (finishes[index] - finishes[index - 1] != expected_interval) begin
           fail($sformatf("multiply %0d completed %0d cycles after the one before, not %0d", index,
@@ -128,6 +142,7 @@ package exu_runs_core_pkg;
       int amounts [8];
       int pairs [12][2];
       int value_registers [4];
+      int dividends [8];
       logic [63:0] a;
       logic [63:0] b;
       logic [31:0] imm;
@@ -245,6 +260,59 @@ package exu_runs_core_pkg;
         end
       end
       wait_idle(60000);
+
+      // every form by zero, also a W divisor with only its upper word set and a zero immediate
+      begin_case("divide_by_zero");
+      bank[11] = 64'h0000_0001_0000_0000;
+      bank[12] = 64'hffff_ffff_8000_0000;
+      bank[13] = 64'h0000_0000_8000_0000;
+      bank[14] = 64'hffff_ffff_ffff_fffe;
+      bank[15] = MOST_NEGATIVE + 64'd1;
+      for (int index = 11; index < 16; index++) begin
+        push(load_value(5'(index), bank[index], 2));
+      end
+      dividends = '{19, 20, 0, 6, 4, 10, 23, 12};
+      foreach (dividends[dividend]) begin
+        for (int word = 0; word < 2; word++) begin
+          foreach (divides[index]) begin
+            check_result(register_form(divides[index], word[0], 5'd0, 5'(dividends[dividend]), 5'd0), next_result(),
+                         expected_mdu(divides[index], word[0], bank[dividends[dividend]], 64'd0));
+            if (word == 1) begin
+              check_result(register_form(divides[index], 1'b1, 5'd0, 5'(dividends[dividend]), 5'd11), next_result(),
+                           expected_mdu(divides[index], 1'b1, bank[dividends[dividend]], bank[11]));
+            end
+          end
+        end
+      end
+      for (int word = 0; word < 2; word++) begin
+        foreach (divides[index]) begin
+          check_result(immediate_form(divides[index], word[0], 5'd0, 5'd20, 32'd0), next_result(),
+                       expected_mdu(divides[index], word[0], bank[20], 64'd0));
+        end
+      end
+
+      wait_idle(60000);
+
+      // most negative by -1, and its neighbours, in every form
+      begin_case("divide_overflow");
+      pairs = '{'{6, 4}, '{12, 4}, '{13, 4}, '{23, 24}, '{6, 7}, '{6, 14}, '{15, 4}, '{12, 14}, '{4, 4}, '{6, 6}, '{13, 24},
+                '{12, 7}};
+      foreach (pairs[pair]) begin
+        for (int word = 0; word < 2; word++) begin
+          foreach (divides[index]) begin
+            check_result(register_form(divides[index], word[0], 5'd0, 5'(pairs[pair][0]), 5'(pairs[pair][1])),
+                         next_result(), expected_mdu(divides[index], word[0], bank[pairs[pair][0]],
+                                                     bank[pairs[pair][1]]));
+          end
+        end
+      end
+      for (int word = 0; word < 2; word++) begin
+        foreach (divides[index]) begin
+          check_result(immediate_form(divides[index], word[0], 5'd0, word == 0 ? 5'd6 : 5'd13, 32'hffff_ffff),
+                       next_result(), expected_mdu(divides[index], word[0], bank[word == 0 ? 6 : 13], ALL_ONES));
+        end
+      end
+      wait_idle(60000);
       finish_run();
     endtask
 
@@ -252,6 +320,7 @@ package exu_runs_core_pkg;
       operation_t entry;
       int holds;
       int accepts;
+      int waits;
       logic [4:0] previous;
       logic [5:0] illegal_codes [13];
       logic [5:0] wordless [10];
@@ -422,6 +491,24 @@ package exu_runs_core_pkg;
         push(store_register(5'(1 + index), 400 + index));
       end
       wait_idle();
+
+      // pulses with four credits held are lost, so the fifth store waits for a returned credit
+      begin_case("credit_saturation");
+      waits = core.waited_count;
+      for (int index = 0; index < 3; index++) begin
+        core.lsu.extra_credit(core.cycle);
+      end
+      wait_idle();
+      core.lsu.settings.credit_mode = CREDIT_LATE;
+      core.lsu.settings.credit_delay_max = 30;
+      for (int index = 0; index < 6; index++) begin
+        push(store_register(5'(1 + index), 500 + index));
+      end
+      wait_idle();
+      if (core.waited_count == waits) begin
+        fail("no store waited for a credit after the extra pulses");
+        return;
+      end
       core.lsu.settings.credit_mode = CREDIT_AT_REQUEST;
       finish_run();
     endtask

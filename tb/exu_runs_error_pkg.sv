@@ -180,6 +180,22 @@ package exu_runs_error_pkg;
       wait_idle();
       push(immediate_form(OP_ADD, 1'b0, 5'd5, 5'd0, 32'd1));
       push(immediate_form(OP_ADD, 1'b0, 5'd9, 5'd0, 32'd2));
+      wait_idle();
+
+      // the OPERAND count saturates at 0xffff
+      begin_case("operand_count_saturation");
+      ring_write(ADDRESS_CLEAR, 32'h7);
+      ring_write(ADDRESS_INJECT, INJECT_WRITE | 32'h1);
+      push(expecting(immediate_form(OP_ADD, 1'b0, 5'd20, 5'd0, 32'h77), ST_OK));
+      wait_idle();
+      for (int index = 0; index < 32'h1_0002; index++) begin
+        push(expecting(register_form(OP_OR, 1'b0, 5'd21, 5'd20, 5'd0), ST_OPERAND));
+      end
+      wait_idle(80000);
+      ring_expect(ADDRESS_OPERAND, ALL, 32'hffff, "OPERAND count saturated");
+      ring_expect(ADDRESS_ALU, ALL, 32'h0, "ALU count beside a saturated OPERAND count");
+      push(immediate_form(OP_ADD, 1'b0, 5'd20, 5'd1, 32'd3));
+      ring_write(ADDRESS_CLEAR, 32'h7);
       finish_run();
     endtask
 

@@ -196,23 +196,28 @@ module exu_tb;
     return now;
   endfunction
 
-  // neighbours sample at the edge and drive after it
+  // neighbours sample at the edge and drive a quarter period after it
   always @(posedge bus.clk) begin
     if (bench != null) begin
       bench.core.clock_edge(core_ports());
-      iss_valid <= bench.core.drive.iss_valid;
-      iss_op <= bench.core.drive.iss_op;
-      iss_word <= bench.core.drive.iss_word;
-      iss_use_imm <= bench.core.drive.iss_use_imm;
-      iss_rs1 <= bench.core.drive.iss_rs1;
-      iss_rs2 <= bench.core.drive.iss_rs2;
-      iss_rd <= bench.core.drive.iss_rd;
-      iss_imm <= bench.core.drive.iss_imm;
-      iss_tag <= bench.core.drive.iss_tag;
-      lsu_req_credit <= bench.core.drive.lsu_req_credit;
-      lsu_rsp_valid <= bench.core.drive.lsu_rsp_valid;
-      lsu_rsp_tag <= bench.core.drive.lsu_rsp_tag;
-      lsu_rsp_data <= bench.core.drive.lsu_rsp_data;
+
+      // outputs seen before the inputs change, so that a path from an input shows as a change within the cycle
+      #(period * 0.1);
+      bench.core.early = core_ports();
+      #(period * 0.15);
+      iss_valid = bench.core.drive.iss_valid;
+      iss_op = bench.core.drive.iss_op;
+      iss_word = bench.core.drive.iss_word;
+      iss_use_imm = bench.core.drive.iss_use_imm;
+      iss_rs1 = bench.core.drive.iss_rs1;
+      iss_rs2 = bench.core.drive.iss_rs2;
+      iss_rd = bench.core.drive.iss_rd;
+      iss_imm = bench.core.drive.iss_imm;
+      iss_tag = bench.core.drive.iss_tag;
+      lsu_req_credit = bench.core.drive.lsu_req_credit;
+      lsu_rsp_valid = bench.core.drive.lsu_rsp_valid;
+      lsu_rsp_tag = bench.core.drive.lsu_rsp_tag;
+      lsu_rsp_data = bench.core.drive.lsu_rsp_data;
     end
   end
 
@@ -267,6 +272,7 @@ module exu_tb;
       default: ;
     endcase
 
+    bench.core.final_check();
     if (!bench.core.failed) begin
       $display("bench: %s, %0d ring responses (%0d with the core state read from the result), %0d dropped",
                bench.core.summary(), bench.ring.responses, bench.ring.uncertain_count, bench.ring.dropped);

@@ -254,6 +254,22 @@ module core_tb;
     end
   end
 
+  // an acceptance needs the operation register free at that edge
+  always @(negedge clk) begin
+    if (rst_n && iss_valid && iss_ready && dut.u_dispatch.op_valid_q && !dut.u_dispatch.dispatch_op) begin
+      fail("operation accepted while the one in the register stays there");
+    end
+  end
+
+  // slots that carry a multiply/divide operation and a result pass together
+  int shared_slots = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_dispatch.dispatch_op && dut.u_dispatch.op_mdu_q && dut.u_dispatch.mdu_result_take) begin
+      shared_slots <= shared_slots + 1;
+    end
+  end
+
   // load-store unit
   typedef struct {
     int          at;
@@ -475,8 +491,9 @@ module core_tb;
         load_delay[number] = $urandom_range(5, 16);
         loads_waiting.push_back(number);
       end else if (kind < 18) begin
+        // a store may wait for a credit, so its latency is not fixed
         op = 6'h18 + 6'($urandom_range(0, 3));
-        issue(op, 1'b0, 1'b0, rs1, rs2, rd, imm, -1, ST_OK, number);
+        issue(op, 1'b0, 1'b0, rs1, rs2, rd, imm, 0, ST_OK, number);
       end else begin
         op = mdu_ops[$urandom_range(0, ($urandom_range(0, 3) == 0) ? 7 : 3)];
         word = ((op == OP_MUL) || op[2]) && ($urandom_range(0, 2) == 0);
@@ -531,7 +548,7 @@ module core_tb;
   int tag;
   int load_tag;
   int return_edge;
-  int mul_tags [5];
+  int mul_tags [8];
   int first_tag;
   int last_tag;
   int held_tag;
@@ -633,23 +650,59 @@ module core_tb;
     wait_idle(10);
     check_registers("multiply");
 
-    // back-to-back independent multiplies: one every four cycles
-    for (int index = 0; index < 5; index++) begin
-      issue(OP_MUL, 1'b0, 1'b0, 5'd14, 5'(index + 1), 5'(index + 20), 32'd0, 0, ST_OK, tag);
-      model[index + 20] = model[14] * model[index + 1];
+    // back-to-back independent multiplies: one every 64 / MUL_PASS_WIDTH cycles once the
+    // second has entered the register
+    for (int index = 0; index < 8; index++) begin
+      issue(OP_MUL, 1'b0, 1'b0, 5'd14, 5'(index % 5 + 1), 5'(index + 20), 32'd0, 0, ST_OK, tag);
+      model[index + 20] = model[14] * model[index % 5 + 1];
       mul_tags[index] = tag;
     end
     while (expect_pending[tag]) begin
       @(negedge clk);
     end
-    for (int index = 1; index < 5; index++) begin
-      if ((index > 1 && accept_edge[mul_tags[index]] - accept_edge[mul_tags[index-1]] != 4) || done_edge[mul_tags[index]] - done_edge[mul_tags[index-1]] != 4) begin
+    for (int index = 1; index < 8; index++) begin
+      if ((index > 1 && accept_edge[mul_tags[index]] - accept_edge[mul_tags[index-1]] != 64 / MUL_PASS_WIDTH) || done_edge[mul_tags[index]] - done_edge[mul_tags[index-1]] != 64 / MUL_PASS_WIDTH) begin
         fail($sformatf("multiply %0d accepted at %0d, done at %0d; previous at %0d, %0d", index, accept_edge[mul_tags[index]], done_edge[mul_tags[index]], accept_edge[mul_tags[index-1]], done_edge[mul_tags[index-1]]));
       end
     end
-    $display("- independent multiplies accepted and completed every %0d cycles", done_edge[mul_tags[4]] - done_edge[mul_tags[3]]);
+    $display("- independent multiplies accepted and completed every %0d cycles at pass width %0d", done_edge[mul_tags[7]] - done_edge[mul_tags[6]], MUL_PASS_WIDTH);
     wait_idle(4);
     check_registers("multiply stream");
+
+    // latencies of a lone multiply and divide, from acceptance to the write-back pass
+    issue(OP_MUL, 1'b0, 1'b0, 5'd14, 5'd3, 5'd20, 32'd0, 0, ST_OK, tag);
+    model[20] = model[14] * model[3];
+    while (expect_pending[tag]) begin
+      @(negedge clk);
+    end
+    $display("- multiply accepted at edge a: write-back pass at a+%0d, completion at a+%0d", done_edge[tag] - 5 - accept_edge[tag], done_edge[tag] - accept_edge[tag]);
+    issue(OP_DIV, 1'b0, 1'b0, 5'd14, 5'd3, 5'd20, 32'd0, 0, ST_OK, tag);
+    model[20] = mdu_model(OP_DIV, 1'b0, model[14], model[3]);
+    while (expect_pending[tag]) begin
+      @(negedge clk);
+    end
+    $display("- divide accepted at edge a: write-back pass at a+%0d, completion at a+%0d", done_edge[tag] - 5 - accept_edge[tag], done_edge[tag] - accept_edge[tag]);
+    wait_idle(4);
+
+    // independent multiplies between add streams: adds are never delayed
+    first_tag = -1;
+    for (int index = 0; index < 16; index++) begin
+      if (index % (64 / MUL_PASS_WIDTH) == 0) begin
+        issue(OP_MUL, 1'b0, 1'b0, 5'd14, 5'(index % 5 + 1), 5'(index / (64 / MUL_PASS_WIDTH) + 20), 32'd0, 0, ST_OK, tag);
+        model[index / (64 / MUL_PASS_WIDTH) + 20] = model[14] * model[index % 5 + 1];
+      end else begin
+        alu(OP_ADD, 1'b0, 1'b0, 5'(index % 5 + 1), 5'd14, 5'(index % 4 + 28), 32'd0, 6, tag);
+      end
+      if (first_tag < 0) begin
+        first_tag = tag;
+      end
+    end
+    while (expect_pending.sum() with (int'(item)) != 0) begin
+      @(negedge clk);
+    end
+    $display("- 16 operations, one multiply in %0d, accepted over %0d edges; %0d slots shared so far", 64 / MUL_PASS_WIDTH, accept_edge[tag] - accept_edge[first_tag] + 1, shared_slots);
+    wait_idle(4);
+    check_registers("multiplies between adds");
 
     // a load return finds a slot in a dense operation stream
     issue(OP_LD, 1'b0, 1'b0, 5'd1, 5'd0, 5'd25, 32'd64, 0, ST_OK, load_tag);
@@ -792,6 +845,42 @@ module core_tb;
     end
     wait_idle(8);
     check_registers("after injections");
+
+    // a multiply result corrupted after the unit's check: the write-back comparison reports
+    // MDU with the result check bit, and the unit's residue is stored, so a reader fails too
+    ring_access(1'b1, 8'h03, 32'h0000_0007, rdata);
+    issue(OP_MUL, 1'b0, 1'b0, 5'd14, 5'd3, 5'd19, 32'd0, 0, ST_MDU, tag);
+    model[19] = model[14] * model[3];
+    while (!dut.u_mdu.result_valid) begin
+      @(negedge clk);
+    end
+    force dut.u_mdu.result_data = model[19] ^ 64'h0000_0400_0000_0000;
+    while (!dut.u_dispatch.mdu_result_take) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    release dut.u_mdu.result_data;
+    while (expect_pending[tag]) begin
+      @(negedge clk);
+    end
+    wait_idle(4);
+    ring_access(1'b0, 8'h04, 32'd0, rdata);
+    if (rdata[2:0] != ST_MDU || rdata[8:3] != 6'(tag) || rdata[13:9] != 5'd19 || rdata[23:21] != 3'b100 || !err_alarm) begin
+      fail($sformatf("write-back fault: syndrome %h, alarm %b", rdata, err_alarm));
+    end
+    ring_access(1'b0, 8'h07, 32'd0, rdata);
+    if (rdata != 32'd1) begin
+      fail($sformatf("write-back fault: MDU count %0d", rdata));
+    end
+    issue(OP_ADD, 1'b0, 1'b1, 5'd19, 5'd0, 5'd20, 32'd0, 6, ST_OPERAND, tag);
+    wait_idle(8);
+    if (done_status[tag] == ST_OPERAND) begin
+      $display("- write-back fault after the unit's check: MDU status, result check bit, reader reports OPERAND");
+    end
+    alu(OP_ADD, 1'b0, 1'b1, 5'd0, 5'd0, 5'd19, 32'd19, 6, tag);
+    alu(OP_ADD, 1'b0, 1'b1, 5'd0, 5'd0, 5'd20, 32'd20, 6, tag);
+    wait_idle(8);
+    check_registers("after the write-back fault");
 
     if (completions != issued) begin
       fail($sformatf("%0d completions for %0d operations", completions, issued));

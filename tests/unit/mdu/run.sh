@@ -15,7 +15,7 @@ if [ -n "$width" ]; then
 fi
 
 if ! verilator --binary --timing --timescale 1ns/1ps -j 4 --top-module tb_mdu -Mdir "$out/obj" \
-    "$package" "$root/rtl/exu_residue.sv" "$root/rtl/exu_mdu_mul.sv" "$root/rtl/exu_mdu.sv" \
+    "$package" "$root/rtl/exu_residue.sv" "$root/rtl/exu_adder.sv" "$root/rtl/exu_mdu_mul.sv" "$root/rtl/exu_mdu.sv" \
     "$root/tests/unit/mdu/tb_mdu.sv" > "$out/build.log" 2>&1; then
   tail -n 40 "$out/build.log"
   echo "UNIT FAIL"

@@ -4,9 +4,10 @@ module tb_mdu;
 
   localparam int W = MUL_PASS_WIDTH;
   localparam int PASSES = 64 / W;
-  localparam int SPAN = 66 + W;
+  localparam int SPAN = 67 + W;
   localparam int MUL_LIMIT = PASSES + 6;
   localparam int DIV_LIMIT = 72;
+  localparam int FAULT_KINDS = 8;
 
   logic        clk;
   logic        rst_n;
@@ -25,6 +26,7 @@ module tb_mdu;
   logic        ready_next;
   logic        result_valid;
   logic [63:0] result_data;
+  logic [3:0]  result_residue;
   logic [4:0]  result_rd;
   logic [5:0]  result_tag;
   logic        result_error;
@@ -47,7 +49,8 @@ module tb_mdu;
     .ready        (ready),
     .ready_next   (ready_next),
     .result_valid (result_valid),
-    .result_data  (result_data),
+    .result_data    (result_data),
+    .result_residue (result_residue),
     .result_rd    (result_rd),
     .result_tag   (result_tag),
     .result_error (result_error),
@@ -141,6 +144,7 @@ module tb_mdu;
     logic [4:0]  rd;
     logic [5:0]  tag;
     logic        fault;
+    logic        fault_after_check;
     logic [63:0] expected;
     int          start_cycle;
     int          valid_cycle;
@@ -153,6 +157,7 @@ module tb_mdu;
   int errors;
   int checked;
   int faults_seen;
+  int residue_checked [8][2];
   int serial;
 
   // bench controls
@@ -181,6 +186,7 @@ module tb_mdu;
     op.rd = 5'(serial);
     op.tag = 6'(serial >> 5);
     op.fault = 1'b0;
+    op.fault_after_check = 1'b0;
     op.expected = reference(func, word, a, b);
     op.start_cycle = -1;
     op.valid_cycle = -1;
@@ -266,7 +272,16 @@ module tb_mdu;
         $display("ERROR cycle %0d: rd/tag %0d/%0d, expected %0d/%0d", cycle, result_rd, result_tag, op.rd, op.tag);
         errors++;
       end
-      if (op.fault) begin
+      // a fault after the check must leave the result residue at the right value, so that the
+      // residue regenerated from the written data disagrees with it
+      if (op.fault && op.fault_after_check) begin
+        if (result_residue == residue(op.expected) && result_residue != residue(result_data) && !result_error) begin
+          faults_seen++;
+        end else begin
+          $display("ERROR cycle %0d: fault after the check not seen at write-back, func %0d word %0d residue %0d of %0d", cycle, op.func, op.word, result_residue, residue(result_data));
+          errors++;
+        end
+      end else if (op.fault) begin
         if (result_error) begin
           faults_seen++;
         end else begin
@@ -276,6 +291,11 @@ module tb_mdu;
       end else if (result_data != op.expected || result_error) begin
         $display("ERROR cycle %0d: func %0d word %0d a %h b %h: result %h error %0d, expected %h", cycle, op.func, op.word, op.a, op.b, result_data, result_error, op.expected);
         errors++;
+      end else if (result_residue != residue(op.expected)) begin
+        $display("ERROR cycle %0d: func %0d word %0d a %h b %h: result residue %0d, expected %0d", cycle, op.func, op.word, op.a, op.b, result_residue, residue(op.expected));
+        errors++;
+      end else begin
+        residue_checked[op.func][op.word]++;
       end
       if (op.func[2]) begin
         div_latency.push_back(op.valid_cycle - op.start_cycle);
@@ -337,9 +357,13 @@ module tb_mdu;
       1: op = make_operation(MDU_MULHSU, 1'b0, 64'hfedc_ba98_7654_3210, 64'h0000_0000_1234_5679);
       2: op = make_operation(MDU_MUL, 1'b0, 64'h7654_3210_fedc_ba98, 64'hffff_ffff_ffff_fffd);
       3: op = make_operation(MDU_DIV, 1'b0, 64'h8765_4321_0fed_cba9, 64'd7);
-      default: op = make_operation(MDU_REMU, 1'b1, 64'h0000_0000_fedc_ba98, 64'd7);
+      4: op = make_operation(MDU_REMU, 1'b1, 64'h0000_0000_fedc_ba98, 64'd7);
+      5: op = make_operation(MDU_DIVU, 1'b0, 64'd256, 64'd3);
+      6: op = make_operation(MDU_MULHU, 1'b0, 64'hfedc_ba98_7654_3210, 64'h0123_4567_89ab_cdef);
+      default: op = make_operation(MDU_MUL, 1'b1, 64'h0000_0000_0001_2345, 64'h0000_0000_0000_6789);
     endcase
     op.fault = 1'b1;
+    op.fault_after_check = (kind >= 6);
     pending.push_back(op);
     @(negedge clk);
     wait_start();
@@ -361,7 +385,9 @@ module tb_mdu;
       end
       // final add of the high half
       2: begin
-        repeat (PASSES + 1) @(negedge clk);
+        while (!dut.done_valid) begin
+          @(negedge clk);
+        end
         forced_high = dut.high_sum ^ 64'h0000_0000_0004_0000;
         force dut.high_sum = forced_high;
         @(negedge clk);
@@ -376,12 +402,46 @@ module tb_mdu;
         release dut.div_remainder;
       end
       // quotient after its sign correction
-      default: begin
-        repeat (66) @(negedge clk);
+      4: begin
+        while (!dut.done_valid) begin
+          @(negedge clk);
+        end
         forced_low = dut.low_result ^ 64'h0000_0000_0010_0000;
         force dut.low_result = forced_low;
         @(negedge clk);
         release dut.low_result;
+      end
+      // quotient bit 6 of 256 / 3 = 85 lost in its step; N = DQ + R still holds
+      5: begin
+        while (dut.op_count != 7'd58) begin
+          @(negedge clk);
+        end
+        if (dut.div_bit !== 1'b1) begin
+          $display("ERROR: quotient bit to be cleared is not set");
+          errors++;
+        end
+        force dut.div_bit = 1'b0;
+        @(negedge clk);
+        release dut.div_bit;
+      end
+      // result selection, after the check
+      6: begin
+        while (!dut.slot_leave) begin
+          @(negedge clk);
+        end
+        force dut.select_high = !dut.select_high;
+        @(negedge clk);
+        release dut.select_high;
+      end
+      // sign extension of a W result, after the check
+      default: begin
+        while (!dut.slot_leave) begin
+          @(negedge clk);
+        end
+        forced_low = dut.slot_result ^ 64'h0000_0100_0000_0000;
+        force dut.slot_result = forced_low;
+        @(negedge clk);
+        release dut.slot_result;
       end
     endcase
     wait_idle();
@@ -558,15 +618,23 @@ module tb_mdu;
     // injected faults
     take_prompt = 1'b1;
     dispatch_percent = 100;
-    for (int kind = 0; kind < 5; kind++) begin
+    for (int kind = 0; kind < FAULT_KINDS; kind++) begin
       fault_run(kind);
     end
     pending.push_back(make_operation(MDU_MULH, 1'b0, 64'h0123_4567_89ab_cdef, 64'd3));
     wait_idle();
-    $display("injected faults: %0d of 5 flagged", faults_seen);
+    $display("injected faults: %0d of %0d flagged", faults_seen, FAULT_KINDS);
     $display("ready_next low before a cycle with ready high: %0d cycles", ready_next_early);
 
-    if (errors == 0 && faults_seen == 5) begin
+    // every form must have had its result residue checked
+    for (int form = 0; form < 13; form++) begin
+      $display("result residue checked: func %0d word %0d, %0d results", forms_func[form], forms_word[form], residue_checked[forms_func[form]][forms_word[form]]);
+      if (residue_checked[forms_func[form]][forms_word[form]] == 0) begin
+        errors++;
+      end
+    end
+
+    if (errors == 0 && faults_seen == FAULT_KINDS) begin
       $display("UNIT PASS");
     end else begin
       $display("errors: %0d", errors);
