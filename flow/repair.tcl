@@ -45,7 +45,7 @@ estimate_parasitics -placement
 repair_timing -setup {*}$flow_repair_timing
 
 # repair can string long chains of single-fanout rebuffer cells on a side path and then give
-# up on it; the chains are removed and the path is repaired again by sizing
+# up on it; the chains are removed, slew and load are repaired, and timing again by sizing
 set chained {}
 foreach inst [$block getInsts] {
   if {![string match rebuffer* [$inst getName]]} {
@@ -70,6 +70,8 @@ set chained [lsort -unique $chained]
 puts "rebuffer cells in chains: [llength $chained]"
 if {[llength $chained]} {
   remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_design
   estimate_parasitics -placement
   repair_timing -setup -skip_buffering {*}$flow_repair_timing
 }

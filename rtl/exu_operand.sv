@@ -111,16 +111,16 @@ module exu_operand (
   assign pass_data = store_data_q;
 
   // bypass selects and reference residues
-  logic       a_own_q;
-  logic       a_e1_q;
-  logic       a_e2_q;
-  logic       b_own_q;
-  logic       b_e1_q;
-  logic       b_e2_q;
-  logic       s_own_q;
-  logic       s_e1_q;
-  logic       s_e2_q;
-  logic       e1_store_q;
+  logic [3:0] a_own_q;
+  logic [3:0] a_e1_q;
+  logic [3:0] a_e2_q;
+  logic [3:0] b_own_q;
+  logic [3:0] b_e1_q;
+  logic [3:0] b_e2_q;
+  logic [3:0] s_own_q;
+  logic [3:0] s_e1_q;
+  logic [3:0] s_e2_q;
+  logic [3:0] e1_store_q;
   logic [3:0] e1_reference_a_q;
   logic [3:0] e1_reference_b_q;
   logic [3:0] e1_imm_residue_q;
@@ -131,18 +131,49 @@ module exu_operand (
   assign rs2_e1 = d_b_e1;
   assign rs2_e2 = !d_b_e1 && d_b_e2;
 
+  // one copy of each select for every 16-bit group, kept apart through synthesis, so that
+  // no select is broadcast over the whole length of the slices
+  for (genvar group = 0; group < 4; group++) begin : g_select
+    (* keep *) logic a_own_copy_q;
+    (* keep *) logic a_e1_copy_q;
+    (* keep *) logic a_e2_copy_q;
+    (* keep *) logic b_own_copy_q;
+    (* keep *) logic b_e1_copy_q;
+    (* keep *) logic b_e2_copy_q;
+    (* keep *) logic s_own_copy_q;
+    (* keep *) logic s_e1_copy_q;
+    (* keep *) logic s_e2_copy_q;
+    (* keep *) logic store_copy_q;
+
+    always_ff @(posedge clk) begin
+      if (d_valid) begin
+        a_e1_copy_q <= d_a_e1;
+        a_e2_copy_q <= !d_a_e1 && d_a_e2;
+        a_own_copy_q <= !(d_a_e1 || d_a_e2);
+        b_e1_copy_q <= !d_b_imm && rs2_e1;
+        b_e2_copy_q <= !d_b_imm && rs2_e2;
+        b_own_copy_q <= d_b_imm || !(rs2_e1 || rs2_e2);
+        s_e1_copy_q <= rs2_e1;
+        s_e2_copy_q <= rs2_e2;
+        s_own_copy_q <= !(rs2_e1 || rs2_e2);
+        store_copy_q <= d_store;
+      end
+    end
+
+    assign a_own_q[group] = a_own_copy_q;
+    assign a_e1_q[group] = a_e1_copy_q;
+    assign a_e2_q[group] = a_e2_copy_q;
+    assign b_own_q[group] = b_own_copy_q;
+    assign b_e1_q[group] = b_e1_copy_q;
+    assign b_e2_q[group] = b_e2_copy_q;
+    assign s_own_q[group] = s_own_copy_q;
+    assign s_e1_q[group] = s_e1_copy_q;
+    assign s_e2_q[group] = s_e2_copy_q;
+    assign e1_store_q[group] = store_copy_q;
+  end
+
   always_ff @(posedge clk) begin
     if (d_valid) begin
-      a_e1_q <= d_a_e1;
-      a_e2_q <= !d_a_e1 && d_a_e2;
-      a_own_q <= !(d_a_e1 || d_a_e2);
-      b_e1_q <= !d_b_imm && rs2_e1;
-      b_e2_q <= !d_b_imm && rs2_e2;
-      b_own_q <= d_b_imm || !(rs2_e1 || rs2_e2);
-      s_e1_q <= rs2_e1;
-      s_e2_q <= rs2_e2;
-      s_own_q <= !(rs2_e1 || rs2_e2);
-      e1_store_q <= d_store;
       e1_reference_a_q <= reg_residue_a;
       e1_reference_b_q <= reg_residue_b;
       e1_imm_residue_q <= imm_residue;
@@ -151,19 +182,22 @@ module exu_operand (
 
   // bypass multiplexers
   logic [63:0] store_used;
+  logic [63:0] b_side;
 
-  assign a_used = ({64{a_own_q}} & opa_q) | ({64{a_e1_q}} & e1_result) | ({64{a_e2_q}} & e2_result);
-  assign b_used = ({64{b_own_q}} & opb_q) | ({64{b_e1_q}} & e1_result) | ({64{b_e2_q}} & e2_result);
-  assign store_used = ({64{s_own_q}} & store_data_q) | ({64{s_e1_q}} & e1_result) | ({64{s_e2_q}} & e2_result);
+  for (genvar group = 0; group < 4; group++) begin : g_bypass
+    localparam int LOW = 16 * group;
+
+    assign a_used[LOW +: 16] = ({16{a_own_q[group]}} & opa_q[LOW +: 16]) | ({16{a_e1_q[group]}} & e1_result[LOW +: 16]) | ({16{a_e2_q[group]}} & e2_result[LOW +: 16]);
+    assign b_used[LOW +: 16] = ({16{b_own_q[group]}} & opb_q[LOW +: 16]) | ({16{b_e1_q[group]}} & e1_result[LOW +: 16]) | ({16{b_e2_q[group]}} & e2_result[LOW +: 16]);
+    assign store_used[LOW +: 16] = ({16{s_own_q[group]}} & store_data_q[LOW +: 16]) | ({16{s_e1_q[group]}} & e1_result[LOW +: 16]) | ({16{s_e2_q[group]}} & e2_result[LOW +: 16]);
+    assign b_side[LOW +: 16] = e1_store_q[group] ? store_used[LOW +: 16] : b_used[LOW +: 16];
+  end
 
   // group residues and parities of the operands as used
-  logic [63:0] b_side;
   logic [15:0] group_a;
   logic [15:0] group_b;
   logic [3:0]  parity_a;
   logic [3:0]  parity_b;
-
-  assign b_side = e1_store_q ? store_used : b_used;
 
   for (genvar group = 0; group < 4; group++) begin : g_group
     exu_residue #(.WIDTH(16)) u_residue_a (
@@ -204,10 +238,10 @@ module exu_operand (
     e2_reference_a_q <= e1_reference_a_q;
     e2_reference_b_q <= e1_reference_b_q;
     e2_imm_residue_q <= e1_imm_residue_q;
-    e2_a_e1_q <= a_e1_q;
-    e2_a_e2_q <= a_e2_q;
-    e2_b_e1_q <= s_e1_q;
-    e2_b_e2_q <= s_e2_q;
+    e2_a_e1_q <= a_e1_q[0];
+    e2_a_e2_q <= a_e2_q[0];
+    e2_b_e1_q <= s_e1_q[0];
+    e2_b_e2_q <= s_e2_q[0];
     store_data_e2_q <= store_used;
   end
 
