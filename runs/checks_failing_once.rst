@@ -1,0 +1,58 @@
+Own checks seen to fail
+=======================
+
+Each check that the project writes was run once on a bad input. The bad inputs were made in scratch
+copies outside the repository and deleted afterwards.
+
+Floorplan check
+---------------
+
+``flow/check_floorplan.tcl`` was run on a copy of the IHP database of r03b in which the test enable of
+register-file entry 7's clock gate had been moved from the ``scan_en`` tree to ``scan_mode``:
+
+.. code-block:: text
+
+   utilization 61.3%, aspect 4.000, 2652 datapath registers, 31 clock gates
+   FAIL clock gate u_regfile.g_entry\[7\].u_gate.u_cell test enable not driven by scan_en
+   floorplan check failed: 1 faults
+
+Its first run on ASAP7 also failed, wrongly, on all 31 gates, because the trace stopped after 20 buffers
+of the ``scan_en`` tree; the limit is now 200.
+
+Testbench
+---------
+
+The checks added with commit 8568184, each against a mutated copy of the RTL or of the bench:
+
+======================================================= =======================================================
+check                                                   bad input and the line it gave
+======================================================= =======================================================
+request fields hold while ``lsu_req_valid`` is low      request registers loaded every cycle:
+                                                        ``request fields changed while lsu_req_valid is low``
+MDU write-back within 128 cycles of the unit being free slot leave stuck at 0: ``no write-back pass for
+                                                        multiply/divide tag 61 ... 128 cycles after the unit
+                                                        was free``
+every accepted operation completes by the end of a run  same mutant, deadline off: ``4 operations never
+                                                        completed``
+load write-back within 128 cycles of its return         returns never dispatched: ``no write-back pass for
+                                                        the load of tag 24``
+``iss_ready`` and ``lsu_rsp_ready`` at the 34th edge    readies one cycle late: ``iss_ready still low 34 edges
+                                                        after rst_n rose``
+no input-to-output path within a cycle                  ``iss_ready`` gated by ``iss_op``: ``outputs changed
+                                                        within the cycle after the inputs changed``
+``lsu_rsp_ready`` low while the return register is full ready ignores full
+``lsu_rsp_ready`` high while the return register is     ready one extra cycle low
+empty
+a waiting load return takes the first free slot         pass refused while the operation register is occupied
+``iss_ready`` low only for a stated reason              low with one credit left
+multiply acceptance every 64/``MUL_PASS_WIDTH`` cycles  an earlier working copy: ``multiply 2 accepted 3 cycles
+                                                        after the one before, not 2``
+MDU write-back latency from an idle unit                commit d5d8848's RTL: ``no write-back pass at edge 398
+                                                        for tag 61``
+credit count saturates at four                          no saturation
+OPERAND count saturates at 0xffff                       counters wrap: ``expected 58050000ffff``
+divide by zero and overflow for every form              by-zero and overflow flags stuck at 0
+======================================================= =======================================================
+
+The core unit test's write-back comparison was seen to fail with the comparison removed and with the
+regenerated residue stored in place of the unit's.

@@ -1,0 +1,23 @@
+Runs
+====
+
+Every run that decided something, failed ones included. Timing is setup at the slow corner in ``func``
+after global placement and repair, with estimated wires and ideal clocks, 5% derates and the clock
+uncertainty. Hold, overflow and DRC are not measured before the clock tree and routing, so those columns
+read "not run". Area is the placed cell area.
+
+===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
+run   kit    RTL       stage reached    WNS        TNS         hold     overflow DRC      area         record
+===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
+r01   both   d5d8848   synthesis        not run    not run     not run  not run  not run  see record   r01_sizing.rst
+r02   ASAP7  8568184 * placement        0 (+63 ps) 0           not run  not run  not run  5,273 um2    r02_first_placement.rst
+r02   IHP    8568184 * placement        -3.624 ns  -1,220.7 ns not run  not run  not run  740,992 um2  r02_first_placement.rst
+r03a  IHP    8568184 * placement        -0.706 ns  -6.3 ns     not run  not run  not run  760,546 um2  r03_ihp_synthesis.rst
+r03b  IHP    8568184 * placement        -0.303 ns  -1.16 ns    not run  not run  not run  760,168 um2  r03_ihp_synthesis.rst
+r03b  ASAP7  8568184 * placement        0 (+87 ps) 0           not run  not run  not run  5,250 um2    r03_ihp_synthesis.rst
+r04   IHP    8568184   placement        -0.875 ns  -6.77 ns    not run  not run  not run  763,010 um2  r04_r05_placement.rst
+r05   ASAP7  84a6f99   placement        0 (+72 ps) 0           not run  not run  not run  5,235 um2    r04_r05_placement.rst
+r05   IHP    84a6f99   placement        -0.083 ns  -0.18 ns    not run  not run  not run  762,164 um2  r04_r05_placement.rst
+===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
+
+\* The RTL of the working copy ahead of that commit, without all of its changes; the record says which.
