@@ -47,18 +47,19 @@ Bench runs are named as the signoff bench names them (``test=corners`` and so on
      - serious
      - Band shares of about 45% (MDU), 20% (execute), 30% (register file) and 5% (LSU), and a control
        column of about 17% of the length, set again from the first synthesis.
-     - placement runs on both kits with per-band utilization (run records)
+     - placement runs on both kits with per-band utilization (runs r02 to r06)
    * - R6
      - One-cycle residue trees behind the bypass mux needed 7.1 ns on IHP against 5.82 ns.
      - serious
      - Two-cycle trees with 16-bit group residues registered in the slices; status at edge 6.
-     - slow-corner timing on both kits (run records); the bench checks the status at 6 edges, 7 when
-       held, in every run
+     - slow-corner timing after placement on both kits (runs r05 and r06); the bench checks the status
+       at 6 edges, 7 when held, in every run
    * - R7
      - Set-less-than and shifts crossed the block twice in one cycle on IHP.
      - serious
      - Their results come from a second execute stage; a dependent operation is held one cycle.
-     - slow-corner timing on both kits; bench ``test=hazards`` case ``held_chains``
+     - slow-corner timing after placement on both kits (runs r05 and r06); bench ``test=hazards`` case
+       ``held_chains``
    * - R8
      - The locked cell ceiling is twice the plan.
      - minor
@@ -125,6 +126,7 @@ Bench runs are named as the signoff bench names them (``test=corners`` and so on
      - serious
      - Group residues of E2 results are formed in W, combined and compared in C; the port stays at edge 6.
      - bench: status at 6 edges for every shift and rotate in every run; slow-corner timing of the C stage
+       after placement (runs r05 and r06)
    * - R18
      - Ring frames could collide: no ready and no rule on how many accesses are outstanding.
      - serious

@@ -18,6 +18,14 @@ r03b  ASAP7  8568184 * placement        0 (+87 ps) 0           not run  not run 
 r04   IHP    8568184   placement        -0.875 ns  -6.77 ns    not run  not run  not run  763,010 um2  r04_r05_placement.rst
 r05   ASAP7  84a6f99   placement        0 (+72 ps) 0           not run  not run  not run  5,235 um2    r04_r05_placement.rst
 r05   IHP    84a6f99   placement        -0.083 ns  -0.18 ns    not run  not run  not run  762,164 um2  r04_r05_placement.rst
+r06   ASAP7  959071a   placement (CI)   0 (+43 ps) 0           not run  not run  not run  5,233 um2    this table
+r06   IHP    959071a   placement (CI)   -0.024 ns  -0.026 ns   not run  not run  not run  763,217 um2  this table
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
 
 \* The RTL of the working copy ahead of that commit, without all of its changes; the record says which.
+
+r06 is ``.ci/run`` on a clean checkout of commit 959071a, which has the RTL of r05. It differs from r05
+because r05 read constraints from a working copy with changed scan port delays. r06: ASAP7 39,086
+cells, utilization 56.7%, bands MDU 53.7%, execute 59.2%, register file 59.9%, LSU 44.4%, control
+column 43.0%, SLVT 11.7%; IHP 54,735 cells, utilization 59.0%, bands MDU 49.1%, execute 66.1%, register
+file 63.9%, LSU 53.0%, control column 36.2%. ``CI PASS`` after 23 minutes.
