@@ -24,6 +24,24 @@ if {abs($utilization - $flow_utilization) > 0.03} {
   fail [format "utilization %.1f%%, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $flow_utilization}]]
 }
 
+# SLVT share of the cells, where the kit has that flavour
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {double($slvt) / $cells}]
+if {$::env(FLOW_KIT) eq "asap7" && $slvt_share > 0.25} {
+  fail [format "SLVT cells %.1f%%, at most 25%%" [expr {100 * $slvt_share}]]
+}
+
 # outline four times as long as high, within 2%
 set die [$block getDieArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
@@ -160,7 +178,7 @@ if {$gates < 31} {
   fail "$gates clock gates, the register file alone has 31"
 }
 
-puts [format "utilization %.1f%%, aspect %.3f, %d datapath registers, %d clock gates" [expr {100 * $utilization}] $aspect $checked $gates]
+puts [format "utilization %.1f%%, aspect %.3f, %d datapath registers, %d clock gates, SLVT %.1f%%" [expr {100 * $utilization}] $aspect $checked $gates [expr {100 * $slvt_share}]]
 if {[llength $failures]} {
   foreach text [lrange $failures 0 49] {
     puts "FAIL $text"

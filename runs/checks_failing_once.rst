@@ -16,6 +16,15 @@ register-file entry 7's clock gate had been moved from the ``scan_en`` tree to `
    FAIL clock gate u_regfile.g_entry\[7\].u_gate.u_cell test enable not driven by scan_en
    floorplan check failed: 1 faults
 
+The SLVT share was checked on a copy of the ASAP7 database of r05 with every RVT cell swapped for its SLVT
+twin (25,671 cells):
+
+.. code-block:: text
+
+   utilization 56.7%, aspect 4.000, 2652 datapath registers, 31 clock gates, SLVT 81.0%
+   FAIL SLVT cells 81.0%, at most 25%
+   floorplan check failed: 1 faults
+
 Its first run on ASAP7 also failed, wrongly, on all 31 gates, because the trace stopped after 20 buffers
 of the ``scan_en`` tree; the limit is now 200.
 
