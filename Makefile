@@ -12,10 +12,23 @@ unit:
 bench:
 	bash tb/run.sh
 
+# four-state run of the netlist through both resets
+.PHONY: xcheck
+xcheck:
+	sh tests/xcheck/run.sh
+
 # sign-off checks on the sources only, one output folder per level
 function:
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/$$level.function || exit 1; \
+	  signoff run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$$level.function || exit 1; \
 	done
+
+# scan shift through every chain of each kit's final netlist
+.PHONY: scan-sim
+scan-sim:
+	@status=0; for kit in asap7 ihp; do \
+	  echo "== scan $$kit"; \
+	  bash tests/scan/run.sh $$kit build/flow/$$kit/final.v build/flow/$$kit/reports/scan_chains.txt || status=1; \
+	done; exit $$status
 
 -include flow/flow.mk

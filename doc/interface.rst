@@ -203,7 +203,8 @@ operation register. From then on one is accepted every 64/``MUL_PASS_WIDTH`` cyc
 of 32), and they complete at the same interval.
 
 The request fields (``lsu_req_*`` other than ``lsu_req_valid``) hold the last request's values while
-``lsu_req_valid`` is low.
+``lsu_req_valid`` is low. They are undefined from a core reset until the first request after it.
+``ring_out_frame`` is undefined while ``ring_out_valid`` is low.
 
 Loads and stores
 ^^^^^^^^^^^^^^^^

@@ -53,3 +53,10 @@ reason = "scan_mode passes the reset pins straight through reset_sync"
 scheme = "static"
 from = ["ring_node_id"]
 reason = "strap fixed by the integration, read by the ring node and the ID register"
+
+# scan chains are stitched after placement; the RTL declares the ports and ties scan_out low
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the eight scan chains are stitched by location after global placement"
