@@ -65,3 +65,38 @@ divide by zero and overflow for every form              by-zero and overflow fla
 
 The core unit test's write-back comparison was seen to fail with the comparison removed and with the
 regenerated residue stored in place of the unit's.
+
+Four-state reset run
+--------------------
+
+``make xcheck`` on a copy of the RTL whose operation-register valid bit (``exu_dispatch``) had lost its
+reset:
+
+.. code-block:: text
+
+   unknown iss_ready at 87412 ps in after both resets
+   checked 779 core edges, 1814 unknown, 10 faults
+   XCHECK FAIL
+
+A copy without the reset of ``cmt_valid`` alone also failed, with one unknown ``cmt_valid`` at the first
+edge after the release. A copy in which the ready register loads its next value during reset passed,
+because that value is 0 throughout the reset; the four-state run cannot see such a change.
+
+Scan shift simulation
+---------------------
+
+``tests/scan/run.sh`` on copies of the stitched netlists of both kits:
+
+.. code-block:: text
+
+   chain 3: clk, length 634, output true: 412 of 762 bits wrong, scan_out[3] follows scan_in[3] at delay 633 inverted
+   chain 3: after u_regfile.g_entry[3].entry_q[24]$_DFF_P_ the chain forks to u_regfile.g_entry[4].entry_q[24]$_DFF_P_, u_regfile.g_entry[5].entry_q[24]$_DFF_P_
+   SCAN FAIL chain 3
+
+   chain 7: ring_clk, length 95, output true: 124 of 223 bits wrong, scan_out[7] follows scan_in[7] at no delay
+   chain 7: after ring_out_frame[2]$_DFFE_PP_ the chain ends
+   SCAN FAIL chain 7
+
+The first copy (ASAP7) skipped one stage of chain 3, the second (IHP) tied one scan data input of chain 7
+low. A third (ASAP7) held one scan enable of chain 2 at 0; the trace of the netlist saw nothing wrong
+there, and the simulation failed it.
