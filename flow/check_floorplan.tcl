@@ -110,7 +110,7 @@ foreach bterm [$block getBTerms] {
 # every datapath register inside its band and slice
 set checked 0
 foreach entry $flow_registers {
-  lassign $entry patterns band anchor
+  lassign $entry patterns band anchor group_width
   lassign [dict get $geometry bands $band] first last band_y0 band_y1
   set found 0
   foreach inst [$block getInsts] {
@@ -123,6 +123,9 @@ foreach entry $flow_registers {
     }
     incr found
     set bit [lindex $indices end]
+    if {$group_width ne ""} {
+      set bit [expr {$bit * $group_width + $group_width / 2}]
+    }
     lassign [slice_range $geometry $bit] x0 x1
     set box [$inst getBBox]
     if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $band_y0 || [$box yMax] > $band_y1} {

@@ -44,7 +44,7 @@ set groups {}
 set owner {}
 set order 0
 foreach entry $flow_registers {
-  lassign $entry pattern band anchor
+  lassign $entry pattern band anchor group_width
   set found 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential]} {
@@ -59,6 +59,9 @@ foreach entry $flow_registers {
     }
     dict set owner [$inst getName] $pattern
     set bit [lindex $indices end]
+    if {$group_width ne ""} {
+      set bit [expr {$bit * $group_width + $group_width / 2}]
+    }
     set entry_index [expr {[llength $indices] > 1 ? [lindex $indices 0] : 0}]
     dict lappend groups [list $band $bit] [list $order $entry_index $anchor $inst]
     incr found

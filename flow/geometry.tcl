@@ -11,9 +11,11 @@ set flow_bands {
 set flow_slices 64
 set flow_control_share 0.17
 
-# datapath registers: instance patterns, band, place in the band
+# datapath registers: instance patterns, band, place in the band, and a group width
 # the last [*] is the bit; bits from 64 up go to the control column; a register
-# that drives a port directly takes the port's name in synthesis
+# that drives a port directly takes the port's name in synthesis. With a group width,
+# the last [*] numbers a group of that many bits, and the register sits in the group's
+# middle slice
 set flow_registers {
   {u_dispatch.op_imm_q[*]           mdu      south}
   {u_operand.opa_q[*]               execute  spread}
@@ -25,6 +27,10 @@ set flow_registers {
   {{u_lsu.req_addr_q[*] lsu_req_addr[*]}  lsu  north}
   {{u_lsu.req_data_q[*] lsu_req_data[*]}  lsu  north}
   {u_lsu.rsp_data_q[*]              lsu      north}
+  {{u_operand.g_select[*].a_own_copy_q u_operand.g_select[*].a_e1_copy_q u_operand.g_select[*].a_e2_copy_q
+    u_operand.g_select[*].b_own_copy_q u_operand.g_select[*].b_e1_copy_q u_operand.g_select[*].b_e2_copy_q
+    u_operand.g_select[*].s_own_copy_q u_operand.g_select[*].s_e1_copy_q u_operand.g_select[*].s_e2_copy_q
+    u_operand.g_select[*].store_copy_q}  execute  spread  16}
 }
 
 # pin edges; buses listed under slices put bit N over slice N, and control
