@@ -32,3 +32,4 @@ scan-sim:
 	done; exit $$status
 
 -include flow/flow.mk
+-include flow/signoff.mk

@@ -41,12 +41,18 @@ set outputs [get_ports {cmt_* err_*}]
 set_output_delay -max 3.0 {*}$core $outputs
 set_output_delay -min 0 {*}$core $outputs
 
-# scan ports at half the core period
-set inputs [get_ports {scan_en scan_mode scan_in*}]
+# scan ports at half the period of the clock that shifts their chain; chain 7
+# holds the ring clock flip-flops, so its two ports are timed on the ring clock
+set inputs [get_ports {scan_en scan_mode scan_in[0:6]}]
+set outputs [get_ports {scan_out[0:6]}]
 set_input_delay -max 2.999 {*}$core $inputs
 set_input_delay -min 0 {*}$core $inputs
-set_output_delay -max 2.999 {*}$core [get_ports scan_out*]
-set_output_delay -min 0 {*}$core [get_ports scan_out*]
+set_output_delay -max 2.999 {*}$core $outputs
+set_output_delay -min 0 {*}$core $outputs
+set_input_delay -max 25.0 {*}$ring [get_ports {scan_in[7]}]
+set_input_delay -min 0 {*}$ring [get_ports {scan_in[7]}]
+set_output_delay -max 25.0 {*}$ring [get_ports {scan_out[7]}]
+set_output_delay -min 0 {*}$ring [get_ports {scan_out[7]}]
 
 # register ring at half the ring period
 set inputs [get_ports {ring_in_*}]

@@ -25,14 +25,14 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # every port at half the shift period, on the clock that times it
-set inputs [get_ports -filter "direction == input" {iss_* lsu_* scan_*}]
-set outputs [get_ports -filter "direction == output" {iss_* lsu_* cmt_* err_* scan_*}]
+set inputs [get_ports -filter "direction == input" {iss_* lsu_* scan_en scan_mode scan_in[0:6]}]
+set outputs [get_ports -filter "direction == output" {iss_* lsu_* cmt_* err_* scan_out[0:6]}]
 set_input_delay -max 20.0 {*}$core $inputs
 set_input_delay -min 0 {*}$core $inputs
 set_output_delay -max 20.0 {*}$core $outputs
 set_output_delay -min 0 {*}$core $outputs
-set inputs [get_ports {ring_in_*}]
-set outputs [get_ports {ring_out_*}]
+set inputs [get_ports {ring_in_* scan_in[7]}]
+set outputs [get_ports {ring_out_* scan_out[7]}]
 set_input_delay -max 20.0 {*}$ring $inputs
 set_input_delay -min 0 {*}$ring $inputs
 set_output_delay -max 20.0 {*}$ring $outputs

@@ -18,10 +18,11 @@ FLOW_ORFS_PLATFORM_asap7 = asap7
 FLOW_ORFS_PLATFORM_ihp = ihp-sg13g2
 
 # stages after synthesis, each reading the database of the one before
-FLOW_STAGES := scan floorplan pins taps datapath grid place repair
+FLOW_STAGES := scan floorplan pins taps datapath grid place repair stitch cts global_route route final
+FLOW_TIMED_STAGES := place repair stitch cts global_route route final
 FLOW_COMMON := flow/open.tcl flow/geometry.tcl flow/reports.tcl
 
-.PHONY: flow-check flow-clean FORCE
+.PHONY: flow-check flow-check-final flow-clean FORCE
 FORCE:
 
 # content stamp: rewritten only when the hash of its inputs changes, so make
@@ -79,6 +80,15 @@ $(1)-repair: $(FLOW_BUILD)/$(1)/repair.odb
 $(1)-place: $(FLOW_BUILD)/$(1)/repair.odb
 $(1)-timing: $(FLOW_BUILD)/$(1)/reports/timing_func.txt $(FLOW_BUILD)/$(1)/reports/timing_shift.txt
 
+# the final stage writes every file that sign-off and the hand-off read
+.PHONY: $(1)-stitch $(1)-cts $(1)-global-route $(1)-route $(1)-final
+$(1)-stitch: $(FLOW_BUILD)/$(1)/stitch.odb
+$(1)-cts: $(FLOW_BUILD)/$(1)/cts.odb
+$(1)-global-route: $(FLOW_BUILD)/$(1)/global_route.odb
+$(1)-route: $(FLOW_BUILD)/$(1)/route.odb
+$(1)-final: $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/final.v $(FLOW_BUILD)/$(1)/final.def
+$(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/final.v $(FLOW_BUILD)/$(1)/final.def: $(FLOW_BUILD)/$(1)/final.odb
+
 $(FLOW_BUILD)/$(1)/stamps/timing: $(FLOW_BUILD)/$(1)/stamps/repair FORCE
 	$$(call flow_stamp,$$@,$(FLOW_COMMON) flow/timing.tcl flow/$(1)/settings.tcl constraints/exu_$(1).func.sdc constraints/exu_$(1).shift.sdc,,$(FLOW_BUILD)/$(1)/stamps/repair)
 
@@ -94,12 +104,19 @@ $(1)-check: $(FLOW_BUILD)/$(1)/repair.odb
 
 flow-check: $(1)-check
 
+# the same targets after routing: every datapath register still in its slice and band
+.PHONY: $(1)-check-final
+$(1)-check-final: $(FLOW_BUILD)/$(1)/final.odb
+	cd $(FLOW_ROOT) && FLOW_KIT=$(1) FLOW_DB=$(FLOW_BUILD)/$(1)/final.odb $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/check_floorplan.tcl
+
+flow-check-final: $(1)-check-final
+
 endef
 
 # $(1) kit, $(2) stage, $(3) input stage
 define flow_stage
 $(FLOW_BUILD)/$(1)/stamps/$(2): $(FLOW_BUILD)/$(1)/stamps/$(3) FORCE
-	$$(call flow_stamp,$$@,$(FLOW_COMMON) flow/$(2).tcl flow/$(1)/settings.tcl $(wildcard $(FLOW_ROOT)/flow/$(1)/$(2).tcl) $(if $(filter place repair,$(2)),constraints/exu_$(1).func.sdc),,$(FLOW_BUILD)/$(1)/stamps/$(3))
+	$$(call flow_stamp,$$@,$(FLOW_COMMON) flow/$(2).tcl flow/$(1)/settings.tcl $(wildcard $(FLOW_ROOT)/flow/$(1)/$(2).tcl) $(if $(filter $(FLOW_TIMED_STAGES),$(2)),constraints/exu_$(1).func.sdc) $(if $(filter stitch cts global_route route final,$(2)),flow/slack.tcl) $(if $(filter cts,$(2)),flow/rebuffer.tcl),,$(FLOW_BUILD)/$(1)/stamps/$(3))
 
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/stamps/$(2) | $(FLOW_BUILD)/$(1)/$(if $(filter synth,$(3)),1_synth,$(3)).odb
 	$$(call flow_run,$(1),$(2),$(if $(filter synth,$(3)),1_synth,$(3)),$$@)

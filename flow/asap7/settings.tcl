@@ -68,3 +68,29 @@ set flow_scan_twins {
 set flow_scan_enable_pin SE
 set flow_scan_data_pin SI
 set flow_scan_output_pin QN
+
+# clock tree: wires estimated on M5, where the tree runs, and one strong buffer type
+set flow_clock_wire_layer M5
+set flow_cts_args {-root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L}
+set flow_hold_margin 5
+
+# global routing
+set flow_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set flow_antenna_repair 0
+
+# fill, placed before detailed routing; each threshold voltage has its own implant, so its own fill
+set flow_fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend flow_fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# layout stream
+set flow_gds_files {}
+foreach vt {L R SL} {
+  lappend flow_gds_files $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+set flow_layout_tech $platform/KLayout/asap7.lyt
+set flow_layer_maps {}
+set flow_rcx_rules $platform/rcx_patterns.rules

@@ -50,3 +50,22 @@ set flow_scan_twins {
 set flow_scan_enable_pin SCE
 set flow_scan_data_pin SCD
 set flow_scan_output_pin Q
+
+# clock tree: the liberty fanout limit of 8 holds on clock nets too; a register-file
+# entry has one flip-flop in each slice, so a cluster of 8 must span 250 um
+set flow_clock_wire_layer {}
+set flow_cts_args {-sink_clustering_size 8 -sink_clustering_max_diameter 250 -distance_between_buffers 200 -buf_list {sg13g2_buf_4 sg13g2_buf_8}}
+set flow_hold_margin 0.03
+
+# global routing: Metal2 held back, since a crowded Metal2 slows detailed routing most
+set flow_layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set flow_antenna_repair 1
+
+# fill, placed before detailed routing; decap cells break M1.b
+set flow_fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# layout stream
+set flow_gds_files [list $platform/gds/sg13g2_stdcell.gds]
+set flow_layout_tech $platform/sg13g2.lyt
+set flow_layer_maps [list $platform/sg13g2.map]
+set flow_rcx_rules $platform/rcx_patterns.rules

@@ -1,0 +1,41 @@
+source flow/open.tcl
+source flow/rebuffer.tcl
+flow_read_sdc constraints/exu_$::env(FLOW_KIT).func.sdc
+set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
+if {$flow_clock_wire_layer ne ""} {
+  set_wire_rc -clock -layer $flow_clock_wire_layer
+}
+estimate_parasitics -placement
+
+# both trees start at their pins: clk from the middle of the south edge, ring_clk on the east edge
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets {*}$flow_cts_args
+detailed_placement
+estimate_parasitics -placement
+
+# the port budgets count from the mean arrival of the built tree, so the constraints are read again
+set ::clock_tree_built 1
+flow_read_sdc constraints/exu_$::env(FLOW_KIT).func.sdc
+estimate_parasitics -placement
+report_clock_skew -digits 3
+
+set stage cts_tree
+source flow/slack.tcl
+
+repair_timing -setup {*}$flow_repair_timing
+if {[remove_rebuffer_chains $block]} {
+  estimate_parasitics -placement
+  repair_timing -setup -skip_buffering {*}$flow_repair_timing
+}
+repair_timing -hold -hold_margin $flow_hold_margin {*}$flow_repair_timing
+detailed_placement
+check_placement -verbose
+global_connect
+flow_check_setup
+
+estimate_parasitics -placement
+set stage cts
+source flow/slack.tcl
+report_clock_skew -digits 3 >> $report
+
+write_db $::env(FLOW_DB)

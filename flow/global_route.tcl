@@ -1,0 +1,46 @@
+source flow/open.tcl
+set ::clock_tree_built 1
+flow_read_sdc constraints/exu_$::env(FLOW_KIT).func.sdc
+set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
+foreach {layer adjustment} $flow_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion $::env(FLOW_OUT)/reports/congestion.rpt
+
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose
+estimate_parasitics -global_routing
+set stage global_route_first
+source flow/slack.tcl
+
+# repair with the wires of the global routes; moved cells are routed again
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# rebuffer chains stay here: remove_buffers crashes in the global router once routes exist
+estimate_parasitics -global_routing
+repair_timing -setup {*}$flow_repair_timing
+repair_timing -hold -hold_margin $flow_hold_margin {*}$flow_repair_timing
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+if {$flow_antenna_repair} {
+  repair_antennas -iterations 5 -ratio_margin 10
+  check_placement -verbose
+  check_antennas -report_file $::env(FLOW_OUT)/reports/global_route_antennas.txt
+}
+
+# fill before detailed routing, so that the router sees every cell
+filler_placement $flow_fill_cells
+check_placement -verbose
+global_connect
+flow_check_setup
+
+estimate_parasitics -global_routing
+set stage global_route
+source flow/slack.tcl
+
+write_db $::env(FLOW_DB)
