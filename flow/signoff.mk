@@ -1,5 +1,5 @@
-# full rebuild to GDS, sign-off of both levels and the own scripts, recorded in runs/signoff.csv;
-# it takes hours and runs outside CI
+# full rebuild to GDS, sign-off of both levels with their figures recorded in runs/signoff.csv,
+# and the own checks; it takes hours and runs outside CI
 .PHONY: signoff
 signoff:
 	$(MAKE) asap7-final ihp-final FLOW_CORES=4 -j 2
@@ -7,7 +7,7 @@ signoff:
 	@status=0; \
 	for level in $(LEVELS); do \
 	  echo "== signoff $$level"; \
-	  signoff run signoff/$$level.toml -j 8 > build/signoff/$$level.log 2>&1 || status=1; \
+	  signoff run signoff/$$level.toml -j 8 --record > build/signoff/$$level.log 2>&1 || status=1; \
 	  tail -n 3 build/signoff/$$level.log; \
 	done; \
 	for check in xcheck scan-sim flow-check-final; do \
@@ -15,5 +15,4 @@ signoff:
 	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 || status=1; \
 	  tail -n 2 build/signoff/$$check.log; \
 	done; \
-	python3 flow/record_signoff.py xcheck scan-sim flow-check-final || status=1; \
 	exit $$status

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Every run that decided something, failed ones included. Timing is setup at the slow corner in ``func``
-after global placement and repair, with estimated wires and ideal clocks, 5% derates and the clock
-uncertainty. Hold, overflow and DRC are not measured before the clock tree and routing, so those columns
-read "not run". Area is the placed cell area.
+Every run that decided something, failed ones included. Timing is setup in ``func`` with 5% derates and
+the clock uncertainty, at the slow corner with ideal clocks up to placement, and over the slow and fast
+corners with the built tree from the clock-tree stage on, all with estimated wires. Hold, overflow and
+DRC are not measured before the clock tree and routing, so those columns read "not run". Area is the
+placed cell area.
 
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
 run   kit    RTL       stage reached    WNS        TNS         hold     overflow DRC      area         record
@@ -20,6 +21,12 @@ r05   ASAP7  84a6f99   placement        0 (+72 ps) 0           not run  not run 
 r05   IHP    84a6f99   placement        -0.083 ns  -0.18 ns    not run  not run  not run  762,164 um2  r04_r05_placement.rst
 r06   ASAP7  959071a   placement (CI)   0 (+43 ps) 0           not run  not run  not run  5,233 um2    this table
 r06   IHP    959071a   placement (CI)   -0.024 ns  -0.026 ns   not run  not run  not run  763,217 um2  this table
+r07   ASAP7  8568184 * global route     +22.5 ps   0           +5.0 ps  0        not run  not measured r07_r09_backend.rst
+r07   IHP    8568184 * global route     -0.327 ns  -9.09 ns    +0.051   0        not run  not measured r07_r09_backend.rst
+r08   ASAP7  84a6f99   clock tree       +26.0 ps   0           -6.7 ps  not run  not run  not measured r07_r09_backend.rst
+r08   IHP    84a6f99   clock tree       -0.614 ns  -11.5 ns    +0.030   not run  not run  not measured r07_r09_backend.rst
+r09   ASAP7  4012004   clock tree       +32.3 ps   0           +0.4 ps  not run  not run  not measured r07_r09_backend.rst
+r09   IHP    4012004   clock tree       -0.004 ns  -0.006 ns   +0.034   not run  not run  not measured r07_r09_backend.rst
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
 
 \* The RTL of the working copy ahead of that commit, without all of its changes; the record says which.
