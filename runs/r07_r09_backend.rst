@@ -59,5 +59,9 @@ stitch                      +67.8 / 0 / -0.9   +55.8 / 0 / -0.9   -0.211 / -1.00
 tree, after repair          +26.0 / 0 / -6.7   +32.3 / 0 / +0.4   -0.614 / -11.5 / +0.030 -0.004 / -0.006 / +0.034
 =========================== ================== ================== ======================= =======================
 
+Global routing of r09 had no overflow on either kit. ASAP7 met setup by 0.9 ps and hold by 4.7 ps at both
+corners; IHP missed setup by 0.104 ns (TNS -1.54 ns) and met hold by 0.033 ns. The ASAP7 router left M2
+at 51% of its resources and M5 and M7 at 4.5% and 0.1%; IHP's Metal3 was fullest at 62%.
+
 The r09 placement holds 2,692 datapath registers in their slices and bands (``make flow-check``). The IHP
 clock reaches the flip-flops about 1.65 ns after the pin and the clock gates about 0.63 ns after it.

@@ -27,6 +27,10 @@ r08   ASAP7  84a6f99   clock tree       +26.0 ps   0           -6.7 ps  not run 
 r08   IHP    84a6f99   clock tree       -0.614 ns  -11.5 ns    +0.030   not run  not run  not measured r07_r09_backend.rst
 r09   ASAP7  4012004   clock tree       +32.3 ps   0           +0.4 ps  not run  not run  not measured r07_r09_backend.rst
 r09   IHP    4012004   clock tree       -0.004 ns  -0.006 ns   +0.034   not run  not run  not measured r07_r09_backend.rst
+r09   ASAP7  4012004   global route     +0.9 ps    0           +4.7 ps  0        not run  not measured r07_r09_backend.rst
+r09   IHP    4012004   global route     -0.104 ns  -1.54 ns    +0.033   0        not run  not measured r07_r09_backend.rst
+r10   ASAP7  5c379c7   placement (CI)   0 (+60 ps) 0           not run  not run  not run  5,280 um2    this table
+r10   IHP    5c379c7   placement (CI)   -0.014 ns  -0.014 ns   not run  not run  not run  764,249 um2  this table
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
 
 \* The RTL of the working copy ahead of that commit, without all of its changes; the record says which.
@@ -36,3 +40,7 @@ because r05 read constraints from a working copy with changed scan port delays. 
 cells, utilization 56.7%, bands MDU 53.7%, execute 59.2%, register file 59.9%, LSU 44.4%, control
 column 43.0%, SLVT 11.7%; IHP 54,735 cells, utilization 59.0%, bands MDU 49.1%, execute 66.1%, register
 file 63.9%, LSU 53.0%, control column 36.2%. ``CI PASS`` after 23 minutes.
+
+r10 is ``.ci/run`` on a clean checkout of commit 5c379c7, with the select copies fixed in their slices.
+Its placement is the same as r09's, cell for cell (39,190 and 54,653 cells). ``CI PASS`` after 22.5
+minutes.
