@@ -124,7 +124,7 @@ foreach entry $chains {
   if {[llength [$input_net getITerms]]} {
     error "scan_in\[$chain\] is already connected"
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_input_$chain"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_input_buffer_$chain"]
   set previous [odb::dbNet_create $block "scan_input_$chain"]
   [$buffer findITerm $buffer_pin(INPUT)] connect $input_net
   [$buffer findITerm $buffer_pin(OUTPUT)] connect $previous
@@ -147,7 +147,7 @@ foreach entry $chains {
     }
   }
   if {[llength $driver_inputs] == 0} {
-    set buffer [odb::dbInst_create $block $buffer_master "scan_output_$chain"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_output_buffer_$chain"]
     set constant [$output getNet]
     [$buffer findITerm $buffer_pin(OUTPUT)] connect $constant
     [$buffer findITerm $buffer_pin(INPUT)] connect $previous
