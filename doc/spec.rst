@@ -350,7 +350,9 @@ LSU            about 5%   request and return flip-flops at the north edge
 ============== ========== =================================================================================
 
 Every datapath register (register file, operand, result, store data and LSU data) is placed by the flow in
-its slice's band and in bit order, and fixed before global placement. Issue ports enter on the south edge
+its slice's band and in bit order, and fixed before global placement. The bypass and store selects have
+one copy for each 16-bit group, fixed in the execute band at the group's middle slice, so that no select
+is broadcast over the whole length. Issue ports enter on the south edge
 and LSU ports on the north edge, each data bit over its slice, with control fields at the east end beside
 the control column; commit, error and ring ports are on the east edge, scan ports on the west. The outline
 follows from the cell area at the utilization target (58% on ASAP7, 60% on IHP); the measured figures are in
