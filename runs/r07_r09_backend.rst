@@ -65,3 +65,25 @@ at 51% of its resources and M5 and M7 at 4.5% and 0.1%; IHP's Metal3 was fullest
 
 The r09 placement holds 2,692 datapath registers in their slices and bands (``make flow-check``). The IHP
 clock reaches the flip-flops about 1.65 ns after the pin and the clock gates about 0.63 ns after it.
+
+r11: IHP tracks on the cells' grid
+----------------------------------
+
+The detailed router of r09 converged slowly on IHP: 23,991 violations after its first iteration, then
+9,528 and 9,179, about 23 minutes an iteration on four threads, most of them Metal2 spacing. The
+platform's Metal2 and Metal4 tracks are 0.42 um apart across, against cell sites of 0.48 um. r11 repeats
+IHP from synthesis with ``flow/ihp/tracks.tcl``, which puts the tracks of Metal1 to Metal5 at 0.48 um
+across and 0.42 um up, everything else as r09:
+
+================================ ================= =================
+figure                           r09               r11
+================================ ================= =================
+slack after the tree             -0.004 ns         -0.135 ns
+slack after global route         -0.104 ns         -0.124 ns
+global route overflow            0                 0
+violations after iteration 0     23,991            13,586
+time of iteration 0              24.2 min          20.6 min
+================================ ================= =================
+
+The IHP detailed routing of r09 was stopped in its third iteration, and r11's continues. The slack moved
+because the pins, which snap to the tracks, moved.

@@ -8,7 +8,7 @@ set flow_libs(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set flow_libs(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set flow_dff_lib [lindex $flow_libs(slow) 0]
 set flow_rc_script $platform/setRC.tcl
-set flow_tracks_script $platform/make_tracks.tcl
+set flow_tracks_script flow/ihp/tracks.tcl
 
 # floorplan
 set flow_remove_synthesis_buffers 1
