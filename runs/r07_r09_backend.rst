@@ -82,8 +82,11 @@ slack after the tree             -0.004 ns         -0.135 ns
 slack after global route         -0.104 ns         -0.124 ns
 global route overflow            0                 0
 violations after iteration 0     23,991            13,586
+violations after iteration 1     9,528             3,699
 time of iteration 0              24.2 min          20.6 min
 ================================ ================= =================
 
-The IHP detailed routing of r09 was stopped in its third iteration, and r11's continues. The slack moved
+The IHP detailed routing of r09 was stopped in its third iteration (9,179 violations), and r11's
+continues. ASAP7's detailed routing of r09 went from 14,091 to 2,039 and 1,499 violations in its first
+three iterations, at 28, 44 and about 30 minutes on six threads. The slack moved
 because the pins, which snap to the tracks, moved.

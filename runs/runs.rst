@@ -31,15 +31,17 @@ r09   ASAP7  4012004   global route     +0.9 ps    0           +4.7 ps  0       
 r09   IHP    4012004   global route     -0.104 ns  -1.54 ns    +0.033   0        not run  not measured r07_r09_backend.rst
 r10   ASAP7  5c379c7   placement (CI)   0 (+60 ps) 0           not run  not run  not run  5,280 um2    this table
 r10   IHP    5c379c7   placement (CI)   -0.014 ns  -0.014 ns   not run  not run  not run  764,249 um2  this table
-r09   ASAP7  4012004   detailed route   not run    not run     not run  0        2,039 ** not measured r07_r09_backend.rst
+r12   ASAP7  59b1cc1   placement (CI)   0 (+60 ps) 0           not run  not run  not run  5,280 um2    this table
+r12   IHP    59b1cc1   placement (CI)   -0.036 ns  -0.040 ns   not run  not run  not run  763,456 um2  this table
+r09   ASAP7  4012004   detailed route   not run    not run     not run  0        1,499 ** not measured r07_r09_backend.rst
 r09   IHP    4012004   detailed route   not run    not run     not run  0        9,179 ** not measured r07_r09_backend.rst
-r11   IHP    4012004   detailed route   -0.124 ns  -2.55 ns    +0.032   0        13586 ** not measured r07_r09_backend.rst
+r11   IHP    4012004   detailed route   -0.124 ns  -2.55 ns    +0.032   0        3,699 ** not measured r07_r09_backend.rst
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
 
 \* The RTL of the working copy ahead of that commit, without all of its changes; the record says which.
 
-\*\* Violations the detailed router counted after its last finished iteration (r09 ASAP7: second, r09 IHP:
-third, r11 IHP: first); slack is that of global routing. Neither had finished when this table was
+\*\* Violations the detailed router counted after its last finished iteration (r09 ASAP7: third, r09 IHP:
+third, r11 IHP: second); slack is that of global routing. Neither had finished when this table was
 written.
 
 r06 is ``.ci/run`` on a clean checkout of commit 959071a, which has the RTL of r05. It differs from r05
@@ -51,3 +53,6 @@ file 63.9%, LSU 53.0%, control column 36.2%. ``CI PASS`` after 23 minutes.
 r10 is ``.ci/run`` on a clean checkout of commit 5c379c7, with the select copies fixed in their slices.
 Its placement is the same as r09's, cell for cell (39,190 and 54,653 cells). ``CI PASS`` after 22.5
 minutes.
+
+r12 is ``.ci/run`` on a clean checkout of commit 59b1cc1, with IHP's tracks on the cells' grid. Its IHP
+placement equals r11's (54,729 cells). ``CI PASS`` after 26 minutes, beside two detailed routing runs.
