@@ -24,7 +24,7 @@ ring_rst_n     in    1      ring reset, active low, asynchronous assertion
 scan_en        in    1      scan shift enable; also the test enable of every clock gate
 scan_mode      in    1      test mode: reset synchronizers pass the reset pins straight through
 scan_in        in    8      scan chain inputs, chain 0 to 7
-scan_out       out   8      scan chain outputs, low until the chains are stitched in the layout
+scan_out       out   8      scan chain outputs; the RTL ties them low, the layout gives each chain's last stage
 ============== ===== ====== ===================================================================
 
 Issue

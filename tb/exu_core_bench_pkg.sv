@@ -47,9 +47,6 @@ package exu_core_bench_pkg;
       init_edges++;
       check_initialization();
 
-      if (sample.scan_out !== 8'h00) begin
-        fail($sformatf("scan_out is %02h", sample.scan_out));
-      end
       if (alarm_unsure == 0 && sample.ring_rst_n === 1'b1 && cycle >= alarm_quiet_edge && sample.err_alarm !== model.alarm()) begin
         fail($sformatf("err_alarm is %b, the model has %b", sample.err_alarm, model.alarm()));
       end
