@@ -163,7 +163,8 @@ package exu_core_bench_pkg;
       if (first.err_alarm !== second.err_alarm) begin
         names = {names, $sformatf(" err_alarm %b to %b", first.err_alarm, second.err_alarm)};
       end
-      if (first.scan_out !== second.scan_out) begin
+      // chain 7 runs on ring_clk, so its output moves within a clk cycle
+      if (first.scan_out[6:0] !== second.scan_out[6:0]) begin
         names = {names, $sformatf(" scan_out %h to %h", first.scan_out, second.scan_out)};
       end
       return names;
