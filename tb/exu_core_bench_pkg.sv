@@ -132,7 +132,7 @@ package exu_core_bench_pkg;
       end
       after_edge = core_outputs(early);
       before_edge = core_outputs(sample);
-      if (after_edge !== before_edge) begin
+      if (changed_outputs(after_edge, before_edge) != "") begin
         fail($sformatf("outputs changed within the cycle after the inputs changed:%s", changed_outputs(after_edge, before_edge)));
       end
     endfunction
