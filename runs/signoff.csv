@@ -1,0 +1,17 @@
+name,figure,value
+exu_asap7,bench_alu_ops_per_cycle,1
+exu_asap7,bench_mul_interval_cycles,2
+exu_asap7,bench_mul_pass_width,32
+exu_asap7,cell_area_um2,5482.79
+exu_asap7,core_area_um2,9236.43
+exu_asap7,die_area_um2,9765.39
+exu_asap7,excepted_endpoints,1032
+exu_asap7,exceptions,27
+exu_asap7,hold_slack_ns,-0.000759
+exu_asap7,max_delays_ns,11.066
+exu_asap7,mul_cycles_times_pass_width,64
+exu_asap7,period_ns,1.066
+exu_asap7,setup_slack_ns,0.004986
+exu_asap7,synth_cells,38894
+exu_asap7,timed_endpoints,18789
+exu_asap7,wire_length_um,227062
