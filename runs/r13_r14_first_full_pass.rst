@@ -48,8 +48,8 @@ electrical                slew: 27 pins over 0.32 ns at SS      slew: 24 pins ov
                           (worst 0.361 ns)                      worst the register-file clock gates'
                                                                 enable pins (3.13 ns); fanout: the
                                                                 ``ring_clk`` root buffer drives 16
-gatesim, power, ir        pass once repeated with the bench's   failed on the bench's ``scan_out``
-                          ``scan_out`` checks corrected: 7.96   checks; being repeated
+gatesim, power, ir        pass once repeated with the bench's   pass once repeated: 38.8 mW, static
+                          ``scan_out`` checks corrected: 7.96   drop 0.09%
                           mW, static drop 0.43%
 goals                     pass                                  pass
 record                    written (``runs/signoff.csv``)        written
