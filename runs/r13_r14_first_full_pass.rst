@@ -34,8 +34,8 @@ equiv, rtl, structure     pass                                  pass
 crossings                 pass                                  pass
 placement, grid, routing  pass                                  pass
 antenna                   pass                                  pass
-drc                       pass: 0 violations beyond the kit's   see below
-                          stock markers (25,865)
+drc                       pass: 0 violations beyond the kit's   pass: 0 violations (51 minutes;
+                          stock markers (25,865)                density not checked)
 lvs                       pass                                  pass
 corners, parasitics       pass                                  pass
 clocks                    pass                                  pass

@@ -32,7 +32,7 @@ r09   IHP    4012004   global route     -0.104 ns  -1.54 ns    +0.033   0       
 r10   ASAP7  5c379c7   placement (CI)   0 (+60 ps) 0           not run  not run  not run  5,280 um2    this table
 r10   IHP    5c379c7   placement (CI)   -0.014 ns  -0.014 ns   not run  not run  not run  764,249 um2  this table
 r13   ASAP7  4012004   sign-off         +5.0 ps    0           -0.76 ps 0        0        5,483 um2    r13_r14_first_full_pass.rst
-r14   IHP    4012004   sign-off         -0.797 ns  -46.5 ns    met      0        running  see record   r13_r14_first_full_pass.rst
+r14   IHP    4012004   sign-off         -0.797 ns  -46.5 ns    met      0        0        see record   r13_r14_first_full_pass.rst
 r12   ASAP7  59b1cc1   placement (CI)   0 (+60 ps) 0           not run  not run  not run  5,280 um2    this table
 r12   IHP    59b1cc1   placement (CI)   -0.036 ns  -0.040 ns   not run  not run  not run  763,456 um2  this table
 r09   ASAP7  4012004   detailed route   not run    not run     not run  0        1,499 ** not measured r07_r09_backend.rst
