@@ -10,6 +10,10 @@ estimate_parasitics -placement
 # both trees start at their pins: clk from the middle of the south edge, ring_clk on the east edge
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets {*}$flow_cts_args
+if {[info exists flow_clock_max_fanout]} {
+  source flow/clock_fanout.tcl
+  puts "clock split buffers: [flow_split_clock_fanout $block $flow_clock_max_fanout $flow_clock_split_buffer]"
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/extract.tcl
 set ::clock_tree_built 1
 flow_read_sdc constraints/exu_$::env(FLOW_KIT).func.sdc
 set out $::env(FLOW_OUT)
@@ -18,11 +19,8 @@ exec klayout -zz -rd design_name=[$block getName] -rd in_def=$out/final.def \
   -rd tech_file=$out/final.lyt -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py \
   >@ stdout 2>@ stderr
 
-# routed slack from extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $flow_rcx_rules
-write_spef $out/final.spef
-read_spef $out/final.spef
+# routed slack from extracted parasitics, one file a corner
+flow_extract $out final
 set stage final
 source flow/slack.tcl
 report_clock_skew -digits 3 >> $report

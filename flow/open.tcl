@@ -14,7 +14,31 @@ foreach corner $flow_corners {
   }
 }
 read_db $::env(FLOW_IN)
-source $flow_rc_script
+
+# the platform's wire values are nominal; each corner gets them scaled by its factor
+# (flow_rc_factors), as its extracted wires are, so that estimates track each corner
+set rc_file [open $flow_rc_script]
+set rc_text [read $rc_file]
+close $rc_file
+foreach line [split $rc_text "\n"] {
+  set line [string trim $line]
+  if {![regexp {^set_(layer|wire)_rc } $line]} {
+    continue
+  }
+  foreach corner $flow_corners {
+    set factor [dict get $flow_rc_factors $corner]
+    set words {}
+    set scale 0
+    foreach word $line {
+      if {$scale} {
+        set word [expr {$word * $factor}]
+      }
+      set scale [expr {$word in {-resistance -capacitance}}]
+      lappend words $word
+    }
+    {*}$words -corner $corner
+  }
+}
 if {[info exists flow_extra_rc]} {
   foreach {layer resistance} $flow_extra_rc {
     set_layer_rc -layer $layer -resistance $resistance -capacitance 1.4e-01

@@ -2,7 +2,7 @@
 # and the own checks; it takes hours and runs outside CI
 .PHONY: signoff
 signoff:
-	$(MAKE) asap7-final ihp-final FLOW_CORES=4 -j 2
+	$(MAKE) asap7-final ihp-final FLOW_CORES=6 -j 2
 	@mkdir -p build/signoff
 	@status=0; \
 	for level in $(LEVELS); do \

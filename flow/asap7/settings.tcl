@@ -22,6 +22,9 @@ set flow_tracks_script $platform/openRoad/make_tracks.tcl
 # the platform gives M8 and M9 no resistance; values of the extraction rules
 set flow_extra_rc {M8 8.4e-3 M9 8.9e-3}
 
+# one set of extraction rules, so the corners share their wires
+set flow_rc_factors {slow 1.0 fast 1.0}
+
 # floorplan
 set flow_remove_synthesis_buffers 0
 set flow_site asap7sc7p5t
@@ -39,6 +42,10 @@ set flow_pin_length 0.192
 # placement and repair
 set flow_density_margin 0.10
 set flow_repair_timing {-max_passes 50}
+
+# slew and load repaired with a margin: routed wires came out longer than estimated,
+# and 27 pins ended over the limit of 0.32 ns (run r13)
+set flow_repair_design {-slew_margin 10 -cap_margin 10}
 
 # routing
 set flow_signal_layers M2-M7
@@ -72,10 +79,12 @@ set flow_scan_output_pin QN
 # clock tree: wires estimated on M5, where the tree runs, and one strong buffer type
 set flow_clock_wire_layer M5
 set flow_cts_args {-root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L}
-set flow_hold_margin 5
+# hold: a margin of 5 ps left two scan paths 0.76 ps short at sign-off (run r13)
+set flow_hold_margin 10
 
-# global routing
-set flow_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# global routing: the lower layers held back; with 0.25 on every layer, M2 carried 51% of
+# the wire, M5 to M7 little, and detailed routing took two hours (run r08)
+set flow_layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set flow_antenna_repair 0
 
 # fill, placed before detailed routing; each threshold voltage has its own implant, so its own fill

@@ -8,6 +8,11 @@ set flow_libs(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set flow_libs(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set flow_dff_lib [lindex $flow_libs(slow) 0]
 set flow_rc_script $platform/setRC.tcl
+
+# the sign-off corners take the extraction rules about 11% from nominal: slow with maximum,
+# fast with minimum wires; the flow scales its estimates and extractions alike (with 1.11,
+# the routed layout of run r14 read -0.775 ns against sign-off's -0.797)
+set flow_rc_factors {slow 1.11 fast 0.90}
 set flow_tracks_script flow/ihp/tracks.tcl
 
 # floorplan
@@ -27,6 +32,10 @@ set flow_pin_length 1.0
 # placement and repair
 set flow_density_margin 0.10
 set flow_repair_timing {-max_passes 20 -repair_tns 100}
+
+# slew and load repaired with a margin, and long wires broken: the register-file clock
+# gates' enables ran 900 um unbuffered and ended at 3.13 ns against 2.507 (run r14)
+set flow_repair_design {-slew_margin 10 -cap_margin 10 -max_wire_length 600}
 
 # routing
 set flow_signal_layers Metal2-Metal5
@@ -56,6 +65,11 @@ set flow_scan_output_pin Q
 set flow_clock_wire_layer {}
 set flow_cts_args {-sink_clustering_size 8 -sink_clustering_max_diameter 250 -distance_between_buffers 200 -buf_list {sg13g2_buf_4 sg13g2_buf_8}}
 set flow_hold_margin 0.03
+
+# the tree builder left the ring tree's root with 16 loads (run r14): nets over the limit
+# are split after the tree
+set flow_clock_max_fanout 8
+set flow_clock_split_buffer sg13g2_buf_8
 
 # global routing: Metal2 held back, since a crowded Metal2 slows detailed routing most
 set flow_layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15}

@@ -1,0 +1,96 @@
+# engineering change on the routed layout: timed on its own extracted wires at every corner,
+# slew, load and fanout repaired, then setup and hold with margins; only nets whose pins
+# changed or whose cells moved are routed again
+source flow/open.tcl
+source flow/detail.tcl
+source flow/extract.tcl
+source flow/$::env(FLOW_KIT)/eco.tcl
+set ::clock_tree_built 1
+flow_read_sdc constraints/exu_$::env(FLOW_KIT).func.sdc
+set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
+foreach {layer adjustment} $flow_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set out $::env(FLOW_OUT)
+
+flow_extract $out/reports eco
+set stage eco_routed
+source flow/slack.tcl
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# every cell and every net's pins before the change
+proc flow_snapshot {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+lassign [flow_snapshot $block] cells_before nets_before
+
+remove_fillers
+global_route -start_incremental
+repair_design {*}$flow_repair_design
+repair_timing -setup -setup_margin $flow_eco_setup_margin {*}$flow_repair_timing
+repair_timing -hold -hold_margin $flow_eco_hold_margin {*}$flow_repair_timing
+
+# only new and changed cells move in legalisation
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets whose pins changed, or that touch a cell that moved or changed type, lose their wires
+lassign [flow_snapshot $block] cells_after nets_after
+set touched {}
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: [expr {[dict size $cells_after] - [dict size $cells_before]}] cells added, [dict size $touched] nets touched, $rerouted wires removed"
+global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+
+filler_placement $flow_fill_cells
+check_placement -verbose
+global_connect
+flow_detail_route $out/reports/eco_drc.rpt
+flow_check_setup
+
+write_db $::env(FLOW_DB)
