@@ -31,5 +31,13 @@ scan-sim:
 	  bash tests/scan/run.sh $$kit build/flow/$$kit/final.v build/flow/$$kit/reports/scan_chains.txt || status=1; \
 	done; exit $$status
 
+# one capture edge per stuck register-file write enable on each kit's final netlist
+.PHONY: scan-capture
+scan-capture:
+	@status=0; for kit in asap7 ihp; do \
+	  echo "== capture $$kit"; \
+	  bash tests/scan/capture.sh $$kit build/flow/$$kit/final.v build/flow/$$kit/reports/scan_chains.txt || status=1; \
+	done; exit $$status
+
 -include flow/flow.mk
 -include flow/signoff.mk

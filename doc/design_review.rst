@@ -119,7 +119,9 @@ Bench runs are named as the signoff bench names them (``test=corners`` and so on
      - serious
      - The clock gates' test enable is ``scan_en``, so capture uses the functional enables.
      - the floorplan check (``make flow-check``) traces every clock gate's test enable to ``scan_en`` in
-       the placed netlist; a capture test of the stitched netlist is not built yet
+       the placed netlist; the scan-capture test (``make scan-capture``) detects each of the 62 stuck-at
+       faults on the 31 gates' functional enables in the final netlists of both kits, and detects none
+       with the test enables wired to ``scan_mode``
    * - R17
      - A shift's result residues formed one cycle too late for the plan's table, which would push its
        status to edge 7 and onto the next operation's completion.

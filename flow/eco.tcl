@@ -13,6 +13,9 @@ foreach {layer adjustment} $flow_layer_adjustments {
 }
 set out $::env(FLOW_OUT)
 
+# extracted wires; a net that the repair changes has none until it is routed, and is timed by
+# the kit's wire load model, or without wires where there is none (EST-0027): the margins
+# below allow for it
 flow_extract $out/reports eco
 set stage eco_routed
 source flow/slack.tcl
@@ -42,19 +45,32 @@ repair_design {*}$flow_repair_design
 repair_timing -setup -setup_margin $flow_eco_setup_margin {*}$flow_repair_timing
 repair_timing -hold -hold_margin $flow_eco_hold_margin {*}$flow_repair_timing
 
+# fixed cells and flip-flops keep their type: a wider flip-flop found no site among its
+# locked neighbours in the MDU band, and marking them untouchable stops buffering on their nets
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {([$inst getPlacementStatus] in {FIRM FIXED} || [[$inst getMaster] isSequential]) && [dict exists $cells_before $name]} {
+    set master [lindex [dict get $cells_before $name] 0]
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      puts "eco: [$inst getName] kept as $master"
+    }
+  }
+}
+
 # only new and changed cells move in legalisation
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [$inst getPlacementStatus] in {PLACED FIRM}} {
+    lappend locked $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
 }
 check_placement -verbose
 
@@ -84,7 +100,13 @@ foreach name [dict keys $touched] {
     incr rerouted
   }
 }
-puts "eco: [expr {[dict size $cells_after] - [dict size $cells_before]}] cells added, [dict size $touched] nets touched, $rerouted wires removed"
+set added 0
+foreach name [dict keys $cells_after] {
+  if {![dict exists $cells_before $name]} {
+    incr added
+  }
+}
+puts "eco: $added cells added, [dict size $touched] nets touched, $rerouted wires removed"
 global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
 
 filler_placement $flow_fill_cells

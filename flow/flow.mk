@@ -105,6 +105,18 @@ $(1)-check: $(FLOW_BUILD)/$(1)/repair.odb
 
 flow-check: $(1)-check
 
+# hand-off views: abstract and one timing model a corner, each corner in a session of its own
+$(FLOW_BUILD)/$(1)/stamps/views: $(FLOW_BUILD)/$(1)/stamps/final FORCE
+	$$(call flow_stamp,$$@,$(FLOW_COMMON) flow/views.tcl flow/$(1)/settings.tcl constraints/exu_$(1).func.sdc,,$(FLOW_BUILD)/$(1)/stamps/final)
+
+$(FLOW_BUILD)/$(1)/views/exu_$(1).lef: $(FLOW_BUILD)/$(1)/stamps/views | $(FLOW_BUILD)/$(1)/final.odb
+	rm -rf $(FLOW_BUILD)/$(1)/views
+	$$(call flow_run,$(1),views,final,,FLOW_CORNER=fast)
+	$$(call flow_run,$(1),views,final,,FLOW_CORNER=slow)
+
+.PHONY: $(1)-views
+$(1)-views: $(FLOW_BUILD)/$(1)/views/exu_$(1).lef
+
 # the same targets after routing: every datapath register still in its slice and band
 .PHONY: $(1)-check-final
 $(1)-check-final: $(FLOW_BUILD)/$(1)/final.odb
@@ -135,7 +147,7 @@ define flow_run
 	@cd $(FLOW_ROOT) && FLOW_KIT=$(1) FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(FLOW_BUILD)/$(1) \
 	  FLOW_IN=$(FLOW_BUILD)/$(1)/$(3).odb FLOW_DB=$(4) $(5) \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/$(2).tcl \
-	  > $(FLOW_BUILD)/$(1)/logs/$(2)$(subst FLOW_MODE=,_,$(5)).log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1)/logs/$(2)$(subst FLOW_MODE=,_,$(5)).log; exit 1; }
+	  > $(FLOW_BUILD)/$(1)/logs/$(2)$(subst FLOW_CORNER=,_,$(subst FLOW_MODE=,_,$(5))).log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1)/logs/$(2)$(subst FLOW_CORNER=,_,$(subst FLOW_MODE=,_,$(5))).log; exit 1; }
 endef
 
 $(foreach kit,$(FLOW_KITS),$(eval $(call flow_kit,$(kit))))

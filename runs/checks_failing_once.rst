@@ -100,3 +100,19 @@ Scan shift simulation
 The first copy (ASAP7) skipped one stage of chain 3, the second (IHP) tied one scan data input of chain 7
 low. A third (ASAP7) held one scan enable of chain 2 at 0; the trace of the netlist saw nothing wrong
 there, and the simulation failed it.
+
+Scan-capture test
+-----------------
+
+``tests/scan/capture.sh`` loads random states through the chains, captures one ``clk`` edge with
+``scan_en`` low and ``scan_mode`` high, unloads, and compares the unload of the netlist with that of the
+same netlist with one register-file write enable stuck at 0 or 1. On the final netlists of runs r13 and
+r14 it detected 62 of 62 faults on ASAP7 (183 patterns) and on IHP (230 patterns). It failed on:
+
+- copies of both final netlists with the test enable of all 31 clock gates wired to ``scan_mode``, the
+  fault of review row R16: 0 of 62 detected on ASAP7 (476 patterns) and IHP (443 patterns);
+- a copy of the test whose fault multiplexer passed the functional enable on both arms: 0 of 62 detected
+  on ASAP7 (476 patterns);
+- a missing chain report, a netlist with one gate renamed (30 gates found, entry 17 missing) and a chain
+  report with an extra line, each before the build.
+

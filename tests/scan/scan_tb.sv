@@ -8,45 +8,7 @@ module scan_tb;
   wire  [7:0] scan_out;
 
   exu u_exu (
-    .clk              (clk),
-    .rst_n            (1'b1),
-    .iss_valid        (1'b0),
-    .iss_ready        (),
-    .iss_op           (6'h00),
-    .iss_word         (1'b0),
-    .iss_use_imm      (1'b0),
-    .iss_rs1          (5'h00),
-    .iss_rs2          (5'h00),
-    .iss_rd           (5'h00),
-    .iss_imm          (32'h0),
-    .iss_tag          (6'h00),
-    .iss_wake_valid   (),
-    .iss_wake_rd      (),
-    .lsu_req_valid    (),
-    .lsu_req_store    (),
-    .lsu_req_size     (),
-    .lsu_req_unsigned (),
-    .lsu_req_tag      (),
-    .lsu_req_addr     (),
-    .lsu_req_addr_res (),
-    .lsu_req_data     (),
-    .lsu_req_data_res (),
-    .lsu_req_credit   (1'b0),
-    .lsu_rsp_valid    (1'b0),
-    .lsu_rsp_ready    (),
-    .lsu_rsp_tag      (6'h00),
-    .lsu_rsp_data     (64'h0),
-    .cmt_valid        (),
-    .cmt_tag          (),
-    .cmt_status       (),
-    .err_alarm        (),
-    .ring_clk         (ring_clk),
-    .ring_rst_n       (1'b1),
-    .ring_node_id     (4'h0),
-    .ring_in_valid    (1'b0),
-    .ring_in_frame    (48'h0),
-    .ring_out_valid   (),
-    .ring_out_frame   (),
+    `include "exu_ports.svh"
     .scan_en          (1'b1),
     .scan_mode        (1'b1),
     .scan_in          (scan_in),
@@ -67,12 +29,7 @@ module scan_tb;
   int unsigned ring_state = 32'h7f4a_7c15;
   string       record_path;
 
-  function automatic int unsigned next_state(int unsigned state);
-    state ^= state << 13;
-    state ^= state >> 17;
-    state ^= state << 5;
-    return state;
-  endfunction
+  `include "next_state.svh"
 
   initial begin
     if (!$value$plusargs("core_cycles=%d", core_cycles) || !$value$plusargs("ring_cycles=%d", ring_cycles)
