@@ -92,6 +92,14 @@ dict for {name pins} $nets_after {
     dict set touched $name 1
   }
 }
+# the router stopped on reading back a port net's wire, which starts with an extension
+# (DRT-1010): port nets are routed again
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched [$net getName] 1
+  }
+}
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -112,7 +120,29 @@ global_route -end_incremental -congestion_report_file $out/reports/eco_congestio
 filler_placement $flow_fill_cells
 check_placement -verbose
 global_connect
-flow_detail_route $out/reports/eco_drc.rpt
+
+# a net whose old wire the router cannot read back (DRT-1010) or reach (DRT-1231) loses
+# its wire, and routing starts again
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set stopped [catch {flow_detail_route $out/reports/eco_drc.rpt} message]
+  set text [utl::teeStringEnd]
+  if {!$stopped} {
+    break
+  }
+  set line [lsearch -inline -regexp [split $text "\n"] {DRT-(1010|1231)\].* net }]
+  if {$attempt >= 4 || $line eq ""} {
+    error $message
+  }
+  set failed [lindex [regexp -inline { net (\S+)} $line] 1]
+  set net [$block findNet $failed]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error $message
+  }
+  puts "eco: routing again without the wire of $failed"
+  odb::dbWire_destroy [$net getWire]
+}
+
 flow_check_setup
 
 write_db $::env(FLOW_DB)
