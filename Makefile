@@ -23,20 +23,15 @@ function:
 	  signoff run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$$level.function || exit 1; \
 	done
 
-# scan shift through every chain of each kit's final netlist
-.PHONY: scan-sim
-scan-sim:
+# on each kit's final netlist: a shift through every chain, and one capture edge per stuck
+# register-file write enable
+.PHONY: scan-sim scan-capture
+scan_script_scan-sim = run.sh
+scan_script_scan-capture = capture.sh
+scan-sim scan-capture:
 	@status=0; for kit in asap7 ihp; do \
-	  echo "== scan $$kit"; \
-	  bash tests/scan/run.sh $$kit build/flow/$$kit/final.v build/flow/$$kit/reports/scan_chains.txt || status=1; \
-	done; exit $$status
-
-# one capture edge per stuck register-file write enable on each kit's final netlist
-.PHONY: scan-capture
-scan-capture:
-	@status=0; for kit in asap7 ihp; do \
-	  echo "== capture $$kit"; \
-	  bash tests/scan/capture.sh $$kit build/flow/$$kit/final.v build/flow/$$kit/reports/scan_chains.txt || status=1; \
+	  echo "== $@ $$kit"; \
+	  bash tests/scan/$(scan_script_$@) $$kit build/flow/$$kit/final.v build/flow/$$kit/reports/scan_chains.txt || status=1; \
 	done; exit $$status
 
 -include flow/flow.mk
