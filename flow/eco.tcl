@@ -26,16 +26,17 @@ set file [open $report a]
 puts $file $text
 close $file
 
-# with every margin met and no electrical violation, the routed layout goes on as it is
+# with every margin met and no electrical violation, or with the repair off, the routed
+# layout goes on as it is
 set setup [expr {[sta::worst_slack_cmd max] / $flow_units_time}]
 set hold [expr {[sta::worst_slack_cmd min] / $flow_units_time}]
 set electrical [regexp -all {VIOLATED} $text]
-if {$setup >= $flow_eco_setup_margin && $hold >= $flow_eco_hold_margin && !$electrical} {
-  puts "eco: setup $setup, hold $hold, no electrical violation; nothing to repair"
+puts "eco: setup $setup, hold $hold, $electrical electrical violations"
+if {!$flow_eco_repair || ($setup >= $flow_eco_setup_margin && $hold >= $flow_eco_hold_margin && !$electrical)} {
+  puts "eco: routed layout unchanged"
   write_db $::env(FLOW_DB)
   exit
 }
-puts "eco: setup $setup, hold $hold, $electrical electrical violations"
 
 # every cell and every net's pins before the change
 proc flow_snapshot {block} {
