@@ -13,6 +13,10 @@ foreach {layer adjustment} $flow_layer_adjustments {
 }
 set out $::env(FLOW_OUT)
 
+# the database goes on unchanged unless the repair below runs; it is written before
+# extraction, which drops the router's patches
+write_db $::env(FLOW_DB)
+
 # extracted wires; a net that the repair changes has none until it is routed, and is timed by
 # the kit's wire load model, or without wires where there is none (EST-0027): the margins
 # below allow for it
@@ -34,7 +38,6 @@ set electrical [regexp -all {VIOLATED} $text]
 puts "eco: setup $setup, hold $hold, $electrical electrical violations"
 if {!$flow_eco_repair || ($setup >= $flow_eco_setup_margin && $hold >= $flow_eco_hold_margin && !$electrical)} {
   puts "eco: routed layout unchanged"
-  write_db $::env(FLOW_DB)
   exit
 }
 

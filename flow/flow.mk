@@ -18,7 +18,7 @@ FLOW_ORFS_PLATFORM_asap7 = asap7
 FLOW_ORFS_PLATFORM_ihp = ihp-sg13g2
 
 # stages after synthesis, each reading the database of the one before
-FLOW_STAGES := scan floorplan pins taps datapath grid place repair stitch cts global_route route redef eco final
+FLOW_STAGES := scan floorplan pins taps datapath grid place repair stitch cts global_route route eco final
 FLOW_TIMED_STAGES := place repair stitch cts global_route route eco final
 FLOW_COMMON := flow/open.tcl flow/geometry.tcl flow/reports.tcl
 
