@@ -138,8 +138,8 @@ foreach entry $flow_registers {
   incr checked $found
 }
 
-# every clock gate's test enable driven by scan_en, through buffers only, so that capture
-# clocks each register file entry by its own write enable
+# every clock gate's test enable driven by scan_en, through buffers and hold delay cells only,
+# so that capture clocks each register file entry by its own write enable
 set flow_clock_gate_cell [dict get {asap7 ICGx*_ASAP7_75t_* ihp sg13g2_slgcp_*} $::env(FLOW_KIT)]
 set flow_clock_gate_test_pin [dict get {asap7 SE ihp SCE} $::env(FLOW_KIT)]
 set gates 0
@@ -162,7 +162,7 @@ foreach inst [$block getInsts] {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![string match -nocase *buf* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || ![regexp -nocase {buf|dly|^HB} [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set input ""
