@@ -16,13 +16,13 @@ r15: second full pass from a clean checkout
   stamps kept every stage before them, whose inputs had not changed.
 - at commit 9ed36f7, once IHP had left detailed routing: ``make ihp-final ihp-views`` went on from the
   routed database, while ASAP7's detailed routing ran on.
-- at commit COMMIT_FIX for IHP, whose ECO stage writes the database before extraction: sign-off had
+- at commit a9f7bc8 for IHP, whose ECO stage writes the database before extraction: sign-off had
   found 1,520 Metal3 and 541 Metal4 minimum-area violations in the first IHP result, because the
   extraction of the ECO stage had dropped the router's patches. IHP's ECO, final and views stages ran
   again; ``make asap7-final asap7-views`` then followed ASAP7's routing at the same commit.
   ``signoff run --record`` ran on each level, and the own checks after, as ``make signoff`` does.
 
-The stages up to routing have the same inputs at b73f71b, 74596db, 9ed36f7 and COMMIT_FIX.
+The stages up to routing have the same inputs at b73f71b, 74596db, 9ed36f7 and a9f7bc8.
 
 Flow figures, from the flow's own reports (both corners loaded, IHP's wires scaled by 1.11 at the slow
 corner and 0.90 at the fast one):
@@ -36,23 +36,61 @@ after stitching                 +55.9 ps, hold -0.93 ps -1.178 ns, hold +0.069
 after the tree and repair       +32.2 ps, hold +0.46 ps -0.844 ns, hold +0.030
 after global routing and repair +0.4 ps, hold +10.0 ps  -0.540 ns, hold +0.022
 global-route overflow           0                       0
-routed, extracted               ASAP7_ROUTED            -0.738 ns, TNS -32.3 ns,
+routed, extracted               +9.3 ps, hold +4.3 ps   -0.738 ns, TNS -32.3 ns,
                                                         hold +0.022
-detailed-routing violations     ASAP7_DRT               14,111 3,912 3,438 57 19 13
-after each iteration                                    13 0, then after antenna
+detailed-routing violations     10,382 1,448 1,139 37   14,111 3,912 3,438 57 19 13
+after each iteration            4 2 2 0                 13 0, then after antenna
                                                         repair 41 13 10 0
-routed electrical violations    ASAP7_ELEC              4 pins over the slew limit on
-                                                        the scan_mode input's net,
-                                                        1 fanout of 9
+routed electrical violations    29, most on the         4 pins over the slew limit on
+                                register-file clock     the scan_mode input's net,
+                                gates' enable pins      1 fanout of 9
 =============================== ======================= =======================
 
 IHP's global routing took 60 minutes, most of it in repair of 680 endpoints, and its detailed routing
-86 minutes. Global routing left Metal2 at 62.9%, Metal3 at 59.2%, Metal4 at 19.5% and Metal5 at 31.5%
+86 minutes. ASAP7's detailed routing took 2 hours 49 minutes, beside IHP's runs, the trials and CI. Global routing left Metal2 at 62.9%, Metal3 at 59.2%, Metal4 at 19.5% and Metal5 at 31.5%
 of their adjusted capacity. ASAP7's global routing, with M2 and M3 held back (0.5 and 0.4), left M2 at
 57.5%, M3 44.1%, M4 42.6%, M5 8.1%, M6 29.9% and M7 0.1%.
 
 The tree stage split the ``ring_clk`` root net, which the tree builder had again given 16 loads, into two
 groups of 8. The register-file clock gates' enables are now buffered: none is among the slew violators.
+
+Sign-off of r15
+~~~~~~~~~~~~~~~
+
+``signoff run --record`` on each level, from the routed databases above. The first runs judged against
+the pending list of the first pass; IHP's verdict was ``SIGNOFF FAIL`` only because nothing failed under
+its old fanout row any more. With the list renewed, both ran again in full (``runs/signoff.csv``).
+
+========================= ===================================== =====================================
+group                     ASAP7                                 IHP
+========================= ===================================== =====================================
+slack                     setup +9.3 ps (SS); hold -0.18 ps at  setup -0.749 ns (slow, maximum RC),
+                          FF on 1 of 9,162 endpoints, from      186 of 9,168 endpoints, TNS -33.3 ns,
+                          ``scan_in[3]``                        from the operand registers through
+                                                                the E1 adder; hold +0.034 ns (fast)
+electrical                slew: 12 pins over 0.32 ns at SS      slew: 4 pins over 2.507 ns at slow,
+                          (worst 0.348 ns, the register-file    worst 2.69 ns, the ``scan_mode``
+                          clock gates' enable pins), 8 at TT,   input buffer's net; fanout and
+                          17 at FF                              capacitance within the limits
+clocks                    pass; skew 24 ps, latency 190 ps,     pass; skew 0.281 ns, latency
+                          clock slew 27 ps                      1.630 ns, clock slew 89 ps
+drc                       pass: 0 violations on 36 of the die's pass: 0 violations, density not
+                          100 windows, 26,517 stock markers     checked
+lvs                       pass (metal traced to the cells'      pass
+                          pins; the kit has no LVS deck)
+routing, antenna          pass; antenna not applicable          pass
+power, ir                 7.96 mW, static drop 0.43%            39.5 mW, static drop 0.10%
+every other group         pass                                  pass
+========================= ===================================== =====================================
+
+The own checks on the final netlists and databases, as ``make signoff`` runs them: ``make xcheck`` passes;
+the scan shift simulation passes on both (8 chains, 4,562 flip-flops); the capture test detects 62 of 62
+faults on ASAP7 (183 patterns) and IHP (174 patterns); the floorplan check fails on utilization alone,
+61.1% on ASAP7 against 58% and 64.3% on IHP against 60%, and holds every datapath register in its
+slice and band, the SLVT share (11.4%) and every clock gate's test enable. On IHP its trace of the test
+enables first stopped at a hold delay cell that repair had put on the ``scan_en`` input, and reported all
+31 gates; the check now follows delay cells as it follows buffers, and still fails with one gate's test
+enable moved to ``scan_mode``.
 
 r16: ECO trials on the routed databases of r13 and r14
 ------------------------------------------------------

@@ -38,6 +38,11 @@ r12   IHP    59b1cc1   placement (CI)   -0.036 ns  -0.040 ns   not run  not run 
 r09   ASAP7  4012004   detailed route   not run    not run     not run  0        1,499 ** not measured r07_r09_backend.rst
 r09   IHP    4012004   detailed route   not run    not run     not run  0        9,179 ** not measured r07_r09_backend.rst
 r11   IHP    4012004   detailed route   -0.124 ns  -2.55 ns    +0.032   0        3,699 ** not measured r07_r09_backend.rst
+r15   ASAP7  84a6f99   sign-off         +9.3 ps    0           -0.18 ps 0        0        5,592 um2    r15_r17_second_pass.rst
+r15   IHP    84a6f99   sign-off         -0.749 ns  -33.3 ns    +0.034   0        0        832,456 um2  r15_r17_second_pass.rst
+r16   both   84a6f99   ECO trials       see record see record  see rec. not run  see rec. not measured r15_r17_second_pass.rst
+r17   ASAP7  9ed36f7   placement (CI)   0 (+60 ps) 0           not run  not run  not run  5,281 um2    r15_r17_second_pass.rst
+r17   IHP    9ed36f7   placement (CI)   -0.926 ns  -9.92 ns    not run  not run  not run  788,907 um2  r15_r17_second_pass.rst
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
 
 \* The RTL of the working copy ahead of that commit, without all of its changes; the record says which.
