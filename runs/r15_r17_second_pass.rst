@@ -2,7 +2,7 @@ r15 to r17: second full pass, routed-layout ECO trials and CI
 ==============================================================
 
 r15 is ``make signoff`` on a clean checkout, r16 the trials of an ECO stage on the routed databases of
-r13 and r14, and r17 the CI run of commit 9ed36f7.
+r13 and r14, and r17 and r18 the CI runs of commits 9ed36f7 and 87075bc.
 
 r15: second full pass from a clean checkout
 -------------------------------------------
@@ -59,7 +59,9 @@ Sign-off of r15
 
 ``signoff run --record`` on each level, from the routed databases above. The first runs judged against
 the pending list of the first pass; IHP's verdict was ``SIGNOFF FAIL`` only because nothing failed under
-its old fanout row any more. With the list renewed, both ran again in full (``runs/signoff.csv``).
+its old fanout row any more. With the list renewed (commit e5b7ed2), both ran again in full and ended
+``SIGNOFF OPEN`` (``runs/signoff.csv``; excerpts in ``runs/r15/signoff_exu_asap7.txt`` and
+``runs/r15/signoff_exu_ihp.txt``, the flow's own reports in ``runs/r15/flow_reports.txt``).
 
 ========================= ===================================== =====================================
 group                     ASAP7                                 IHP
@@ -131,3 +133,10 @@ r17: CI of commit 9ed36f7
 ``.ci/run`` on a clean checkout of commit 9ed36f7, at low priority beside r15's routing: ``CI PASS`` after
 34 minutes. Placed slack +60.4 ps (ASAP7) and -0.926 ns (IHP, wires scaled to the maximum RC), cells
 39,193 and 56,296, utilization 57.2% and 61.0%; the early sign-off and the floorplan check passed on both.
+
+r18: CI of commit 87075bc
+-------------------------
+
+``.ci/run`` on a clean checkout of commit 87075bc, at low priority beside r15's last sign-off run:
+``CI PASS`` after 24 minutes, with the placement of r17 cell for cell (39,193 and 56,296 cells, slack
++60.4 ps and -0.926 ns).
