@@ -4,6 +4,7 @@
 # without violations and no class reads worse on its own extracted wires
 source flow/open.tcl
 source flow/detail.tcl
+source flow/fanout.tcl
 source flow/$::env(FLOW_KIT)/eco.tcl
 set ::clock_tree_built 1
 flow_read_sdc constraints/exu_$::env(FLOW_KIT).func.sdc
@@ -43,7 +44,9 @@ proc flow_eco_measure {name} {
   close $file
   set setup [expr {[sta::worst_slack_cmd max] / $flow_units_time}]
   set hold [expr {[sta::worst_slack_cmd min] / $flow_units_time}]
-  set electrical [regexp -all {VIOLATED} $text]
+  # fanout counted without antenna diodes, as sign-off counts it: in r22's IHP change, a diode
+  # on a rerouted net raised the timer's count to 9 and dropped a change that sign-off would pass
+  set electrical [flow_electrical_count $text]
   puts "eco: $name setup $setup, hold $hold, $electrical electrical violations"
   return [list $setup $hold $electrical]
 }
@@ -105,6 +108,7 @@ set stopped_change [catch {
   # net whose global routes reached one of its two pins (RSZ-0074), also after every net had
   # been routed globally again
   repair_timing -setup -skip_buffer_removal -skip_buffering -skip_gate_cloning -setup_margin $flow_eco_setup_margin {*}$flow_repair_timing
+  puts "eco: fanout split buffers: [flow_split_fanout $flow_fanout_buffer]"
   repair_timing -hold -hold_margin $flow_eco_hold_margin {*}$flow_repair_timing
 
   # fixed cells and flip-flops keep their type: a wider flip-flop found no site among its

@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/fanout.tcl
 set ::clock_tree_built 1
 flow_read_sdc constraints/exu_$::env(FLOW_KIT).func.sdc
 set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
@@ -29,6 +30,9 @@ global_route -end_incremental -congestion_report_file $congestion
 # rebuffer chains stay here: remove_buffers crashes in the global router once routes exist
 estimate_parasitics -global_routing
 repair_timing -setup {*}$flow_repair_timing
+# setup repair merges buffers after the electrical repair: drivers left over their fanout limit
+# are split (flow/fanout.tcl)
+puts "fanout split buffers: [flow_split_fanout $flow_fanout_buffer]"
 repair_timing -hold -hold_margin $flow_hold_margin {*}$flow_repair_timing
 if {$flow_global_reroute} {
   detailed_placement

@@ -48,6 +48,8 @@ set flow_tap_cell {}
 set flow_tie_low {sg13g2_tielo L_LO}
 set flow_tie_high {sg13g2_tiehi L_HI}
 set flow_buffer_cell sg13g2_buf_1
+# buffer for the loads that a driver over its fanout limit passes on after timing repair
+set flow_fanout_buffer sg13g2_buf_4
 set flow_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_1 sg13g2_dfrbp_2}
 
 # scan twins: plain flip-flop, scan flip-flop, and the scan pins
