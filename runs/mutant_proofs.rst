@@ -36,23 +36,44 @@ frames from a start of zeros and proves the rest by induction over two frames:
    Networks are equivalent.  Time =     0.77 sec
 
 ``u_mdu.g_digit[0].middle`` read as 0 in the negative flag makes digit 0 of a pass read 111 as a negative
-zero. The row of that digit then loses 2 and the round bit of digit 1 adds 2, so the pass's carry-save
-output changes but its sum does not. ``negative_zero_lemma`` proves that for every input of a 32-bit pass,
-the 96 bits that the final add keeps are the same (ABC ``iprove``, UNSATISFIABLE in 255 s). The full
-sequential proof was not decided: the same miter flow, with the lemma given as an assumption and the
-accumulator allowed to differ in form, ran for 15 minutes in ABC and for over 20 minutes in SymbiYosys
-with Yices without a verdict. That the accumulator differs only until the final add or the next operation
-overwrites it is argued from the RTL, so this mutant stays listed.
+zero. It is equivalent. The first pass has bit 0 of its window at 0, so digit 0 reads 111 only in the
+second and last pass of a product at 32-bit passes. The row of that digit then loses 2 and the round bit
+of digit 1 adds 2, so the accumulator pair, the pending low bits and the digit-0 select differ in form,
+but only the final add reads them before a start or a divide's preparation overwrites them. A divide
+always passes through its preparation, which clears the accumulator and the pending bits, and the checks
+and the injection points read only the product and the slot registers.
+
+The proof has two parts. ``negative_zero_lemma`` shows that such a pass keeps the 96-bit total that the
+final add reads, for any chained carry (ABC ``iprove``, UNSATISFIABLE). The step is a miter of the
+original against the mutated ``exu_mdu`` whose multiplier passes (``mul_sum``, ``mul_carry``) are cut to
+free inputs in both copies. Equal pass inputs are assumed to give equal outputs, and inputs that differ
+only by the negative zero to give equal totals, which is the lemma. The miter holds every output and
+every other register equal, with the operation count's invariants and the relation of the registers
+that may differ (``tests/formal/negative_zero_step.sv``). After signal correspondence, ABC checks four
+frames from a start of zeros and proves the rest by induction over two frames:
+
+.. code-block:: text
+
+   No output asserted in 4 frames. Resource limit reached (conf limit 0). Time =    15.31 sec
+   Networks are equivalent.  Time =   111.96 sec
+
+The step is accepted only when the lemma is proved in the same run. It was seen to fail three ways:
+without the lemma's assumption the miter is asserted in frame 3, without the invariant
+``!op_busy || op_first`` the induction is undecided, and with the lemma left out
+(``MUTANT_LEMMA=no``) the target reports that the step rests on a lemma not proved in that run. Each
+gave ``NOT PROVED`` and a failing target. ``yosys-smtbmc`` with Yices on the same miter also reported
+``Temporal induction successful`` (3 min 29 s); that run is not part of the target. The step is written
+for 32-bit passes and stops at elaboration for any other ``MUL_PASS_WIDTH``.
 
 ======================== ============= ============================================= ==========
 mutant                   module        result                                        time
 ======================== ============= ============================================= ==========
 ``u_mdu.u_trial``        ``exu_adder`` killed, corners run ``divide_killed_carry``   8 s bench
 ``u_mdu.u_range``        ``exu_adder`` proved equivalent                              29 s
-``u_mdu.g_digit[0]``     ``exu_mdu``   pass lemma proved, sequential part undecided   255 s
+``u_mdu.g_digit[0]``     ``exu_mdu``   proved equivalent (lemma and step)             249 + 153 s
 ======================== ============= ============================================= ==========
 
-``make mutant-proofs`` runs the lemma and the ``u_range`` proof (about 5 minutes) and fails on any verdict
+``make mutant-proofs`` runs the lemma, the ``u_range`` proof and the ``g_digit[0]`` step (about 7 minutes) and fails on any verdict
 other than a proof, a time-out included. Run on the ``u_trial`` mutant instead
 (``MUTANT_CASES=trial_propagate MUTANT_LEMMA=no``), it fails as it should, because the divider's registers
 part three frames after a start of zeros:

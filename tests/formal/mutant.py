@@ -141,6 +141,14 @@ def miter(case, case_name, out_dir):
         "setundef -zero -init",
         "chformal -lower",
         "flatten",
+    ]
+    # a cut signal is driven by a free input in both copies, held only by the case's assumptions
+    for signal in case.get("cut", []):
+        script.append(f"select -assert-count 2 w:gold.{signal} w:gate.{signal}")
+        script.append(f"cutpoint -noscopeinfo w:gold.{signal} w:gate.{signal}")
+    if case.get("cut"):
+        script.append("opt_clean")
+    script += [
         "async2sync",
         "techmap",
         "opt -fast",
@@ -150,6 +158,7 @@ def miter(case, case_name, out_dir):
     ]
     (out_dir / "miter.ys").write_text("\n".join(script) + "\n")
     (out_dir / "frames").write_text(f"{case.get('frames', 2)}\n")
+    (out_dir / "lemma").write_text(f"{case.get('lemma', '')}\n")
 
 
 def main():

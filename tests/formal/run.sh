@@ -1,7 +1,7 @@
 #!/bin/sh
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${MUTANT_PROOFS_OUT:-$root/build/mutant-proofs}
-cases=${MUTANT_CASES:-range_propagate}
+cases=${MUTANT_CASES:-range_propagate digit_negative_zero}
 cd "$root" || exit 1
 mkdir -p "$out"
 
@@ -13,6 +13,7 @@ for tool in yosys yosys-abc python3; do
 done
 
 status=0
+lemma_proved=no
 
 # the pass of the mutant in u_mdu.g_digit[0]: a negative zero digit leaves the sum unchanged
 if [ "${MUTANT_LEMMA:-yes}" = yes ]; then
@@ -26,6 +27,7 @@ if [ "${MUTANT_LEMMA:-yes}" = yes ]; then
   seconds=$(($(date +%s) - begin))
   if grep -q "^UNSATISFIABLE" "$lemma/abc.log"; then
     echo "negative_zero_lemma     proved in $seconds s"
+    lemma_proved=yes
   else
     echo "negative_zero_lemma     NOT PROVED after $seconds s (see $lemma/abc.log)"
     status=1
@@ -33,7 +35,8 @@ if [ "${MUTANT_LEMMA:-yes}" = yes ]; then
 fi
 
 # each mutated exu_mdu against the original from a start of zeros: signal correspondence, then
-# bounded check of the first frames and induction over the given number of frames
+# bounded check of the first frames and induction over the given number of frames. A case with cut
+# multiplier passes assumes a lemma about them, so it is proved only together with that lemma.
 for case in $cases; do
   python3 tests/formal/mutant.py miter "$case" "$out/$case" || { status=1; continue; }
   frames=$(cat "$out/$case/frames")
@@ -43,9 +46,15 @@ for case in $cases; do
   timeout 900 yosys-abc -c "read_aiger $out/$case/miter.aig; fold; strash; orpos; &get; &scorr; &put; \
       bmc3 -F 4; ind -F $frames" > "$out/$case/abc.log" 2>&1
   seconds=$(($(date +%s) - begin))
+  lemma=$(cat "$out/$case/lemma")
   if grep -q "^No output asserted in 4 frames" "$out/$case/abc.log" && \
      grep -q "^Networks are equivalent" "$out/$case/abc.log"; then
-    printf '%-23s equivalent, proved in %s s\n' "$case" "$seconds"
+    if [ -n "$lemma" ] && [ $lemma_proved = no ]; then
+      printf '%-23s NOT PROVED, the step holds but rests on %s, not proved in this run\n' "$case" "$lemma"
+      status=1
+    else
+      printf '%-23s equivalent, proved in %s s\n' "$case" "$seconds"
+    fi
   else
     printf '%-23s NOT PROVED after %s s (see %s)\n' "$case" "$seconds" "$out/$case/abc.log"
     status=1
