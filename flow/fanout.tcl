@@ -29,7 +29,8 @@ proc flow_fanout_violators {text} {
     if {$section ne "fanout" || ![string match *VIOLATED* $line]} {
       continue
     }
-    if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s+-?\d+\s+\(VIOLATED\)} [string trim $line] -> pin limit count]} {
+    # the timer leaves the slack column blank on some lines (r24's routed IHP layout)
+    if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s+(-?\d+\s+)?\(VIOLATED\)$} [string trim $line] -> pin limit count]} {
       error "fanout report: unparsed line: $line"
     }
     set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]

@@ -17,3 +17,25 @@ ten register-file flip-flops (entries 6 to 15, bit 65), with no diode among them
 timing repair at global routing, which merges buffers after the electrical repair has run; the ECO's
 electrical repair on the routed layout found it (``RSZ-0035``) but inserted no buffer. It stands in
 ``signoff/pending``.
+
+Three attempts on ``place19333``, the last of which is in the flow from commit 23cca85:
+
+============================================= ============================================================
+attempt                                       result
+============================================= ============================================================
+ECO's ``repair_design`` on the routed layout  violation found (``RSZ-0035``), no buffer inserted (r22)
+``repair_design`` on r22's global-route       ``Found 1 fanout violations``; 23 long-wire buffers
+database, after timing repair                 inserted elsewhere, ``place19333`` still drives 10
+split after setup repair                      3 far loads behind one ``sg13g2_buf_4``; the driver keeps
+(``flow_split_fanout``, ``flow/fanout.tcl``)  8 pins, legalisation moved cells by at most 7.6 um
+============================================= ============================================================
+
+The split reads the timer's max-fanout violators, counts each driver's loads without antenna diodes,
+and moves the loads farthest from the driver, neighbours together, behind buffers placed at their
+centre, so that the driver keeps at most its limit. It runs at global routing between setup and hold
+repair, and again in the ECO after its setup repair. On r22's global-route database the flow's count of
+electrical violations went from 1 to 0, and a fanout line that does not parse stops the stage
+(tried once with a limit written as a word).
+
+The ECO counts fanout the same way, without antenna diodes, so that a diode added by its antenna round
+no longer drops a change that sign-off passes (r22's IHP change, ``closure_eco.rst``).
