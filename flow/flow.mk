@@ -27,6 +27,10 @@ FLOW_COMMON := flow/open.tcl flow/geometry.tcl flow/reports.tcl
 .PHONY: flow-check flow-check-final flow-clean FORCE
 FORCE:
 
+# a stage that stops leaves no database behind: the ECO stage writes its input through first, and
+# in run r24 the next make took that copy of a stopped stage as done
+.DELETE_ON_ERROR:
+
 # content stamp: rewritten only when the hash of its inputs changes, so make
 # compares the stage output with the last change of its inputs, never with file dates
 # $(1) stamp, $(2) files, $(3) words, $(4) stamp of the stage before
