@@ -83,3 +83,31 @@ then read, ``place19333`` driving ten register-file flip-flops, was in the route
 stage, and its electrical repair did not split it (``RSZ-0035`` found it; no buffer was inserted). The
 detailed routing of 55 nets on ASAP7 took as long as a whole iteration of the full route, since the
 router's iterations sweep the whole die.
+
+Results (run r25)
+-----------------
+
+The stage's fanout count now leaves antenna diodes out, as sign-off does, and a driver left over its
+limit by the setup repair is split (``closure_fanout.rst``). On r24's routed IHP layout, which read
+-3.562 ns and -0.042 ns of hold on its own extraction, the stage kept its change:
+
+============================== =======================
+figure                         IHP (r25)
+============================== =======================
+before, own extraction         setup -3.562 ns, hold
+                               -0.042 ns, no electrical
+                               miss (2 drivers of 8
+                               loads and a diode)
+repair                         2 buffers on 7 nets, 732
+                               cells sized up, 882 pin
+                               swaps, 19 hold buffers
+nets routed again              2,892 (2,869 wires
+                               removed)
+routing violations at the end  0 (127, 14, 8, 0)
+after, own extraction          setup -2.491 ns, hold
+                               +0.032 ns, no electrical
+                               miss
+kept                           yes
+============================== =======================
+
+On ASAP7 the repair stays off, so the stage has changed a routed layout on IHP only.

@@ -39,3 +39,11 @@ electrical violations went from 1 to 0, and a fanout line that does not parse st
 
 The ECO counts fanout the same way, without antenna diodes, so that a diode added by its antenna round
 no longer drops a change that sign-off passes (r22's IHP change, ``closure_eco.rst``).
+
+In run r24 the split at global routing found the same driver, ``place19333`` with 10 loads, and moved
+three of them behind one buffer. The routed layout then had two drivers with eight loads and an antenna
+diode each (``place25382``, ``place29513``), which the timer lists with a blank slack column; the ECO
+stage's reading of that report stopped on the first of them (``r24_closure.rst``), and commit 1ef1d49
+reads such a line. Sign-off of r25, which is r24's layout after the ECO, passes every fanout item at all
+three corners in both modes (``electrical 19 of 19 items passed``), so the fanout row is no longer in the
+pending list.

@@ -95,3 +95,33 @@ The multiplier's internal registers are not fixed in their band. Of the MDU's 1,
 lie above y = 499 um, in the register-file and LSU bands, and above y = 400 um lie 181 ``product``, 128
 ``low``, 110 pending sum and carry and 74 ``result_data`` bits, which timing-driven placement pulled toward
 the write-back (r21, global routing).
+
+Run-to-run spread and a second repair (r24, r24a)
+-------------------------------------------------
+
+Run r24 built IHP from the same RTL and settings as r22 with one change at global routing, the fanout
+split (``closure_fanout.rst``), which added one buffer after setup repair. Every stage up to the first
+global routing read the same as r22 (-1.466 ns), and timing repair ended at the same -1.321 ns in its
+own view. After every net had been routed again and hold repaired, the stage read -2.310 ns and hold
+-0.028 ns, against r22's -1.711 and +0.031, and the routed layout read -3.562 ns on its own extraction,
+against r22's -2.407. The full reroute after repair thus moves IHP's setup by about 0.6 ns between two
+runs that differ by one buffer, and the loss from global to detailed routing (0.7 and 1.25 ns) is of the
+same size.
+
+Run r24a repeated r24's global-routing stage from its tree database at four threads, with a second
+setup repair on the wires of the full reroute before hold repair. It read -1.711 ns after the reroute,
+-1.639 ns after the second repair, and -1.793 ns once hold had been repaired and the changed nets routed
+again incrementally. The gain of 0.07 ns was lost in the incremental routing, so the second repair was
+not taken into the flow.
+
+=============================== ============ ============ ============
+global routing, IHP (ns)        r22          r24          r24a
+=============================== ============ ============ ============
+first, before repair            -1.466       -1.466       -1.466
+repair, own view                -1.321       -1.321       -1.321
+after the full reroute          not read     not read     -1.711
+second setup repair             none         none         -1.639
+end of stage (setup, hold)      -1.711,      -2.310,      -1.793,
+                                +0.031       -0.028       +0.030
+routed, own extraction          -2.407       -3.562       not run
+=============================== ============ ============ ============

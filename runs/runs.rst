@@ -58,6 +58,12 @@ r21   ASAP7  c5ae2e2   detailed route   +5.9 ps    0           +13.3 ps 0       
 r21   IHP    c5ae2e2   detailed route   -2.765 ns  -363.0 ns   -0.023   0        not run  not read     r22_closure.rst
 r22   ASAP7  0eb79c6   sign-off         +1.0 ps    0           +5.5 ps  0        0        5,688 um2    r22_closure.rst
 r22   IHP    0eb79c6   sign-off         -2.439 ns  -359.2 ns   +0.012   0        0        851,277 um2  r22_closure.rst
+r24   ASAP7  a2972ed   sign-off         +1.0 ps    0           +5.5 ps  0        0        5,688 um2    r24_closure.rst
+r24   IHP    a2972ed   ECO (stopped)    -3.562 ns  -412.8 ns   -0.042   0        not run  not read     r24_closure.rst
+r24a  IHP    1ef1d49 * global route     -1.793 ns  not read    +0.030   0        not run  not read     closure_setup.rst
+r25   IHP    1652d1b   sign-off         -2.499 ns  -285.3 ns   +0.004   0        0        856,137 um2  r24_closure.rst
+r26   ASAP7  1652d1b   placement (CI)   0 (+22 ps) 0           not run  not run  not run  5,306 um2    this table
+r26   IHP    1652d1b   placement (CI)   -1.527 ns  -117.0 ns   not run  not run  not run  801,606 um2  this table
 r23   ASAP7  71552f4   placement (CI)   0 (+22 ps) 0           not run  not run  not run  5,306 um2    this table
 r23   IHP    71552f4   placement (CI)   -1.527 ns  -117.0 ns   not run  not run  not run  801,606 um2  this table
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
@@ -96,3 +102,12 @@ corner.
 r23 is ``.ci/run`` on a clean checkout of commit 71552f4, at low priority beside r22's detailed routing:
 ``CI PASS`` after 86 minutes. Its placements equal r22's, cell for cell (39,354 and 56,908 cells); the early sign-off
 and the floorplan check passed on both kits.
+
+r24 is ``make signoff`` on a clean checkout of commit a2972ed. ASAP7 signed off; IHP stopped in the ECO
+stage, and its row gives the routed layout's own extraction. r24a repeated r24's IHP global routing from
+its tree database with a second setup repair after the full reroute (a working copy of commit 1ef1d49,
+four threads). r25 took r24's routed IHP layout through the ECO, final, views and sign-off stages at
+commit 1652d1b, stage by stage outside ``make``.
+
+r26 is ``.ci/run`` on a clean checkout of commit 1652d1b with an empty ``HOME``, beside IHP's sign-off
+of r25: ``CI PASS`` after 28 minutes. Its placements equal r22's and r24's cell for cell (39,354 and 56,908 cells).
