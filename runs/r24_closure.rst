@@ -97,3 +97,7 @@ Release
 a2972ed: see ``runs/r24/release_exu_asap7.txt``. ``make handoff-asap7 HANDOFF_RUN=r24`` and
 ``make handoff-check-asap7`` passed (``HANDOFF CHECK PASS asap7``), with the same read-back figures as
 r22 (``handoff_r22.rst``), since the database is the same.
+
+``signoff run signoff/exu_ihp.toml --release`` on r25's IHP layout gives ``SIGNOFF FAIL``, 29 checks
+passed and ``slack`` failed, because the release bars admit no open item
+(``runs/r24/release_exu_ihp_r25.txt``).
