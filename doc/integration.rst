@@ -9,7 +9,8 @@ given in the interface document (Geranium-EXU interface), the ring registers inc
 what the chip needs to place, supply, clock, reset and time the macro.
 
 Figures that depend on the layout are read back from the hand-off files and are marked with their run:
-ASAP7's from run r24, whose layout is the same as r22's, and IHP's from run r25. Outline, pins and supply
+ASAP7's from run r24, whose layout is the same as r22's, and IHP's from run r25. Release 1.0's run, r27,
+rebuilt both layouts byte for byte, and its read-back gave the same figures. Outline, pins and supply
 straps are fixed by the floorplan and are the same in every run since r22. ``exu_ihp`` is not signed off
 (see What sign-off left open).
 
@@ -129,7 +130,7 @@ mean arrival is measured from the clock pin without a driving cell and stands in
 corner. The timing views also give the earliest and latest register as the clock tree path.
 
 =============================== ========================== ==========================
-arrival from the pin           ASAP7 (r24) slow / fast    IHP (r25) slow / fast
+arrival from the pin            ASAP7 (r24) slow / fast    IHP (r25) slow / fast
 =============================== ========================== ==========================
 ``clk``, mean                   0.167 / 0.105 ns           1.376 / 0.561 ns
 ``ring_clk``, mean              0.050 / 0.032 ns           0.409 / 0.173 ns
@@ -266,10 +267,10 @@ load and the manifest's mean arrival, and fails on a port without a check or wit
 What sign-off left open
 -----------------------
 
-``exu_asap7`` passed sign-off in runs r22 and r24, with setup met by +1.0 ps at SS and hold by +5.5 ps at
+``exu_asap7`` passed sign-off in runs r22, r24 and r27, with setup met by +1.0 ps at SS and hold by +5.5 ps at
 FF. ``exu_ihp`` did not: its miss stands in ``signoff/pending``, setup -2.499 ns at the slow corner with
 maximum RC on 527 of 9,230 internal endpoints (the multiplier's final add and accumulator paths, and the
-E1 adder loop), in run r25. Its ports meet their budgets (Port budgets), so the miss is inside the block:
+E1 adder loop), in runs r25 and r27. Its ports meet their budgets (Port budgets), so the miss is inside the block:
 at 166.7 MHz the IHP macro does not close, and an integrator who takes it must run ``clk`` slower until a
 later release closes it. At the slow corner its internal paths need 8.50 ns, and the typical corner
 meets 5.998 ns by +0.821 ns. Hold at the fast corner is met by +4.1 ps. Sign-off also left these unchecked:

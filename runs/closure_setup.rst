@@ -125,3 +125,33 @@ end of stage (setup, hold)      -1.711,      -2.310,      -1.793,
                                 +0.031       -0.028       +0.030
 routed, own extraction          -2.407       -3.562       not run
 =============================== ============ ============ ============
+
+The worst path of the signed layout (r25, r27)
+----------------------------------------------
+
+Run r27 repeated r24's IHP stages and r25's ECO byte for byte, so sign-off's worst path at the slow
+corner with maximum RC is the same in both (``r27_release.rst``). It runs from
+``u_mdu.done_negate_q`` to ``u_mdu.product[56]``:
+
+================================================ ============ ====================================
+part of the path                                 delay (ns)   cells
+================================================ ============ ====================================
+clock to ``done_negate_q``                       0.553        ``sdfrbpq_1``
+control's buffer tree over the block's length    1.313        five buffers (16, 16, 16, 4, 8)
+quotient-sign increment and product select       5.910        thirteen cells: ``xor2_1`` 0.765,
+                                                              ``nor2_2`` 0.639, ``nand3_1`` 0.948,
+                                                              ``nor4_2`` 0.867, ``o21ai_1`` 0.629
+                                                              and eight more, slews up to 0.83 ns
+================================================ ============ ====================================
+
+Arrival is 9.426 ns against 6.927 ns required, a slack of -2.499 ns. The control flip-flop drives all 64
+bits of the increment ``low ^ done_negate_q`` plus ``done_negate_q``, and the carry chain of that
+increment crosses the block's length. It is the same fault that R21 fixed for the E1 loop, where one
+flip-flop broadcast each control over 2 mm.
+
+The next step would copy ``done_negate_q``, ``done_negate_r`` and the divide select once for each 16-bit
+group, fixed in the multiplier band at the group's middle slice. That is an RTL change after the freeze,
+and it needs its own entry in the review table. It has not been made or tried. Even if it removed the
+whole buffer tree, 1.3 ns, the path would still miss by about 1.2 ns. The increment's carry across the
+block's length stays, and so do the weak cells, which setup repair and the ECO left at
+strength 1 or 2.

@@ -64,6 +64,10 @@ r24a  IHP    1ef1d49 * global route     -1.793 ns  not read    +0.030   0       
 r25   IHP    1652d1b   sign-off         -2.499 ns  -285.3 ns   +0.004   0        0        856,137 um2  r24_closure.rst
 r26   ASAP7  1652d1b   placement (CI)   0 (+22 ps) 0           not run  not run  not run  5,306 um2    this table
 r26   IHP    1652d1b   placement (CI)   -1.527 ns  -117.0 ns   not run  not run  not run  801,606 um2  this table
+r27   ASAP7  cf575c8   sign-off         +1.0 ps    0           +5.5 ps  0        0        5,688 um2    r27_release.rst
+r27   IHP    cf575c8   sign-off         -2.499 ns  -285.3 ns   +0.004   0        0        856,137 um2  r27_release.rst
+r28   ASAP7  cf575c8   placement (CI)   0 (+22 ps) 0           not run  not run  not run  5,306 um2    this table
+r28   IHP    cf575c8   placement (CI)   -1.527 ns  -117.0 ns   not run  not run  not run  801,606 um2  this table
 r23   ASAP7  71552f4   placement (CI)   0 (+22 ps) 0           not run  not run  not run  5,306 um2    this table
 r23   IHP    71552f4   placement (CI)   -1.527 ns  -117.0 ns   not run  not run  not run  801,606 um2  this table
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
@@ -111,3 +115,10 @@ commit 1652d1b, stage by stage outside ``make``.
 
 r26 is ``.ci/run`` on a clean checkout of commit 1652d1b with an empty ``HOME``, beside IHP's sign-off
 of r25: ``CI PASS`` after 28 minutes. Its placements equal r22's and r24's cell for cell (39,354 and 56,908 cells).
+
+r27 is ``make signoff`` on a clean checkout of commit cf575c8, uninterrupted, followed by the hand-off
+and ``signoff run --release`` of both levels. Its layouts equal r24's (ASAP7) and r25's (IHP) byte for
+byte.
+
+r28 is ``.ci/run`` on a clean checkout of commit cf575c8 with an empty ``HOME``, beside IHP's release run
+of r27: ``CI PASS`` after 30 minutes. Its placements equal r27's cell for cell (39,354 and 56,908 cells).
