@@ -151,7 +151,59 @@ flip-flop broadcast each control over 2 mm.
 
 The next step would copy ``done_negate_q``, ``done_negate_r`` and the divide select once for each 16-bit
 group, fixed in the multiplier band at the group's middle slice. That is an RTL change after the freeze,
-and it needs its own entry in the review table. It has not been made or tried. Even if it removed the
+and it needs its own entry in the review table. It has not been made in the RTL. Run r29, below, tried it
+at placement only. Even if it removed the
 whole buffer tree, 1.3 ns, the path would still miss by about 1.2 ns. The increment's carry across the
 block's length stays, and so do the weak cells, which setup repair and the ECO left at
 strength 1 or 2.
+
+Per-group copies of the final add's controls, at placement (r29)
+-----------------------------------------------------------------
+
+Run r29 tried the step above at placement only. It used a working copy of commit 2527842 with
+``runs/r29/mdu_group_controls.diff`` applied; that change is not in the RTL. The change:
+
+- one copy each of ``done_negate_q``, ``done_negate_r`` and the divide select for every 16-bit group,
+  kept apart through synthesis;
+- the 12 copies fixed in the multiplier band at each group's middle slice.
+
+The unit benches and the 11 runs of the top-level bench passed on the changed RTL (``make test``). IHP
+was then built from synthesis through placement and repair (``make ihp-timing``, 8 threads). The
+baseline is CI run r28 at commit cf575c8, whose placement equals r27's. The probes
+``runs/r29/probe_groups.tcl`` and ``runs/r29/probe_product.tcl`` read both repaired databases at the
+slow corner with estimated wires and ideal clocks.
+
+=============================== ========================== ==========================
+placed, IHP (ns)                r28 (cf575c8)              r29 (copies)
+=============================== ========================== ==========================
+worst slack, TNS                -1.527, -117.0             -1.072, -74.2
+worst path                      ``op_a_signed`` to         ``accumulator_sum`` to
+                                ``accumulator_carry``      ``product[126]``
+cells, cell area                56,908, 801,606 um2        56,237, 783,211 um2
+``product`` (negative D pins)   -0.865 (18)                -1.072 (8)
+``accumulator_sum``             -1.094 (49)                -0.760 (39)
+``accumulator_carry``           -1.527 (47)                -1.072 (37)
+``pending`` sum and carry       -0.746 (40)                -0.362 (6)
+``u_alu.e1_result_q``           -1.046 (24)                -1.026 (35)
+``product[56]``                 +0.224                     +0.348
+=============================== ========================== ==========================
+
+Placement does not judge this change. The path that limits the routed layout, ``done_negate_q`` to
+``product[56]``, meets by +0.224 ns at placement in r28. After routing it reads -2.499 ns, so the
+estimate misses it by 2.7 ns. The worst product bits at placement are in the high half, after the
+final add, in both runs.
+
+The other figures moved by up to 0.45 ns, mostly on paths that the change does not touch:
+``op_a_signed`` into the multiplier's rows, and the E1 loop. One change anywhere moves the whole
+placement, and the full reroute moved setup by about 0.6 ns between runs (r22, r24), so these moves
+are not the change's gain.
+
+Two things follow:
+
+- The change needs a routed run to be judged, from global routing with the extracted view.
+- The larger finding is the 2.7 ns gap between the placed estimate and the routed delay on the
+  quotient-sign path. Its cells are of strength 1 and 2, with long wires between them. The next
+  attempt should start from that gap: the estimate's wire model for long nets, or repair on the global
+  route's parasitics with larger cells on this path.
+
+r29 did not go further than placement in this session. The RTL is unchanged.

@@ -64,8 +64,8 @@ IHP's worst path, read from the report:
 
 The control is broadcast from one flip-flop over the block's length. The E1 loop's controls had the
 same fault before they were copied per group (review table, R21). A copy of ``done_negate_q``,
-``done_negate_r`` and the divide select for each 16-bit group is an RTL change that has not been made
-(``closure_setup.rst``).
+``done_negate_r`` and the divide select for each 16-bit group is an RTL change that has not been made.
+Run r29 tried it at placement only (``closure_setup.rst``).
 
 Own checks
 ----------

@@ -68,6 +68,7 @@ r27   ASAP7  cf575c8   sign-off         +1.0 ps    0           +5.5 ps  0       
 r27   IHP    cf575c8   sign-off         -2.499 ns  -285.3 ns   +0.004   0        0        856,137 um2  r27_release.rst
 r28   ASAP7  cf575c8   placement (CI)   0 (+22 ps) 0           not run  not run  not run  5,306 um2    this table
 r28   IHP    cf575c8   placement (CI)   -1.527 ns  -117.0 ns   not run  not run  not run  801,606 um2  this table
+r29   IHP    2527842 * placement        -1.072 ns  -74.2 ns    not run  not run  not run  783,211 um2  closure_setup.rst
 r23   ASAP7  71552f4   placement (CI)   0 (+22 ps) 0           not run  not run  not run  5,306 um2    this table
 r23   IHP    71552f4   placement (CI)   -1.527 ns  -117.0 ns   not run  not run  not run  801,606 um2  this table
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
@@ -122,3 +123,7 @@ byte.
 
 r28 is ``.ci/run`` on a clean checkout of commit cf575c8 with an empty ``HOME``, beside IHP's release run
 of r27: ``CI PASS`` after 30 minutes. Its placements equal r27's cell for cell (39,354 and 56,908 cells).
+
+r29 is IHP through placement from a working copy of commit 2527842 with one copy of the multiplier's
+final-add controls for each 16-bit group (``runs/r29/mdu_group_controls.diff``, not in the RTL), judged
+against r28 with two probes (``closure_setup.rst``).
