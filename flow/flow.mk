@@ -46,8 +46,10 @@ define flow_kit
 FLOW_ORFS_$(1) := $(FLOW_BUILD)/$(1)/orfs
 FLOW_ORFS_RESULTS_$(1) := $(FLOW_BUILD)/$(1)/orfs/results/$(FLOW_ORFS_PLATFORM_$(1))/exu/base
 
+# the RTL files are named from the checkout's root, so that the stamps do not depend on where
+# the checkout lies (with absolute names, a second checkout of the same commit built again)
 $(FLOW_BUILD)/$(1)/stamps/synth: FORCE
-	$$(call flow_stamp,$$@,$$(EXU_VERILOG_FILES) flow/$(1)/config.mk flow/$(1)/clock_gate.v flow/synth_names.tcl,$$(FLOW_ORFS_ARGS_$(1)))
+	$$(call flow_stamp,$$@,$$(patsubst $(FLOW_ROOT)/%,%,$$(EXU_VERILOG_FILES)) flow/$(1)/config.mk flow/$(1)/clock_gate.v flow/synth_names.tcl,$$(FLOW_ORFS_ARGS_$(1)))
 
 $(FLOW_BUILD)/$(1)/1_synth.odb: $(FLOW_BUILD)/$(1)/stamps/synth
 	rm -rf $$(FLOW_ORFS_$(1))
