@@ -15,6 +15,16 @@ if {[info exists flow_clock_max_fanout]} {
   puts "clock split buffers: [flow_split_clock_fanout $block $flow_clock_max_fanout $flow_clock_split_buffer]"
 }
 detailed_placement
+# where a kit's file says so, the detailed placement optimiser takes back the wire length that the
+# tree's legalisation cost, ahead of timing repair
+set flow_improve_placement 0
+if {[file exists flow/$::env(FLOW_KIT)/cts.tcl]} {
+  source flow/$::env(FLOW_KIT)/cts.tcl
+}
+if {$flow_improve_placement} {
+  improve_placement
+  check_placement -verbose
+}
 estimate_parasitics -placement
 
 # the port budgets count from the mean arrival of the built tree, so the constraints are read again

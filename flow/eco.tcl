@@ -124,7 +124,10 @@ set stopped_change [catch {
     }
   }
 
-  # only new and changed cells move in legalisation
+  # only new and changed cells move in legalisation; a resized cell that finds no site within the
+  # legaliser's reach among its locked neighbours (DPL-0035 for 8 upsized buffers, then DPL-0036,
+  # on run r30's IHP layout, whose band the placement optimiser had packed) keeps its type and
+  # place, and legalisation runs again
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -134,7 +137,29 @@ set stopped_change [catch {
       $inst setPlacementStatus LOCKED
     }
   }
-  detailed_placement
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set stopped [catch {detailed_placement} message]
+    set text [utl::teeStringEnd]
+    if {!$stopped} {
+      break
+    }
+    set failed [regexp -all -inline {DPL-0035\]\s+(\S+)} $text]
+    if {$attempt >= 3 || $failed eq ""} {
+      error $message
+    }
+    foreach {match name} $failed {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![dict exists $cells_before $name]} {
+        error "eco: $name found no site and is not a resized cell"
+      }
+      lassign [dict get $cells_before $name] master x y orient
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setLocation $x $y
+      $inst setOrient $orient
+      puts "eco: $name kept as $master: no site within the legaliser's reach"
+    }
+  }
   foreach {inst status} $locked {
     $inst setPlacementStatus $status
   }

@@ -11,8 +11,20 @@ set congestion $::env(FLOW_OUT)/reports/congestion.rpt
 # after timing repair, the changed nets are routed again incrementally, into the capacity that
 # the other nets left, or, where a kit's file says so, every net is routed again
 set flow_global_reroute 0
+set flow_improve_placement 0
 if {[file exists flow/$::env(FLOW_KIT)/global_route.tcl]} {
   source flow/$::env(FLOW_KIT)/global_route.tcl
+}
+
+# legalisation ahead of the full reroute; where a kit's file says so, followed by the detailed
+# placement optimiser, which takes back the wire length that legalisation costs where resized and
+# new cells find no room (it moves thousands of cells, so only where every net is routed again)
+proc flow_legalize {} {
+  detailed_placement
+  if {$::flow_improve_placement} {
+    improve_placement
+    check_placement -verbose
+  }
 }
 
 pin_access
@@ -35,7 +47,7 @@ repair_timing -setup {*}$flow_repair_timing
 puts "fanout split buffers: [flow_split_fanout $flow_fanout_buffer]"
 repair_timing -hold -hold_margin $flow_hold_margin {*}$flow_repair_timing
 if {$flow_global_reroute} {
-  detailed_placement
+  flow_legalize
   global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose
   # the new routes move hold slack (on r21's repaired IHP database from -0.023 to -0.100 ns);
   # hold buffers are short local nets, routed incrementally

@@ -3,3 +3,7 @@
 # pins' box (up to 505 um, across the height of the die), and slack at global routing went from
 # the repair's -1.321 ns to -2.765 ns, an xor2_1 driving 215 fF on a detoured net
 set flow_global_reroute 1
+# legalisation after repair moved resized cells of the multiplier's final add up to 200 um, where
+# the band was at 97% (run r27): the optimiser follows each legalisation; on r27's global-route
+# database it took the worst estimated setup from -1.873 to -1.405 ns
+set flow_improve_placement 1
