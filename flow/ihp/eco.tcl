@@ -14,3 +14,7 @@ set flow_eco_repair_design {-slew_margin 10 -cap_margin 10}
 # a class that is not met may read this much worse after the change (ns) before the change
 # is dropped: an allowance for the extraction of the unchanged nets, which is made anew
 set flow_eco_tolerance 0.005
+
+# gates of one strength whose output slew on the extracted wires exceeds 0.5 ns on a violating
+# path get a buffer at their own place (run r31: the worst path's three slowest stages)
+set flow_eco_weak_drivers {0.5 sg13g2_buf_8}
