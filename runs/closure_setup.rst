@@ -207,3 +207,169 @@ Two things follow:
   route's parasitics with larger cells on this path.
 
 r29 did not go further than placement in this session. The RTL is unchanged.
+
+Where the quotient-sign path loses its slack, and the placement optimiser (r30)
+-------------------------------------------------------------------------------
+
+Run r30 started from the gap that r29 left. It read r27's IHP databases of every stage (they equal
+r25's) with the probes in ``runs/r30/`` (``runs/r30/README.rst`` gives their use), and then ran three
+variants of the tree, global-route and ECO stages from r27's databases in working copies of commit
+89a9680, seven threads each, stage by stage outside ``make``.
+
+**The path, stage by stage.** ``runs/r30/stage.tcl`` timed ``done_negate_q`` to ``product[56]`` on
+each stage's database with wires estimated from placement; ``runs/r30/gap.tcl`` timed the routed
+layout both ways.
+
+=============================== ============================================
+r27, IHP, slow                  slack to ``product[56]`` (ns)
+=============================== ============================================
+after repair (ideal clock)      +0.224
+after the tree                  -0.077
+after global routing            -0.954
+after the ECO                   -1.679
+routed, extracted (sign-off)    -2.491 (-2.499)
+=============================== ============================================
+
+Two causes account for the loss.
+
+*Legalisation moved the path's cells.* ``runs/r30/moves.tcl`` compared cell positions between
+stages. The resized cells of the path moved 68 to 200 um in the legalisations after repair: an
+inverter 196 um in the ECO, another cell 116 um at global routing. ``runs/r30/density.tcl`` gave the
+cause: in bins of 54 x 45.36 um, the multiplier band was at 75 to 87% after placement repair and at 90
+to 98% after global routing, so cells that repair made larger found room only far away. Cells that
+moved more than 20 um: 1,394 from repair to the tree, 419 from the tree to global routing, 175 in the
+ECO.
+
+*The global route's wire model is low on long nets.* ``runs/r30/wirecap.tcl`` and
+``runs/r30/wirecap_gr.tcl`` took every twentieth signal net (2,645 nets) and compared its estimated
+capacitance with the routed layout's extraction (``runs/r30/spef_sample.py``). Placement estimates
+were low by a factor of 1.12 overall and 1.18 on nets over 300 um. Global-route estimates were low
+by 1.22 on nets of 100 to 300 um and by 1.68 on nets over 300 um, and high on short nets (0.43).
+``runs/r30/layers.tcl`` and ``runs/r30/fit_layers.py`` fitted each net's extracted capacitance on its
+routed length per layer, by least squares:
+
+=============== ========================== ======================================
+layer           fitted (fF/um)             flow's layer value x 1.11 (fF/um)
+=============== ========================== ======================================
+Metal2          0.124                      0.188
+Metal3          0.194                      0.203
+Metal4          0.176                      0.185
+Metal5          0.224                      0.095
+=============== ========================== ======================================
+
+Nets over 300 um run 66% of their length on Metal5, where the flow's value is 2.35 times too low:
+such a net read 59.6 fF from the global route and 100.4 fF extracted. Repair at global routing
+therefore undersized the drivers of the long nets.
+
+**Probes on r27's databases** (estimated wires, slow corner):
+
+- ``runs/r30/dpo.tcl``: the detailed placement optimiser (``improve_placement``), which the stock
+  flow runs and this flow had not, on the global-route database took setup from -1.873 to -1.405 ns
+  (TNS -263 to -204 ns); on the ECO's database from -1.829 to -1.575 ns; on the tree's database it
+  read -1.688 to -1.820 ns, TNS better.
+- ``runs/r30/eco_place.tcl``: the ECO with every resized cell that legalisation moved more than 10 um
+  sent back to its type and place, and repair again around it, three rounds: -1.813 ns against
+  -1.829 ns without. Dropped.
+
+**Variants, from r27's databases.** A: the optimiser after the legalisation ahead of the full reroute
+at global routing. B: A, and the optimiser after the tree's legalisation. C: B, and Metal5's
+capacitance set to the fit (2.015e-4 pF/um nominal, times the corner factor) at global routing.
+
+=============================== ============== ============== ============== ==============
+IHP, slow, setup (ns): WNS,     r27            r30 A          r30 B          r30 C
+TNS; hold at the end
+=============================== ============== ============== ============== ==============
+tree, before repair             -2.483, -237.0 as r27         -2.407, -201.6 as B
+tree, after repair              -1.688, -346.3 as r27         -1.413, -274.1 as B
+global route, first             -1.466, -408.0 as r27         -1.348, -357.7 -1.961, -764.6
+global route, end               -2.310, -329.8 -1.483, -324.5 -1.203, -203.1 -2.246, -517.7
+hold at the end                 -0.028         +0.048         +0.040         not read
+routed, own extraction          -3.562, -412.8 not run        -1.836, -197.9 -1.991, -246.5
+hold, routed                    not read       not run        +0.039         +0.036
+=============================== ============== ============== ============== ==============
+
+A was stopped during detailed routing to free its cores for B and C. B is the best routed layout
+so far: 1.73 ns better than r27's routed layout, and 0.66 ns better than r27's signed -2.499 ns
+after its ECO, before any ECO of its own. C's Metal5 value made the global route read setup worse
+(the estimate came closer to the extraction) and repair worked harder, but the routed result was
+0.15 ns worse than B's, which is inside the 0.6 ns that the full reroute moves setup from run to run.
+C's Metal5 value was not taken into the flow; its fit stays recorded above.
+
+**The ECO on B.** The first ECO stopped in legalisation: eight upsized buffers found no site among
+their locked neighbours (DPL-0035, then DPL-0036), in the band that the optimiser had packed. The ECO
+now sends such a cell back to its old type and place and legalises again, up to three times. The
+second ECO ran and reported 0 cells added, 2,587 nets touched and 0 wires removed; that count of
+removed wires is unexplained, and the logs were lost with the machine. Its result read -1.843 ns
+against -1.836 ns before, so the ECO kept the routed layout unchanged. B's final stage and sign-off
+had not ended when the machine was replaced, so r30 has no sign-off figure.
+
+**What went into the flow** (commit c9d3670): the optimiser after the tree's legalisation and after
+the legalisation ahead of the full reroute, switched on for IHP only (B), and the ECO's fallback for a
+resized cell without a site. The common scripts' switches are off on ASAP7: its tree and global-route
+databases from the changed scripts equal r27's byte for byte. Run r31 is ``make signoff`` of a clean
+checkout of that commit.
+
+The remaining loss is in the multiplier's final add: the quotient-sign increment's carry crosses the
+block's length with strength-1 and strength-2 cells (see above). The per-group copies of r29 and
+drivers sized on the extracted Metal5 capacitance are the next attempts.
+
+Run r31: make signoff of commit c9d3670
+---------------------------------------
+
+Run r31 is ``make signoff`` on a clean checkout of commit c9d3670 (variant B above in the flow), with
+an empty build folder, uninterrupted: both kits from synthesis, sign-off with ``--record``, and the
+own checks; 12:08 to 14:02 UTC (``runs/r31/make_signoff.txt``). ASAP7's final database is r22's,
+r24's and r27's byte for byte (sha1 48584e2c) and signs off as before. IHP's routed database gives
+the flow's own extraction -1.836 ns, as r30's B did: the run repeats exactly. Its ECO repaired by
+sizing to -1.681 ns in its own view; eight upsized buffers found no site and were kept at their
+old type (the new fallback), and after rerouting the change read -1.843 ns and was dropped, so the
+routed layout went on unchanged. The ECO printed 0 wires removed for 2,587 touched nets in this run
+(in r32, below, it removed 2,370 of 2,522); why is not known, and detailed routing ended with 0
+violations either way.
+
+=============================== ============================= =============================
+sign-off, r31                   ``exu_asap7``                 ``exu_ihp``
+=============================== ============================= =============================
+``--record``                    ``SIGNOFF PASS``, 28 passed   ``SIGNOFF OPEN``, 28 passed,
+                                                              ``slack`` open
+setup                           +1.0 ps at SS                 -1.857 ns, 421 of 9,230
+                                                              endpoints, TNS -202.2 ns
+hold                            +5.5 ps at FF                 +44.5 ps at fast
+cell area                       5,688.4 um2                   846,884 um2
+=============================== ============================= =============================
+
+IHP's worst path now runs from ``u_mdu.op_a_signed`` to ``u_mdu.accumulator_sum[43]``. Three
+gates on it come in one strength only in the kit (``a22oi_1``, ``xnor2_1``, ``o21ai_1``) and drive
+59 to 72 fF each, with output slews of 0.86 to 0.97 ns: 2.25 ns of the path. The ECO's repair
+sizes and swaps pins only, and buffering inside ``repair_timing`` had crashed or stopped on
+routed layouts before (see the ECO's comments), so nothing in the flow could mend these stages.
+The picture is ``runs/r31/exu_ihp_final.png``; sign-off excerpts are ``runs/r31/signoff_exu_*.txt``.
+
+Run r32: buffers after weak gates in the ECO
+--------------------------------------------
+
+The ECO now lists every output pin on the worst path to each violating endpoint whose slew on the
+extracted wires exceeds a limit (0.5 ns on IHP; off on ASAP7), leaves out buffers and inverters,
+and puts a ``sg13g2_buf_8`` at each such gate's own place, driving the gate's former loads
+(``insert_buffer``), ahead of the sizing repair. A probe on r31's routed layout
+(estimated for the new short nets, extracted for the rest) found 150 such gates and read setup
+-1.836 to -0.972 ns. Run r32 was ``make signoff-ihp`` in a working copy with that change, on a copy
+of r31's build (stamps named from the checkout's root, commit ca62f89), so only the ECO, final,
+views and sign-off ran:
+
+=============================== ============================= =============================
+IHP, slow                       r31                           r32
+=============================== ============================= =============================
+ECO, own extraction             -1.836 ns (change dropped)    -1.256 ns (change kept),
+                                                              150 buffers, 0 DRC
+sign-off setup                  -1.857 ns, 421 endpoints,     -1.240 ns, 304 endpoints,
+                                TNS -202.2 ns                 TNS -103.1 ns
+sign-off hold                   +44.5 ps                      +46.2 ps
+cell area                       846,884 um2                   854,440 um2
+sign-off verdict                OPEN, 28 passed               OPEN, 28 passed
+=============================== ============================= =============================
+
+The new worst path runs from ``u_mdu.operand_a[63]`` to ``u_mdu.accumulator_carry[37]``
+(``runs/r32/signoff_exu_ihp.txt``, ``runs/r32/eco_log.txt``, ``runs/r32/exu_ihp_final.png``). The
+change went into the flow after r32 (commit after ca62f89). r32 is not a clean ``make signoff`` of
+one commit: that run of the new commit has not been made.

@@ -68,6 +68,11 @@ r27   ASAP7  cf575c8   sign-off         +1.0 ps    0           +5.5 ps  0       
 r27   IHP    cf575c8   sign-off         -2.499 ns  -285.3 ns   +0.004   0        0        856,137 um2  r27_release.rst
 r28   ASAP7  cf575c8   placement (CI)   0 (+22 ps) 0           not run  not run  not run  5,306 um2    this table
 r28   IHP    cf575c8   placement (CI)   -1.527 ns  -117.0 ns   not run  not run  not run  801,606 um2  this table
+r30   IHP    89a9680 * routed (B)       -1.836 ns  -197.9 ns   +0.039   0        0        not read     closure_setup.rst
+r31   ASAP7  c9d3670   sign-off         +1.0 ps    0           +5.5 ps  0        0        5,688 um2    closure_setup.rst
+r31   IHP    c9d3670   sign-off         -1.857 ns  -202.2 ns   +0.045   0        0        846,884 um2  closure_setup.rst
+r31c  both   c9d3670   placement (CI)   not read   not read    not run  not run  not run  not read     this table
+r32   IHP    ca62f89 * sign-off         -1.240 ns  -103.1 ns   +0.046   0        0        854,440 um2  closure_setup.rst
 r29   IHP    2527842 * placement        -1.072 ns  -74.2 ns    not run  not run  not run  783,211 um2  closure_setup.rst
 r23   ASAP7  71552f4   placement (CI)   0 (+22 ps) 0           not run  not run  not run  5,306 um2    this table
 r23   IHP    71552f4   placement (CI)   -1.527 ns  -117.0 ns   not run  not run  not run  801,606 um2  this table
@@ -127,3 +132,11 @@ of r27: ``CI PASS`` after 30 minutes. Its placements equal r27's cell for cell (
 r29 is IHP through placement from a working copy of commit 2527842 with one copy of the multiplier's
 final-add controls for each 16-bit group (``runs/r29/mdu_group_controls.diff``, not in the RTL), judged
 against r28 with two probes (``closure_setup.rst``).
+
+r30 ran IHP's tree, global-route and ECO stages from r27's databases in working copies of commit
+89a9680 with the detailed placement optimiser added (``closure_setup.rst``); its row gives variant B's
+routed layout by the flow's own extraction. r31 is ``make signoff`` on a clean checkout of commit
+c9d3670, uninterrupted, 12:08 to 14:02 UTC. r31c is ``.ci/run`` on a clean checkout of c9d3670 with
+an empty ``HOME``: ``CI PASS`` after 16 minutes (its figures were not read). r32 is ``make
+signoff-ihp`` in a working copy of ca62f89 with the ECO's weak-driver buffers, on a copy of r31's
+build, so only the ECO and later stages ran.
