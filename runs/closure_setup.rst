@@ -373,3 +373,90 @@ The new worst path runs from ``u_mdu.operand_a[63]`` to ``u_mdu.accumulator_carr
 (``runs/r32/signoff_exu_ihp.txt``, ``runs/r32/eco_log.txt``, ``runs/r32/exu_ihp_final.png``). The
 change went into the flow after r32 (commit after ca62f89). r32 is not a clean ``make signoff`` of
 one commit: that run of the new commit has not been made.
+
+Run r33: make signoff of commit f1d6291
+---------------------------------------
+
+Run r33 is ``make signoff`` on a clean checkout of commit f1d6291 (the ECO's weak-driver buffers in
+the flow), with an empty build folder, uninterrupted, on a new machine: 17:39 to 19:20 UTC
+(``runs/r33/make_signoff.txt``). IHP's ECO repeats r32's line for line: 150 buffers, the same eight
+buffers kept at their old type, the same counts of routing violations down to 0, and -1.836 to
+-1.256 ns by the flow's own extraction; sign-off reads r32's figures.
+
+=============================== ============================= =============================
+sign-off, r33                   ``exu_asap7``                 ``exu_ihp``
+=============================== ============================= =============================
+``--record``                    ``SIGNOFF PASS``, 28 passed   ``SIGNOFF OPEN``, 28 passed,
+                                                              ``slack`` open
+setup                           +1.0 ps at SS                 -1.240 ns, 304 of 9,230
+                                                              endpoints, TNS -103.1 ns
+hold                            +5.5 ps at FF                 +46.2 ps at fast
+worst slew                      within the limit              1.682 ns for 2.507
+cell area                       5,688.4 um2                   854,445 um2
+power, IR drop                  8.00 mW                       39.5 mW, 0.11%
+=============================== ============================= =============================
+
+The own checks pass (``xcheck``, ``scan-sim``, ``scan-capture``, the final floorplan check: IHP at
+75.8% of the core after routing, 27.9% of growth since the floorplan, 145,969 um2 of it repair).
+ASAP7's routed and final databases read sha1 0402da9b, not r31's 48584e2c, with every sign-off figure
+the same. Run r36 built ASAP7 again on this machine from a clean checkout of commit c9d3670 (r31's)
+up to detailed routing: its routed database is 48584e2c again. Against r33 its databases are equal up
+to the tree; its global-route database differs from r33's in about 540 bytes, yet both write the same
+DEF and the same route guides byte for byte, and the routed databases of the two write the same DEF.
+The logs of global and detailed routing equal r33's line for line apart from run times. The differing
+bytes lie in lists of object numbers that the database stores in another order; why r33 stored them
+so (the commits differ only in the ECO, which is off on ASAP7, and in the stamps' names) was not found.
+The layouts are the same; the database bytes are not.
+
+IHP's worst path (``runs/r33/signoff_exu_ihp.txt``; the timing report read in the sign-off folder)
+runs from ``u_mdu.operand_a[63]`` through a NAND and five ``sg13g2_buf_16`` stages that carry it
+across the multiplier band (0.95 ns), an ``o21ai_1`` now followed by an ECO buffer, then 18 cells of
+the multiplier's partial-product and accumulation logic (3.3 ns), and into
+``u_mdu.accumulator_carry[37]`` through two more ``o21ai_1`` stages, each with its ECO buffer. The
+data path takes 6.6 ns from the launching clock pin, clock-to-output included, against the 6 ns
+period, and the capture clock arrives 0.21 ns before the launch clock (leaf 289 against leaf 257).
+
+Run r34: a second ECO round
+---------------------------
+
+The ECO found the worst path to each violating endpoint once. A second round, on the layout that the
+first kept, might find gates behind those that the first buffered. Run r34 tried that in a working copy
+of f1d6291 (``runs/r34/eco_rounds.diff``: up to three rounds, each in a session of its own, while setup
+is missed and the last round gained 0.05 ns), on a copy of r33's build, so that only the ECO ran
+(``runs/r34/eco_round2.txt``):
+
+=============================== ============================= =============================
+IHP, slow, own extraction       round 1 (r33's)               round 2
+=============================== ============================= =============================
+weak-driver buffers             150                           32
+repair's own estimate           -0.876 ns                     -1.216 ns
+routed, extracted               -1.256 ns, TNS -102.2 ns      -1.269 ns, TNS -93.0 ns
+routing violations              0                             0
+kept                            yes                           no (setup 0.013 ns worse)
+=============================== ============================= =============================
+
+The second round found 32 weak drivers, and its sizing repair expected only 0.04 ns; routed, the worst
+path lost 0.013 ns while TNS gained 9 ns, and the ECO dropped the change by its rule (no class may read
+worse by more than 0.005 ns). The rounds did not go into the flow: each round costs about 30 minutes of
+IHP's run for nothing kept.
+
+In both rounds the routed result fell short of the repair's own estimate (by 0.38 ns in round 1). A
+probe (``runs/r34/estimate_gap.tcl``) timed round 1's kept layout on its extracted wires and then on
+placement estimates of every net: -1.256 against -1.470 ns. The placement estimate of the changed nets
+is therefore not optimistic over the layout as a whole; the loss comes after the repair, in the
+legalisation of the resized cells in the full band and the rerouting of 2,522 nets, and was not split
+between the two.
+
+Run r35: changed nets estimated from global routes
+--------------------------------------------------
+
+To time the ECO's changed nets on routes rather than on placement, run r35 set
+``est::set_parasitics_src global_routing`` in the ECO (a working copy of f1d6291, on a copy of r33's
+build). The first repair stopped: ``RSZ-0074`` on a net of the global route's fanout split, whose global
+routes reached one of its three pins (``runs/r35/eco_log.txt``). The ECO dropped the change by its
+rule and the routed layout went on unchanged. This is the error that had stopped rebuffering on r22's
+routed layout (see the ECO's comments); the ECO keeps placement estimates.
+
+With r32 to r35, IHP setup has had these attempts at the ECO, besides those at placement, tree and
+global route above: sizing alone (r25), buffers after weak gates (r32, kept, in the flow), a second
+round (r34) and route-based estimates (r35). The item stays in ``signoff/pending`` at -1.240 ns.

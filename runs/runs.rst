@@ -68,12 +68,19 @@ r27   ASAP7  cf575c8   sign-off         +1.0 ps    0           +5.5 ps  0       
 r27   IHP    cf575c8   sign-off         -2.499 ns  -285.3 ns   +0.004   0        0        856,137 um2  r27_release.rst
 r28   ASAP7  cf575c8   placement (CI)   0 (+22 ps) 0           not run  not run  not run  5,306 um2    this table
 r28   IHP    cf575c8   placement (CI)   -1.527 ns  -117.0 ns   not run  not run  not run  801,606 um2  this table
+r29   IHP    2527842 * placement        -1.072 ns  -74.2 ns    not run  not run  not run  783,211 um2  closure_setup.rst
 r30   IHP    89a9680 * routed (B)       -1.836 ns  -197.9 ns   +0.039   0        0        not read     closure_setup.rst
 r31   ASAP7  c9d3670   sign-off         +1.0 ps    0           +5.5 ps  0        0        5,688 um2    closure_setup.rst
 r31   IHP    c9d3670   sign-off         -1.857 ns  -202.2 ns   +0.045   0        0        846,884 um2  closure_setup.rst
 r31c  both   c9d3670   placement (CI)   not read   not read    not run  not run  not run  not read     this table
 r32   IHP    ca62f89 * sign-off         -1.240 ns  -103.1 ns   +0.046   0        0        854,440 um2  closure_setup.rst
-r29   IHP    2527842 * placement        -1.072 ns  -74.2 ns    not run  not run  not run  783,211 um2  closure_setup.rst
+r33   ASAP7  f1d6291   sign-off         +1.0 ps    0           +5.5 ps  0        0        5,688 um2    closure_setup.rst
+r33   IHP    f1d6291   sign-off         -1.240 ns  -103.1 ns   +0.046   0        0        854,445 um2  closure_setup.rst
+r33c  ASAP7  f1d6291   placement (CI)   0 (+22 ps) 0           not run  not run  not run  5,306 um2    this table
+r33c  IHP    f1d6291   placement (CI)   -1.527 ns  -117.0 ns   not run  not run  not run  801,606 um2  this table
+r34   IHP    f1d6291 * ECO round 2      -1.269 ns  -93.0 ns    +0.041   0        0        not read     closure_setup.rst
+r35   IHP    f1d6291 * ECO (stopped)    -1.836 ns  -197.9 ns   +0.039   not run  not run  not read     closure_setup.rst
+r36   ASAP7  c9d3670   routed           not read   not read    not read not read 0        not read     closure_setup.rst
 r23   ASAP7  71552f4   placement (CI)   0 (+22 ps) 0           not run  not run  not run  5,306 um2    this table
 r23   IHP    71552f4   placement (CI)   -1.527 ns  -117.0 ns   not run  not run  not run  801,606 um2  this table
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
@@ -140,3 +147,19 @@ c9d3670, uninterrupted, 12:08 to 14:02 UTC. r31c is ``.ci/run`` on a clean check
 an empty ``HOME``: ``CI PASS`` after 16 minutes (its figures were not read). r32 is ``make
 signoff-ihp`` in a working copy of ca62f89 with the ECO's weak-driver buffers, on a copy of r31's
 build, so only the ECO and later stages ran.
+
+r33 is ``make signoff`` on a clean checkout of commit f1d6291, uninterrupted, 17:39 to 19:20 UTC, on a
+new machine. Its IHP ECO repeats r32's line for line (150 buffers, the same counts of routing
+violations, -1.256 ns by the flow's own extraction), and its sign-off figures are r32's. r33c is
+``.ci/run`` on a clean checkout of f1d6291 with an empty ``HOME``: ``CI PASS`` after 15 minutes; its placement figures equal r28's
+(39,354 and 56,908 cells, the same slack and cell area). r34 ran IHP's ECO
+stage again on a copy of r33's build, in a working copy of f1d6291 whose ECO repeats itself on the
+layout that it kept (``runs/r34/eco_round2.txt``); its row gives the second round's change by the flow's
+own extraction, which the ECO dropped. r35 ran the same stage with the ECO's changed
+nets estimated from global routes; it stopped at the first repair (``runs/r35/eco_log.txt``), so its row
+gives the routed layout before the change.
+
+r33 was followed by ``make handoff-<kit> HANDOFF_RUN=r33`` and ``make handoff-check-<kit>`` on both kits
+and by ``signoff run --release`` on both levels, each with its own ``--out`` (``runs/r33/``). r36 is
+``make asap7-route`` on a clean checkout of commit c9d3670 on r33's machine, to compare its databases
+with r31's and r33's (``closure_setup.rst``).
