@@ -9,8 +9,9 @@ given in the interface document (Geranium-EXU interface), the ring registers inc
 what the chip needs to place, supply, clock, reset and time the macro.
 
 Figures that depend on the layout are read back from the hand-off files and are marked with their run:
-ASAP7's from run r24, whose layout is the same as r22's, and IHP's from run r25. Release 1.0's run, r27,
-rebuilt both layouts byte for byte, and its read-back gave the same figures. Outline, pins and supply
+ASAP7's from run r24, whose layout is the same as r22's, and IHP's from run r33, the run of release 1.1.
+Release 1.0's run, r27, and r33 rebuilt ASAP7's layout, and their read-backs gave the same figures; release 1.0
+took IHP's figures from run r25. Outline, pins and supply
 straps are fixed by the floorplan and are the same in every run since r22. ``exu_ihp`` is not signed off
 (see What sign-off left open).
 
@@ -103,7 +104,7 @@ which the block leaves free: TopMetal2 on IHP, Pad through V9 on ASAP7.
 
 The static IR-drop limit is 2% of the supply per rail on ASAP7 and 3% on IHP, shared between the block
 and the chip, since their drops add. Sign-off fed the block at its strap pins, at the workload's power,
-and read a drop of 0.40% at 8.00 mW on ASAP7 (r24) and 0.11% at 40.2 mW on IHP (r25). The block therefore uses
+and read a drop of 0.40% at 8.00 mW on ASAP7 (r24) and 0.11% at 39.5 mW on IHP (r33; 40.2 mW in r25). The block therefore uses
 about a fifth of the ASAP7 limit and a thirtieth of the IHP limit, and the chip's grid may drop 1.60% and
 2.89% on the way to the straps.
 
@@ -130,10 +131,10 @@ mean arrival is measured from the clock pin without a driving cell and stands in
 corner. The timing views also give the earliest and latest register as the clock tree path.
 
 =============================== ========================== ==========================
-arrival from the pin            ASAP7 (r24) slow / fast    IHP (r25) slow / fast
+arrival from the pin            ASAP7 (r24) slow / fast    IHP (r33) slow / fast
 =============================== ========================== ==========================
-``clk``, mean                   0.167 / 0.105 ns           1.376 / 0.561 ns
-``ring_clk``, mean              0.050 / 0.032 ns           0.409 / 0.173 ns
+``clk``, mean                   0.167 / 0.105 ns           1.304 / 0.535 ns
+``ring_clk``, mean              0.050 / 0.032 ns           0.420 / 0.177 ns
 =============================== ========================== ==========================
 
 Port budgets
@@ -157,16 +158,16 @@ Minimum delays are zero. Inputs are assumed driven by ``BUFx4_ASAP7_75t_L`` or `
 outputs to load 5 fF (ASAP7) or 20 fF (IHP). ``rst_n``, ``ring_rst_n`` and ``ring_node_id`` have no budget:
 each only has to arrive within one period of the clock it enters, and has no hold requirement.
 
-Under these budgets the read-back timed every port of the views with positive slack (r24 and r25). The
-smallest figures were:
+Under these budgets the read-back timed every port of the views with positive slack (r24 and r33; also
+r25 and r27). The smallest figures were:
 
 =================================== ================================= ===============================
-slack                               ASAP7 (r24)                       IHP (r25)
+slack                               ASAP7 (r24)                       IHP (r33)
 =================================== ================================= ===============================
-input setup, slow                   +80.9 ps, ``iss_op[5]``           +0.325 ns, ``iss_op[2]``
-output setup, slow                  +265.3 ps, ``cmt_status[0]``      +1.155 ns, ``lsu_req_addr[42]``
-input hold, fast                    +21.8 ps, ``ring_in_frame[47]``   +0.118 ns, ``scan_in[2]``
-output hold, fast                   +43.9 ps, ``scan_out[6]``         +0.148 ns, ``lsu_req_data[52]``
+input setup, slow                   +80.9 ps, ``iss_op[5]``           +0.374 ns, ``iss_op[5]``
+output setup, slow                  +265.3 ps, ``cmt_status[0]``      +1.552 ns, ``cmt_valid``
+input hold, fast                    +21.8 ps, ``ring_in_frame[47]``   +0.095 ns, ``scan_in[5]``
+output hold, fast                   +43.9 ps, ``scan_out[6]``         +0.155 ns, ``lsu_req_data[36]``
 =================================== ================================= ===============================
 
 Resets
@@ -267,13 +268,13 @@ load and the manifest's mean arrival, and fails on a port without a check or wit
 What sign-off left open
 -----------------------
 
-``exu_asap7`` passed sign-off in runs r22, r24 and r27, with setup met by +1.0 ps at SS and hold by +5.5 ps at
-FF. ``exu_ihp`` did not: its miss stands in ``signoff/pending``, setup -2.499 ns at the slow corner with
-maximum RC on 527 of 9,230 internal endpoints (the multiplier's final add and accumulator paths, and the
-E1 adder loop), in runs r25 and r27. Its ports meet their budgets (Port budgets), so the miss is inside the block:
-at 166.7 MHz the IHP macro does not close, and an integrator who takes it must run ``clk`` slower until a
-later release closes it. At the slow corner its internal paths need 8.50 ns, and the typical corner
-meets 5.998 ns by +0.821 ns. Hold at the fast corner is met by +4.1 ps. Sign-off also left these unchecked:
+``exu_asap7`` passed sign-off in runs r22, r24, r27, r31 and r33, with setup met by +1.0 ps at SS and hold
+by +5.5 ps at FF. ``exu_ihp`` did not: its miss stands in ``signoff/pending``, setup -1.240 ns at the slow
+corner with maximum RC on 304 of 9,230 internal endpoints (the multiplier's accumulator and final-add
+paths), in run r33 (release 1.0, run r27: -2.499 ns on 527). Its ports meet their budgets (Port budgets),
+so the miss is inside the block: at 166.7 MHz the IHP macro does not close, and an integrator who takes it
+must run ``clk`` slower until a later release closes it. At the slow corner its internal paths need
+7.24 ns, and the typical corner meets 5.998 ns by +1.380 ns. Hold at the fast corner is met by +46.2 ps. Sign-off also left these unchecked:
 
 - IHP density: the kit's density rules were not run, and the flow inserts no metal fill, so the chip's
   fill must cover the block and its density be checked at the chip.
