@@ -48,7 +48,11 @@ proc flow_eco_buffer_weak_drivers {min_slew buffer} {
   # invalidated them (a crash in PathExpanded)
   set drivers {}
   foreach name [dict keys $names] {
-    set pin [get_pins $name]
+    # a port on the path is no gate's output (get_pins stops on it)
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
     if {[get_property $pin direction] ne "output"} {
       continue
     }
