@@ -5,6 +5,7 @@
 source flow/open.tcl
 source flow/detail.tcl
 source flow/fanout.tcl
+source flow/weak.tcl
 set flow_eco_weak_drivers {}
 source flow/$::env(FLOW_KIT)/eco.tcl
 set ::clock_tree_built 1
@@ -33,50 +34,6 @@ proc flow_eco_extract {db name} {
 }
 
 # setup and hold slack (kit units) and the electrical violations, written to the stage's report
-# buffers after weak gates: every output pin on the worst path to each violating endpoint,
-# other than a buffer's or an inverter's, whose slew exceeds min_slew (kit units) drives a new
-# buffer placed at its cell's origin, which takes over the pin's loads
-proc flow_eco_buffer_weak_drivers {min_slew buffer} {
-  set block [ord::get_db_block]
-  set names {}
-  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    foreach point [get_property $path points] {
-      dict set names [get_full_name [get_property $point pin]] 1
-    }
-  }
-  # the pins are read once the paths are listed: reading a pin's slew between paths
-  # invalidated them (a crash in PathExpanded)
-  set drivers {}
-  foreach name [dict keys $names] {
-    # a port on the path is no gate's output (get_pins stops on it)
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      continue
-    }
-    if {[get_property $pin direction] ne "output"} {
-      continue
-    }
-    set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
-    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-      continue
-    }
-    if {[get_property $pin slew_max] > $min_slew} {
-      lappend drivers $name
-    }
-  }
-  set count 0
-  foreach name $drivers {
-    set pin [get_pins $name]
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    set micron [$block getDbUnitsPerMicron]
-    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell $buffer \
-      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-      -buffer_name eco_weak -net_name eco_weak_net
-    incr count
-  }
-  return $count
-}
-
 proc flow_eco_measure {name} {
   global flow_units_time flow_corners
   set stage $name
@@ -157,7 +114,7 @@ set stopped_change [catch {
   # one strength only on IHP (o21ai, a22oi, xnor2, nand3), and on run r31 three of them drove
   # 59 to 72 fF across the band at slews of 0.85 to 0.97 ns on the worst path
   if {[llength $flow_eco_weak_drivers]} {
-    puts "eco: weak-driver buffers: [flow_eco_buffer_weak_drivers {*}$flow_eco_weak_drivers]"
+    puts "eco: weak-driver buffers: [flow_buffer_weak_drivers {*}$flow_eco_weak_drivers eco_weak]"
   }
   repair_timing -setup -skip_buffer_removal -skip_buffering -skip_gate_cloning -setup_margin $flow_eco_setup_margin {*}$flow_repair_timing
   puts "eco: fanout split buffers: [flow_split_fanout $flow_fanout_buffer]"

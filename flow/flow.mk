@@ -137,7 +137,7 @@ endef
 # $(1) kit, $(2) stage, $(3) input stage
 define flow_stage
 $(FLOW_BUILD)/$(1)/stamps/$(2): $(FLOW_BUILD)/$(1)/stamps/$(3) FORCE
-	$$(call flow_stamp,$$@,$(FLOW_COMMON) flow/$(2).tcl flow/$(1)/settings.tcl $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/flow/$(1)/$(2).tcl)) $(if $(filter $(FLOW_TIMED_STAGES),$(2)),constraints/exu_$(1).func.sdc) $(if $(filter stitch cts global_route route eco final,$(2)),flow/slack.tcl) $(if $(filter cts,$(2)),flow/rebuffer.tcl flow/clock_fanout.tcl) $(if $(filter route eco,$(2)),flow/detail.tcl) $(if $(filter global_route eco,$(2)),flow/fanout.tcl) $(if $(filter eco final,$(2)),flow/extract.tcl) $(if $(filter floorplan,$(2)),$(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/flow/$(1)/tracks.tcl))),,$(FLOW_BUILD)/$(1)/stamps/$(3))
+	$$(call flow_stamp,$$@,$(FLOW_COMMON) flow/$(2).tcl flow/$(1)/settings.tcl $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/flow/$(1)/$(2).tcl)) $(if $(filter $(FLOW_TIMED_STAGES),$(2)),constraints/exu_$(1).func.sdc) $(if $(filter stitch cts global_route route eco final,$(2)),flow/slack.tcl) $(if $(filter cts,$(2)),flow/rebuffer.tcl flow/clock_fanout.tcl) $(if $(filter route eco,$(2)),flow/detail.tcl) $(if $(filter global_route eco,$(2)),flow/fanout.tcl flow/weak.tcl) $(if $(filter eco final,$(2)),flow/extract.tcl) $(if $(filter floorplan,$(2)),$(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/flow/$(1)/tracks.tcl))),,$(FLOW_BUILD)/$(1)/stamps/$(3))
 
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/stamps/$(2) | $(FLOW_BUILD)/$(1)/$(if $(filter synth,$(3)),1_synth,$(3)).odb
 	$$(call flow_run,$(1),$(2),$(if $(filter synth,$(3)),1_synth,$(3)),$$@)

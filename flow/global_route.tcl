@@ -1,5 +1,6 @@
 source flow/open.tcl
 source flow/fanout.tcl
+source flow/weak.tcl
 set ::clock_tree_built 1
 flow_read_sdc constraints/exu_$::env(FLOW_KIT).func.sdc
 set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
@@ -12,6 +13,7 @@ set congestion $::env(FLOW_OUT)/reports/congestion.rpt
 # the other nets left, or, where a kit's file says so, every net is routed again
 set flow_global_reroute 0
 set flow_improve_placement 0
+set flow_weak_drivers {}
 if {[file exists flow/$::env(FLOW_KIT)/global_route.tcl]} {
   source flow/$::env(FLOW_KIT)/global_route.tcl
 }
@@ -41,6 +43,12 @@ global_route -end_incremental -congestion_report_file $congestion
 
 # rebuffer chains stay here: remove_buffers crashes in the global router once routes exist
 estimate_parasitics -global_routing
+# where a kit's file says so, a gate on a violating path whose output slew exceeds the limit gets
+# a buffer at its own place ahead of the setup repair, as in the ECO (flow/weak.tcl)
+if {[llength $flow_weak_drivers]} {
+  puts "weak-driver buffers: [flow_buffer_weak_drivers {*}$flow_weak_drivers repair_weak]"
+  estimate_parasitics -global_routing
+}
 repair_timing -setup {*}$flow_repair_timing
 # setup repair merges buffers after the electrical repair: drivers left over their fanout limit
 # are split (flow/fanout.tcl)

@@ -460,3 +460,39 @@ routed layout (see the ECO's comments); the ECO keeps placement estimates.
 With r32 to r35, IHP setup has had these attempts at the ECO, besides those at placement, tree and
 global route above: sizing alone (r25), buffers after weak gates (r32, kept, in the flow), a second
 round (r34) and route-based estimates (r35). The item stays in ``signoff/pending`` at -1.240 ns.
+
+Run r37: buffers after weak gates at global routing
+---------------------------------------------------
+
+In r33 the ECO's buffers gained 0.58 ns of setup, but they arrive after routing: legalisation among
+locked cells sent some back to their old type, and only the changed nets were routed again. Run r37
+puts the same search (``flow/weak.tcl``, now shared by both stages) into IHP's global-route stage as
+well, ahead of its setup repair, on the global routes' wires: buffers found there are legalised with
+the placement optimiser and routed with every other net. ASAP7 is unchanged (the setting is IHP's).
+r37 ran in a working copy of commit eca1758 with that change, on a copy of r33's build, so the stages
+from global routing on ran (``runs/r37/flow_log.txt``, ``runs/r37/signoff_exu_ihp.txt``,
+``runs/r37/exu_ihp_final.png``). The committed form of the change (the search moved into
+``flow/weak.tcl``) gave the same global-route database as r37's, DEF for DEF, and the same log.
+
+=============================== ============================= =============================
+IHP, slow                       r33                           r37
+=============================== ============================= =============================
+buffers at global routing       none                          55
+setup repair's own estimate     -1.081 ns                     -0.930 ns
+global route, after reroute     -1.203 ns, TNS -203.1 ns      -1.102 ns, TNS -212.0 ns
+routed, own extraction          -1.836 ns, TNS -197.9 ns      -1.407 ns, TNS -169.2 ns
+ECO buffers, result             150; -1.256 ns, TNS -102.2    129; -1.099 ns, TNS -136.2
+sign-off setup                  -1.240 ns, 304 endpoints,     -1.102 ns, 496 endpoints,
+                                TNS -103.1 ns                 TNS -136.3 ns
+sign-off hold                   +46.2 ps                      +42.1 ps
+cell area                       854,445 um2                   855,180 um2
+sign-off verdict                OPEN, 28 passed               OPEN, 28 passed
+=============================== ============================= =============================
+
+The routed layout before the ECO is better on both counts (worst by 0.43 ns, TNS by 29 ns); after the
+ECO the worst path is better by 0.14 ns, but more endpoints miss and TNS is 33 ns worse, since the
+ECO's buffers gained less on the total than in r33. The change stays in the flow for its worst slack,
+the figure that sign-off judges. The new worst path runs from ``u_mdu.operand_a[63]`` through a chain
+of 26 cells, NAND, NOR and AND-OR gates with six buffers (4.7 ns after the bit's buffers), into ``u_mdu.operand_a[55]``. r37 is
+not a clean ``make signoff`` of one commit; that run of the commit that holds the change has not been
+made.

@@ -7,3 +7,8 @@ set flow_global_reroute 1
 # the band was at 97% (run r27): the optimiser follows each legalisation; on r27's global-route
 # database it took the worst estimated setup from -1.873 to -1.405 ns
 set flow_improve_placement 1
+# gates that the kit makes in one strength only drive long wires on the multiplier's paths: those
+# on a violating path whose output slew exceeds 0.5 ns get a sg13g2_buf_8 ahead of the setup repair,
+# so that legalisation and the full reroute take them in, as the ECO's do after routing (run r37,
+# from r33's tree database: routed setup -1.836 to -1.407 ns before the ECO)
+set flow_weak_drivers {0.5 sg13g2_buf_8}
