@@ -82,6 +82,8 @@ r34   IHP    f1d6291 * ECO round 2      -1.269 ns  -93.0 ns    +0.041   0       
 r35   IHP    f1d6291 * ECO (stopped)    -1.836 ns  -197.9 ns   +0.039   not run  not run  not read     closure_setup.rst
 r36   ASAP7  c9d3670   routed           not read   not read    not read not read 0        not read     closure_setup.rst
 r37   IHP    eca1758 * sign-off         -1.102 ns  -136.3 ns   +0.042   0        0        855,180 um2  closure_setup.rst
+r38c  ASAP7  bcea976   placement (CI)   0 (+22 ps) 0           not run  not run  not run  5,306 um2    this table
+r38c  IHP    bcea976   placement (CI)   -1.527 ns  -117.0 ns   not run  not run  not run  801,606 um2  this table
 r23   ASAP7  71552f4   placement (CI)   0 (+22 ps) 0           not run  not run  not run  5,306 um2    this table
 r23   IHP    71552f4   placement (CI)   -1.527 ns  -117.0 ns   not run  not run  not run  801,606 um2  this table
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
@@ -165,4 +167,6 @@ and by ``signoff run --release`` on both levels, each with its own ``--out`` (``
 ``make asap7-route`` on a clean checkout of commit c9d3670 on r33's machine, to compare its databases
 with r31's and r33's (``closure_setup.rst``). r37 is ``make
 signoff-ihp`` in a working copy of eca1758 with buffers after weak gates at global routing, on a copy
-of r33's build, so the stages from global routing on ran.
+of r33's build, so the stages from global routing on ran. r38c is ``.ci/run`` on a clean checkout
+of commit bcea976 with an empty ``HOME``, at low priority beside a ``make signoff`` of the same commit:
+``CI PASS`` after 13 minutes, with r33c's placement figures.
