@@ -178,8 +178,8 @@ from that edge. Loads and multiply/divide operations complete at their write-bac
 at edge w raises ``iss_wake_valid`` from edge w and completes from edge w+5. Every write-back pass raises
 ``iss_wake_valid``, one with ``rd`` x0 included. With the multiply/divide unit idle and the dispatch slot
 free when the result is ready, the pass of a multiply accepted at edge 0 and not held starts at edge
-6 + 64/``MUL_PASS_WIDTH`` (8 at the chosen width of 32), so it completes from edge 11 + 64/``MUL_PASS_WIDTH``
-(13), and the pass of a division starts at edge 73 and completes from edge 78.
+6 + 64/``MUL_PASS_WIDTH`` (10 at the width of 16), so it completes from edge 11 + 64/``MUL_PASS_WIDTH``
+(15), and the pass of a division starts at edge 73 and completes from edge 78.
 
 An operation accepted at edge a is held for one cycle when the operation dispatched at that same edge a is a
 set-less-than, shift or rotate (SLT, SLTU, SLL, SRL, SRA, ROL, ROR and their W forms) whose destination, not
@@ -217,13 +217,15 @@ result waiting                      acceptance
 
 The pass completes five edges after its dispatch, so a multiply accepted at edge 0 under a stream of other
 operations completes from edge 13 + 64/``MUL_PASS_WIDTH``, two edges later than with the slot free. A
-load return gives way to every waiting multiply/divide result, and behind a stream of back-to-back
-multiplies it waits until the stream ends.
+load return gives way to a waiting multiply/divide result once. After a multiply/divide result's pass has
+taken a slot without an operation while the return waited, the return is owed the next such slot and no
+multiply/divide pass is dispatched before it, so a return waits for at most one multiply/divide write-back
+pass (specification, Write-back passes).
 
 A dependent stream of ADD, SUB, AND, OR, XOR and address operations is accepted at one operation per cycle.
 Of back-to-back independent multiplies, the second is accepted at the edge after the first and waits in the
-operation register. From then on one is accepted every 64/``MUL_PASS_WIDTH`` cycles (2 at the chosen width
-of 32), and they complete at the same interval.
+operation register. From then on one is accepted every 64/``MUL_PASS_WIDTH`` cycles (4 at the width
+of 16), and they complete at the same interval.
 
 The request fields (``lsu_req_*`` other than ``lsu_req_valid``) hold the last request's values while
 ``lsu_req_valid`` is low. They are undefined from a core reset until the first request after it.

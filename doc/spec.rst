@@ -35,7 +35,9 @@ wrappers         ``clock_gate``, ``sync_2ff``, ``reset_sync``; the flow maps ``c
 ================ ==========================================================================================
 
 ``MUL_PASS_WIDTH`` in ``exu_pkg`` sets the multiplier: 64/``MUL_PASS_WIDTH`` passes per 64 x 64 product. It
-is 32, chosen at sizing (see the run records), and the same for both kits.
+is 16, the width of the 64 x 16 array that the requirements describe, and the same for both kits, so both
+macros take four passes and start a multiply every four cycles. Release 1.1 used 32, chosen at sizing for
+the smaller error of the two cell-count estimates, and its IHP macro did not meet setup in the pass.
 
 Pipeline
 --------
@@ -115,14 +117,15 @@ with the status of its operation. Its data travel in the store-data flip-flops a
 register, which leaves the operand flip-flops to an operation in the same slot. Load data are written with
 a residue generated from them. A multiply/divide result is written with the residue that the unit formed
 from its checked group residues (see Checks), and in C the residue regenerated from the data written is
-compared with it. ``iss_wake_valid`` is high for the cycle after the dispatch edge. When a load return and
-a multiply/divide result both wait, the multiply/divide result goes first.
+compared with it. ``iss_wake_valid`` is high for the cycle after the dispatch edge.
 
-A load return therefore waits for a free slot that meets no waiting multiply/divide result, and after each
-slot that a multiply/divide result takes from it, ``iss_ready`` falls again for the return. A stream of
-back-to-back multiplies loads a result into the result register at the edge of every slot that it leaves
-free, so a return accepted during the stream is dispatched only after the stream ends, and the wait has no
-bound of its own.
+When a load return and a multiply/divide result both wait, the multiply/divide result goes first, unless
+the return is owed a slot. A return becomes owed when a multiply/divide result's pass is dispatched in a
+slot without an operation while the return waits in the return register. An owed return is dispatched in
+the next slot without an operation, and while it waits no multiply/divide result's pass is dispatched, not
+even in the slot of a multiply/divide operation. A return therefore waits for at most one multiply/divide
+write-back pass, however long a stream of back-to-back multiplies lasts. The return leaves the register at
+its dispatch, and a return that enters at that edge starts without a debt.
 
 Pending registers
 ^^^^^^^^^^^^^^^^^
@@ -177,9 +180,7 @@ stage is empty or in its last cycle, or in the cycle before its last, except a f
 accumulator is not surely free. The accumulator is surely free when the done stage is empty, the check
 stage is empty, or the check stage is in its last cycle with the result register empty. For ``iss_ready``
 the unit predicts in each cycle whether it will be ready in the next one. In the start cycle of an
-operation it predicts ready only for a multiply of two passes, with the done and check stages empty, or
-with the check stage one cycle before its last and the result register empty or left at the end of the
-cycle. Otherwise it predicts ready when the operation stage is empty or in one of its last three cycles,
+operation it predicts not ready. Otherwise it predicts ready when the operation stage is empty or in one of its last three cycles,
 with the same exception for a first pass. The prediction can be later than the readiness, and then an
 operation waiting in the register is dispatched in a cycle in which ``iss_ready`` is low.
 
@@ -194,7 +195,7 @@ multiply    6 + 64/``MUL_PASS_WIDTH``        11 + 64/``MUL_PASS_WIDTH``
 divide      73                               78
 =========== ================================ ================================
 
-At the chosen width of 32 a multiply's pass starts at edge 8 and it completes from edge 13.
+At the width of 16 a multiply's pass starts at edge 10 and it completes from edge 15.
 
 Register-file initialization
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
