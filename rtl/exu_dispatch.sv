@@ -235,6 +235,7 @@ module exu_dispatch (
   logic slot_closed;
   logic dispatch_wb;
   logic mdu_pop;
+  logic return_owed_q;
 
   assign hold = e1_valid && e1_late_q && ((!op_illegal_q && (op_rs1_q == e1_rd)) || (op_reads_b_q && (op_rs2_q == e1_rd)));
   assign mdu_block = op_mdu_q && !(mdu_ready && !e1_mdu_q && (mdu_count_q != MDU_SLOTS));
@@ -247,11 +248,22 @@ module exu_dispatch (
   // nothing and completes nothing in its own pass. The take is decided without the unit's
   // ready, so that no path runs from the unit's state through dispatch back into the unit.
   assign slot_closed = op_free && !op_mdu_q;
-  assign mdu_result_take = !init_busy_q && mdu_result_valid && !slot_closed;
-  assign return_take = !init_busy_q && return_valid && !mdu_result_valid && !dispatch_op;
+  assign mdu_result_take = !init_busy_q && mdu_result_valid && !slot_closed && !(return_owed_q && return_valid);
+  assign return_take = !init_busy_q && return_valid && (!mdu_result_valid || return_owed_q) && !dispatch_op;
   assign dispatch_wb = mdu_result_take || return_take;
   assign load_alloc = dispatch_op && op_load_q;
   assign mdu_pop = c_valid && c_wb && c_wb_mdu;
+
+  // a return that lost a bubble to a multiply/divide result takes the next one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_owed_q <= 1'b0;
+    end else if (return_take) begin
+      return_owed_q <= 1'b0;
+    end else if (return_valid && mdu_result_take && !dispatch_op) begin
+      return_owed_q <= 1'b1;
+    end
+  end
 
   // credits saturate at four
   logic       credit_take;
@@ -338,7 +350,7 @@ module exu_dispatch (
   // wake-up and pending bits
   logic [4:0] wb_rd;
 
-  assign wb_rd = mdu_result_valid ? mdu_result_rd : return_rd;
+  assign wb_rd = mdu_result_take ? mdu_result_rd : return_rd;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
