@@ -213,14 +213,23 @@ multiply/divide operation at r or                                               
 r+1                                                                               slot
 load return, no multiply/divide     a, its       a, one cycle     a+1             a+2
 result waiting                      acceptance
+load return at a and multiply/      r and a      b-2 and b, one   b-1 and b+1     result b,
+divide result ready at r, with                   cycle each                       return b+2
+r-1 <= a <= r+2
 =================================== ============ ================ =============== ==============
+
+In the last row b is the smaller of a+2 and r+3, the bubble left for whichever of the two waited first.
+Both wait there, the result takes it and the return becomes owed. ``iss_ready`` falls again at b, so the
+return takes the next bubble, b+2, and a second multiply/divide result that waits by then goes at b+4.
 
 The pass completes five edges after its dispatch, so a multiply accepted at edge 0 under a stream of other
 operations completes from edge 13 + 64/``MUL_PASS_WIDTH``, two edges later than with the slot free. A
 load return gives way to a waiting multiply/divide result once. After a multiply/divide result's pass has
 taken a slot without an operation while the return waited, the return is owed the next such slot and no
 multiply/divide pass is dispatched before it, so a return waits for at most one multiply/divide write-back
-pass (specification, Write-back passes).
+pass (specification, Write-back passes). Behind back-to-back multiplies at the width of 16 every slot
+without a multiply or a result's pass is free, and a return is dispatched at most three edges after its
+acceptance.
 
 A dependent stream of ADD, SUB, AND, OR, XOR and address operations is accepted at one operation per cycle.
 Of back-to-back independent multiplies, the second is accepted at the edge after the first and waits in the

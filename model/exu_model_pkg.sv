@@ -840,6 +840,7 @@ package exu_model_pkg;
     bit return_valid;
     int return_index;
     longint return_edge;
+    bit return_owed;
 
     // operation stage, done stage, check stage and result register of the unit
     bit busy;
@@ -899,6 +900,7 @@ package exu_model_pkg;
       end
       return_valid = 1'b0;
       return_index = 0;
+      return_owed = 1'b0;
       busy = 1'b0;
       count = 0;
       first = 1'b0;
@@ -933,15 +935,13 @@ package exu_model_pkg;
       return check_phase == (check_divide ? 3 : 2);
     endfunction
 
-    // readiness for the next cycle, as the unit predicts it
-    function bit unit_ready_next(bit result_free);
+    // readiness for the next cycle, as the unit predicts it, never in a start cycle
+    function bit unit_ready_next();
       int last;
       bit check_free_sure;
       bit accumulator_free_sure;
-      bit check_next_last;
       if (start_valid) begin
-        check_next_last = check_valid && !check_last() && check_phase == (check_divide ? 2 : 1);
-        return PASSES == 2 && !start_divide && ((!done_valid && !check_valid) || (check_next_last && result_free));
+        return 1'b0;
       end
       last = divide ? LAST_STEP : LAST_PASS;
       check_free_sure = !check_valid || (check_last() && !result_valid);
@@ -1002,8 +1002,8 @@ package exu_model_pkg;
       mdu_block = op_mdu && !(ready_now && !start_valid && mdu_outstanding != MDU_OUTSTANDING);
       op_free = op_valid && !hold && !(op_mem && credits == 0) && !(op_load && table_full());
       dispatch_op = op_free && !mdu_block;
-      mdu_take = result_valid && !(op_free && !op_mdu);
-      return_take = return_valid && !result_valid && !dispatch_op;
+      mdu_take = result_valid && !(op_free && !op_mdu) && !(return_owed && return_valid);
+      return_take = return_valid && (!result_valid || return_owed) && !dispatch_op;
 
       // unit stages
       last = count == (divide ? LAST_STEP : LAST_PASS);
@@ -1048,7 +1048,7 @@ package exu_model_pkg;
       next_mem = accept ? in_mem : op_mem;
       next_load = accept ? in_load : op_load;
       next_hold = accept && dispatch_op && op_late && ((in_legal && rs1 == op_rd) || (in_reads_b && rs2 == op_rd));
-      next_unit_ready = unit_ready_next(result_free) && !(dispatch_op && op_mdu) && outstanding_next != MDU_OUTSTANDING;
+      next_unit_ready = unit_ready_next() && !(dispatch_op && op_mdu) && outstanding_next != MDU_OUTSTANDING;
       next_advance = !next_hold && !(next_mdu && !next_unit_ready) && !(next_mem && credits_next == 0) &&
                      !(next_load && full_next);
       next_wait = return_valid_next || (result_valid && !mdu_take && !next_mdu);
@@ -1152,6 +1152,13 @@ package exu_model_pkg;
       if (return_accept && hit_index >= 0) begin
         return_index = hit_index;
         return_edge = edge_number;
+      end
+
+      // a waiting return that lost a slot without an operation to a multiply/divide pass is owed the next one
+      if (return_take) begin
+        return_owed = 1'b0;
+      end else if (mdu_take && return_valid && !dispatch_op) begin
+        return_owed = 1'b1;
       end
       return_valid = return_valid_next;
 

@@ -106,6 +106,8 @@ package exu_core_base_pkg;
     // figures
     longint mark_accepts[8][$];
     longint mark_completions[8][$];
+    longint mark_passes[8][$];
+    longint mark_returns[8][$];
     int completions;
     int accepted_count;
     int held_count;

@@ -341,8 +341,8 @@ package exu_core_bench_pkg;
       unexplained_lows.push_back(cycle);
     endfunction
 
-    // a multiply/divide result shares the slot of a multiply/divide operation and goes before a load return, so only
-    // other operations take its slot
+    // a multiply/divide result shares the slot of a multiply/divide operation, so only other operations take its slot
+    // (an owed load return leaves the register within two edges, long before a result from an idle unit)
     function bit slot_free(longint slot_edge);
       foreach (active[index]) begin
         if (active[index].kind != KIND_MDU && active[index].dispatch_known && active[index].dispatch_edge == slot_edge) begin
@@ -364,7 +364,7 @@ package exu_core_bench_pkg;
       end
     endfunction
 
-    // multiply/divide results go before load returns
+    // a wake-up names its result or return by register
     function void take_wake(logic [4:0] rd);
       flight chosen;
       flight oldest_result;
@@ -422,6 +422,9 @@ package exu_core_bench_pkg;
       end
       wakes++;
       chosen.complete_edge = cycle + 5;
+      if (chosen.entry.mark > 0 && chosen.entry.mark < 8) begin
+        mark_passes[chosen.entry.mark].push_back(cycle - 1);
+      end
       if (chosen.kind == KIND_LOAD) begin
         table_used--;
       end
@@ -552,6 +555,9 @@ package exu_core_bench_pkg;
       end
       entry.returned = 1'b1;
       entry.return_edge = cycle;
+      if (entry.entry.mark > 0 && entry.entry.mark < 8) begin
+        mark_returns[entry.entry.mark].push_back(cycle);
+      end
       last_return_edge = cycle;
       entry.return_order = return_count;
       return_count++;

@@ -5,19 +5,213 @@ package exu_runs_core_pkg;
   import exu_pkg::*;
   import exu_bench_pkg::*;
   import exu_run_pkg::*;
+  import exu_model_pkg::mdu_result;
+
+  typedef struct {
+    logic [5:0] op;
+    logic word;
+    logic [63:0] a;
+    logic [63:0] b;
+    logic [63:0] expected;
+  } mdu_corner_t;
 
   class core_tests extends bench_base;
     int result_index;
+    int owed_cases;
+    int free_cases;
 
     function new(virtual exu_bench_if vif, realtime period, realtime ring_period, longint seed, logic [3:0] node);
       super.new(vif, period, ring_period, seed, node);
       result_index = 0;
+      owed_cases = 0;
+      free_cases = 0;
     endfunction
 
     // results rotate over x27 to x31
     function logic [4:0] next_result();
       result_index++;
       return 5'(27 + result_index % 5);
+    endfunction
+
+    function void clear_marks();
+      for (int mark = 5; mark < 8; mark++) begin
+        core.mark_accepts[mark].delete();
+        core.mark_completions[mark].delete();
+        core.mark_passes[mark].delete();
+        core.mark_returns[mark].delete();
+      end
+    endfunction
+
+    // multiply/divide write-back passes (marks 6 and 7) after edge first and before edge last
+    function int passes_between(longint first, longint last);
+      int count;
+      count = 0;
+      for (int mark = 6; mark < 8; mark++) begin
+        foreach (core.mark_passes[mark][index]) begin
+          if (core.mark_passes[mark][index] > first && core.mark_passes[mark][index] < last) begin
+            count++;
+          end
+        end
+      end
+      return count;
+    endfunction
+
+    // Slot of a load return accepted at edge return_edge behind count back-to-back multiplies, the first
+    // accepted at edge first_accept (specification, Dispatch, Write-back passes, and Multiply and divide).
+    // Multiply j is dispatched at first_accept + 1 + j*P and its result enters the result register P + 4
+    // edges later. A result takes the first slot without another operation after that edge, also the
+    // slot of a multiply, and goes before a waiting return unless the return is owed. A result's pass in a
+    // slot without an operation while the return waits makes the return owed, and an owed return takes
+    // the next slot without an operation, with no result pass before it.
+    function longint stream_return_slot(longint first_accept, int count, longint return_edge, output int passes_before,
+                                        output bit owed);
+      int passes;
+      int next_result;
+      longint first_dispatch;
+      bit operation_slot;
+      bit result_waits;
+      passes = 64 / MUL_PASS_WIDTH;
+      first_dispatch = first_accept + 1;
+      passes_before = 0;
+      owed = 1'b0;
+
+      // results whose pass is dispatched by the return's edge
+      next_result = 0;
+      while (next_result < count && first_dispatch + longint'(next_result * passes + passes + 4) + 1 <= return_edge) begin
+        next_result++;
+      end
+
+      for (longint slot = return_edge + 1; slot < return_edge + 4 * passes; slot++) begin
+        operation_slot = slot >= first_dispatch && (slot - first_dispatch) % passes == 0 &&
+                         (slot - first_dispatch) / passes < count;
+        result_waits = next_result < count &&
+                       first_dispatch + longint'(next_result * passes + passes + 4) <= slot - 1;
+        if (result_waits && !owed) begin
+          next_result++;
+          passes_before++;
+          owed = !operation_slot;
+          continue;
+        end
+        if (!operation_slot) begin
+          return slot;
+        end
+      end
+      return -1;
+    endfunction
+
+    // the return's pass against the slot the specification gives, and at most one result pass before it
+    function void check_stream_return(int count);
+      longint first_accept;
+      longint return_edge;
+      longint pass_edge;
+      longint expected;
+      int expected_passes;
+      int seen_passes;
+      bit owed;
+      if (core.mark_accepts[6].size() != count || core.mark_returns[5].size() != 1 || core.mark_passes[5].size() != 1) begin
+        fail($sformatf("%0d multiplies accepted, %0d returns and %0d load passes seen, expected %0d, 1 and 1",
+                       core.mark_accepts[6].size(), core.mark_returns[5].size(), core.mark_passes[5].size(), count));
+        return;
+      end
+      first_accept = core.mark_accepts[6][0];
+      return_edge = core.mark_returns[5][0];
+      pass_edge = core.mark_passes[5][0];
+      if (return_edge < first_accept + 64 / MUL_PASS_WIDTH + 5 || return_edge > core.mark_accepts[6][count - 1]) begin
+        fail($sformatf("case set-up: return accepted at edge %0d, outside the steady stream of multiplies from edge %0d",
+                       return_edge, first_accept));
+        return;
+      end
+      expected = stream_return_slot(first_accept, count, return_edge, expected_passes, owed);
+      seen_passes = passes_between(return_edge, pass_edge);
+      if (seen_passes > 1) begin
+        fail($sformatf("return accepted at edge %0d waited for %0d multiply/divide passes, dispatched at edge %0d; at most one may go before it",
+                       return_edge, seen_passes, pass_edge));
+        return;
+      end
+      if (pass_edge != expected || seen_passes != expected_passes) begin
+        fail($sformatf("return accepted at edge %0d (multiplies from edge %0d) dispatched at edge %0d after %0d multiply passes, expected edge %0d after %0d (%s)",
+                       return_edge, first_accept, pass_edge, seen_passes, expected, expected_passes, owed ? "owed" : "not owed"));
+        return;
+      end
+      if (owed) begin
+        owed_cases++;
+      end else begin
+        free_cases++;
+      end
+    endfunction
+
+    // Under additions in every cycle a waiting pass lowers iss_ready for one cycle, the register then empties
+    // and the next slot but one is free, so while a pass waits every other slot is free. The divide accepted at
+    // edge d has its result ready at r = d + 72 and takes the bubble at r + 3. The return accepted at r + 2 waits
+    // with it, loses that bubble and is owed the next free slot, r + 5. The multiply dispatched at d + 67, as the
+    // divide's last step starts, leaves its check stage at d + 71 + P at the earliest and not before the divide's
+    // pass, so with P = 4 its result is ready at r + 3. It waits behind the owed return and takes r + 7.
+    function void check_divide_then_multiply();
+      longint divide_accept;
+      longint ready_edge;
+      longint multiply_ready;
+      if (core.mark_accepts[7].size() != 1 || core.mark_passes[7].size() != 1 || core.mark_passes[6].size() != 1 ||
+          core.mark_returns[5].size() != 1 || core.mark_passes[5].size() != 1) begin
+        fail("the divide, the multiply or the load did not complete once each");
+        return;
+      end
+      divide_accept = core.mark_accepts[7][0];
+      ready_edge = divide_accept + 72;
+      multiply_ready = divide_accept + 71 + longint'(64 / MUL_PASS_WIDTH);
+      if (multiply_ready < ready_edge + 3) begin
+        multiply_ready = ready_edge + 3;
+      end
+      if (core.mark_returns[5][0] != ready_edge + 2) begin
+        fail($sformatf("case set-up: return accepted at edge %0d, not %0d", core.mark_returns[5][0], ready_edge + 2));
+        return;
+      end
+      if (core.mark_passes[7][0] != ready_edge + 3) begin
+        fail($sformatf("divide accepted at edge %0d: pass at edge %0d, not %0d", divide_accept, core.mark_passes[7][0],
+                       ready_edge + 3));
+        return;
+      end
+      if (core.mark_passes[5][0] != ready_edge + 5 || passes_between(core.mark_returns[5][0], core.mark_passes[5][0]) != 1) begin
+        fail($sformatf("return owed since the divide's pass at edge %0d dispatched at edge %0d, not %0d, after %0d multiply/divide passes, not 1 (multiply's pass at edge %0d)",
+                       ready_edge + 3, core.mark_passes[5][0], ready_edge + 5,
+                       passes_between(core.mark_returns[5][0], core.mark_passes[5][0]), core.mark_passes[6][0]));
+        return;
+      end
+      if (multiply_ready <= ready_edge + 4 && core.mark_passes[6][0] != ready_edge + 7) begin
+        fail($sformatf("multiply ready from edge %0d: pass at edge %0d, not %0d behind the owed return", multiply_ready,
+                       core.mark_passes[6][0], ready_edge + 7));
+        return;
+      end
+      if (multiply_ready <= ready_edge + 4) begin
+        owed_cases++;
+      end
+    endfunction
+
+    // Multiply accepted at m with the unit idle, result ready at r = m + 5 + P, additions in every cycle, the
+    // return accepted at a = r + offset. The first of the two to wait lowers iss_ready for one cycle and leaves a
+    // bubble at b = min(a + 2, r + 3). Both wait there, the result goes first and the return is owed. iss_ready
+    // falls again at b, so the next free slot, b + 2, is the return's.
+    function void check_return_meets_result(int offset);
+      longint ready_edge;
+      longint return_edge;
+      longint bubble;
+      if (core.mark_accepts[6].size() != 1 || core.mark_passes[6].size() != 1 || core.mark_returns[5].size() != 1 ||
+          core.mark_passes[5].size() != 1) begin
+        fail("the multiply or the load did not complete once each");
+        return;
+      end
+      ready_edge = core.mark_accepts[6][0] + 5 + longint'(64 / MUL_PASS_WIDTH);
+      return_edge = core.mark_returns[5][0];
+      if (return_edge != ready_edge + offset) begin
+        fail($sformatf("case set-up: return accepted at edge %0d, not %0d", return_edge, ready_edge + offset));
+        return;
+      end
+      bubble = return_edge + 2 < ready_edge + 3 ? return_edge + 2 : ready_edge + 3;
+      if (core.mark_passes[6][0] != bubble || core.mark_passes[5][0] != bubble + 2) begin
+        fail($sformatf("result ready at edge %0d and return accepted at edge %0d: passes at edges %0d and %0d, expected %0d and %0d",
+                       ready_edge, return_edge, core.mark_passes[6][0], core.mark_passes[5][0], bubble, bubble + 2));
+        return;
+      end
+      owed_cases++;
     endfunction
 
     task workload();
@@ -68,6 +262,13 @@ package exu_runs_core_pkg;
       $display("FIGURE mul_interval_cycles %0.2f", interval);
       $display("FIGURE mul_pass_width %0d", MUL_PASS_WIDTH);
       expected_interval = 64 / MUL_PASS_WIDTH;
+
+      // both levels at the specification's width of 16, a multiply every four cycles
+      if (MUL_PASS_WIDTH != 16 || interval != 4.0) begin
+        fail($sformatf("pass width %0d and multiply interval %0.2f cycles, the specification's are 16 and 4", MUL_PASS_WIDTH,
+                       interval));
+        return;
+      end
 
       // the second multiply enters the register while the first starts, then one every interval
       if (accepts[1] - accepts[0] != 1) begin
@@ -143,6 +344,7 @@ package exu_runs_core_pkg;
       int pairs [12][2];
       int value_registers [4];
       int dividends [8];
+      mdu_corner_t negations[$];
       logic [63:0] a;
       logic [63:0] b;
       logic [31:0] imm;
@@ -327,6 +529,84 @@ package exu_runs_core_pkg;
                      expected_mdu(divides[index], 1'b0, a, b));
       end
       wait_idle(60000);
+
+      // results whose sign step meets zero low bits, against typed values and the model
+      begin_case("negation_corners");
+      // sign of a zero product
+      negations.push_back('{OP_MULH, 1'b0, 64'hffff_ffff_ffff_ffff, 64'h0000_0000_0000_0000, 64'h0000_0000_0000_0000});
+      negations.push_back('{OP_MULHSU, 1'b0, 64'hffff_ffff_ffff_ffff, 64'h0000_0000_0000_0000, 64'h0000_0000_0000_0000});
+      negations.push_back('{OP_MUL, 1'b0, 64'hffff_ffff_ffff_ffff, 64'h0000_0000_0000_0000, 64'h0000_0000_0000_0000});
+      negations.push_back('{OP_MULH, 1'b0, 64'h8000_0000_0000_0000, 64'h0000_0000_0000_0000, 64'h0000_0000_0000_0000});
+      negations.push_back('{OP_MULH, 1'b0, 64'h0000_0000_0000_0000, 64'hffff_ffff_ffff_ffff, 64'h0000_0000_0000_0000});
+      negations.push_back('{OP_MUL, 1'b1, 64'hffff_ffff_ffff_0000, 64'h0000_0000_0001_0000, 64'h0000_0000_0000_0000});
+
+      // product of -2^64
+      negations.push_back('{OP_MULH, 1'b0, 64'hffff_ffff_0000_0000, 64'h0000_0001_0000_0000, 64'hffff_ffff_ffff_ffff});
+      negations.push_back('{OP_MUL, 1'b0, 64'hffff_ffff_0000_0000, 64'h0000_0001_0000_0000, 64'h0000_0000_0000_0000});
+      negations.push_back('{OP_MULHSU, 1'b0, 64'hffff_ffff_0000_0000, 64'h0000_0001_0000_0000, 64'hffff_ffff_ffff_ffff});
+      negations.push_back('{OP_MULHU, 1'b0, 64'hffff_ffff_0000_0000, 64'h0000_0001_0000_0000, 64'h0000_0000_ffff_ffff});
+      negations.push_back('{OP_MULH, 1'b0, 64'h8000_0000_0000_0000, 64'h0000_0000_0000_0002, 64'hffff_ffff_ffff_ffff});
+      negations.push_back('{OP_MUL, 1'b0, 64'h8000_0000_0000_0000, 64'h0000_0000_0000_0002, 64'h0000_0000_0000_0000});
+      negations.push_back('{OP_MULHSU, 1'b0, 64'h8000_0000_0000_0000, 64'h0000_0000_0000_0002, 64'hffff_ffff_ffff_ffff});
+      negations.push_back('{OP_MULH, 1'b0, 64'hffff_ffff_0000_0000, 64'hffff_ffff_0000_0000, 64'h0000_0000_0000_0001});
+
+      // minus one
+      negations.push_back('{OP_MUL, 1'b0, 64'hffff_ffff_ffff_ffff, 64'h0000_0000_0000_0001, 64'hffff_ffff_ffff_ffff});
+      negations.push_back('{OP_MULH, 1'b0, 64'hffff_ffff_ffff_ffff, 64'h0000_0000_0000_0001, 64'hffff_ffff_ffff_ffff});
+      negations.push_back('{OP_MULHSU, 1'b0, 64'hffff_ffff_ffff_ffff, 64'h0000_0000_0000_0001, 64'hffff_ffff_ffff_ffff});
+      negations.push_back('{OP_MUL, 1'b1, 64'hffff_ffff_ffff_ffff, 64'h0000_0000_0000_0001, 64'hffff_ffff_ffff_ffff});
+      negations.push_back('{OP_MUL, 1'b1, 64'h0000_0000_8000_0000, 64'h0000_0000_0000_0001, 64'hffff_ffff_8000_0000});
+      negations.push_back('{OP_MULHSU, 1'b0, 64'hffff_ffff_ffff_ffff, 64'hffff_ffff_ffff_ffff, 64'hffff_ffff_ffff_ffff});
+
+      // zero magnitude
+      negations.push_back('{OP_MULHSU, 1'b0, 64'h8000_0000_0000_0000, 64'h0000_0000_0000_0000, 64'h0000_0000_0000_0000});
+      negations.push_back('{OP_MULHSU, 1'b0, 64'h0000_0000_0000_0000, 64'hffff_ffff_ffff_ffff, 64'h0000_0000_0000_0000});
+      negations.push_back('{OP_MULHSU, 1'b0, 64'hffff_ffff_0000_0000, 64'h0000_0000_0000_0000, 64'h0000_0000_0000_0000});
+
+      // quotient and remainder with zero low bits
+      negations.push_back('{OP_DIV, 1'b0, 64'hffff_ffff_0000_0000, 64'h0000_0000_0000_0001, 64'hffff_ffff_0000_0000});
+      negations.push_back('{OP_REM, 1'b0, 64'hffff_ffff_0000_0000, 64'h0000_0000_0000_0001, 64'h0000_0000_0000_0000});
+      negations.push_back('{OP_DIV, 1'b0, 64'hffff_ffff_0000_0000, 64'hffff_ffff_ffff_ffff, 64'h0000_0001_0000_0000});
+      negations.push_back('{OP_REM, 1'b0, 64'hffff_ffff_0000_0000, 64'hffff_ffff_ffff_ffff, 64'h0000_0000_0000_0000});
+      negations.push_back('{OP_REM, 1'b0, 64'hffff_ffff_0000_0000, 64'h0000_0002_0000_0000, 64'hffff_ffff_0000_0000});
+      negations.push_back('{OP_DIV, 1'b0, 64'h0000_0001_0000_0000, 64'hffff_ffff_ffff_ffff, 64'hffff_ffff_0000_0000});
+      negations.push_back('{OP_REM, 1'b0, 64'hffff_fffe_0000_0000, 64'h0000_0003_0000_0000, 64'hffff_fffe_0000_0000});
+      negations.push_back('{OP_DIV, 1'b0, 64'hffff_fffe_0000_0000, 64'h0000_0003_0000_0000, 64'h0000_0000_0000_0000});
+      negations.push_back('{OP_DIV, 1'b0, 64'h8000_0000_0000_0000, 64'h0000_0000_0000_0001, 64'h8000_0000_0000_0000});
+      negations.push_back('{OP_DIV, 1'b0, 64'h8000_0000_0000_0000, 64'h0000_0000_0000_0002, 64'hc000_0000_0000_0000});
+      negations.push_back('{OP_DIV, 1'b0, 64'h8000_0000_0000_0000, 64'hffff_ffff_ffff_fffe, 64'h4000_0000_0000_0000});
+      negations.push_back('{OP_DIV, 1'b0, 64'h8000_0000_0000_0000, 64'h0000_0001_0000_0000, 64'hffff_ffff_8000_0000});
+      negations.push_back('{OP_REM, 1'b0, 64'h8000_0000_0000_0000, 64'h6000_0000_0000_0000, 64'he000_0000_0000_0000});
+      negations.push_back('{OP_DIVU, 1'b0, 64'h8000_0000_0000_0000, 64'h0000_0001_0000_0000, 64'h0000_0000_8000_0000});
+      negations.push_back('{OP_REMU, 1'b0, 64'h8000_0000_0000_0000, 64'h6000_0000_0000_0000, 64'h2000_0000_0000_0000});
+
+      // word forms
+      negations.push_back('{OP_DIV, 1'b1, 64'h0000_0000_8000_0000, 64'h0000_0000_0000_0001, 64'hffff_ffff_8000_0000});
+      negations.push_back('{OP_DIV, 1'b1, 64'h0000_0000_8000_0000, 64'h0000_0000_0000_0002, 64'hffff_ffff_c000_0000});
+      negations.push_back('{OP_DIV, 1'b1, 64'h0000_0000_ffff_0000, 64'h0000_0000_0000_0001, 64'hffff_ffff_ffff_0000});
+      negations.push_back('{OP_DIV, 1'b1, 64'h0000_0000_ffff_0000, 64'hffff_ffff_ffff_ffff, 64'h0000_0000_0001_0000});
+      negations.push_back('{OP_REM, 1'b1, 64'h0000_0000_ffff_0000, 64'h0000_0000_0002_0000, 64'hffff_ffff_ffff_0000});
+      negations.push_back('{OP_REM, 1'b1, 64'h0000_0000_8000_0000, 64'h0000_0000_6000_0000, 64'hffff_ffff_e000_0000});
+      negations.push_back('{OP_DIVU, 1'b1, 64'h0000_0000_8000_0000, 64'h0000_0000_0001_0000, 64'h0000_0000_0000_8000});
+      negations.push_back('{OP_DIV, 1'b1, 64'h0000_0000_0001_0000, 64'h0000_0000_ffff_ffff, 64'hffff_ffff_ffff_0000});
+      negations.push_back('{OP_REM, 1'b1, 64'h1234_5678_ffff_0000, 64'h0000_0000_0002_0000, 64'hffff_ffff_ffff_0000});
+      foreach (negations[index]) begin
+        if (negations[index].expected !== expected_mdu(negations[index].op, negations[index].word, negations[index].a,
+                                                       negations[index].b) ||
+            negations[index].expected !== mdu_result(negations[index].op, negations[index].word, negations[index].a,
+                                                     negations[index].b)) begin
+          fail($sformatf("corner %0d: typed result %h disagrees with the bench reference %h or the model %h", index,
+                         negations[index].expected, expected_mdu(negations[index].op, negations[index].word,
+                         negations[index].a, negations[index].b), mdu_result(negations[index].op, negations[index].word,
+                         negations[index].a, negations[index].b)));
+          return;
+        end
+        push(load_value(5'd25, negations[index].a, 2));
+        push(load_value(5'd26, negations[index].b, 2));
+        check_result(register_form(negations[index].op, negations[index].word, 5'd0, 5'd25, 5'd26), next_result(),
+                     negations[index].expected);
+      end
+      wait_idle(60000);
       finish_run();
     endtask
 
@@ -393,18 +673,75 @@ package exu_runs_core_pkg;
       end
       wait_idle(60000);
 
-      // a load return behind a stream of back-to-back multiplies, whose results take every slot they share
+      // a load return behind back-to-back multiplies, at every phase of the stream
       begin_case("load_return_under_multiplies");
-      core.slots.longest_return_wait = 0;
-      push(load_value(5'd12, 64'h0123_4567_89ab_cdef, 2));
-      destination = 5'd16;
-      for (int index = 0; index < 40; index++) begin
-        push(register_form(OP_MUL, 1'b0, destination, 5'(1 + index % 8), 5'(1 + (index + 5) % 8)));
-        destination = destination == 5'd25 ? 5'd16 : destination + 5'd1;
+      owed_cases = 0;
+      free_cases = 0;
+      for (int latency = 8; latency < 8 + passes; latency++) begin
+        clear_marks();
+        entry = load_value(5'd12, 64'h0123_4567_89ab_cdef, latency);
+        entry.mark = 5;
+        push(entry);
+        destination = 5'd16;
+        for (int index = 0; index < 12; index++) begin
+          entry = register_form(OP_MUL, 1'b0, destination, 5'(1 + index % 8), 5'(1 + (index + 5) % 8));
+          entry.mark = 6;
+          push(entry);
+          destination = destination == 5'd25 ? 5'd16 : destination + 5'd1;
+        end
+        wait_idle();
+        check_stream_return(12);
+        if (core.failed) begin
+          return;
+        end
+      end
+      if (owed_cases == 0 || free_cases == 0) begin
+        fail($sformatf("the return was owed in %0d phases and not owed in %0d, each needs one", owed_cases, free_cases));
+        return;
+      end
+
+      // the return lost the bubble to a divide, and the multiply behind it is ready at the next slot
+      begin_case("owed_return_before_next_result");
+      clear_marks();
+      entry = load_value(5'd12, 64'hfedc_ba98_7654_3210, 69);
+      entry.mark = 5;
+      push(entry);
+      entry = register_form(OP_DIV, 1'b0, 5'd16, 5'd1, 5'd2);
+      entry.mark = 7;
+      push(entry);
+      entry = register_form(OP_MUL, 1'b0, 5'd17, 5'd3, 5'd4);
+      entry.mark = 6;
+      push(entry);
+      for (int index = 0; index < 30; index++) begin
+        push(register_form(OP_ADD, 1'b0, 5'(26 + index % 6), 5'(1 + index % 8), 5'(8 - index % 8)));
       end
       wait_idle();
-      $display("- load return under back-to-back multiplies: pass %0d edges after the return",
-               core.slots.longest_return_wait);
+      check_divide_then_multiply();
+      if (core.failed) begin
+        return;
+      end
+
+      // one multiply under additions, the return accepted from one edge before its result to two after it
+      begin_case("return_meets_result_under_additions");
+      for (int offset = -1; offset <= 2; offset++) begin
+        clear_marks();
+        entry = load_value(5'd12, 64'h0f0f_0f0f_f0f0_f0f0, passes + offset);
+        entry.mark = 5;
+        push(entry);
+        entry = register_form(OP_MUL, 1'b0, 5'd16, 5'd5, 5'd6);
+        entry.mark = 6;
+        push(entry);
+        for (int index = 0; index < 20; index++) begin
+          push(register_form(OP_ADD, 1'b0, 5'(26 + index % 6), 5'(1 + index % 8), 5'(8 - index % 8)));
+        end
+        wait_idle();
+        check_return_meets_result(offset);
+        if (core.failed) begin
+          return;
+        end
+      end
+      $display("- load return under back-to-back multiplies: owed in %0d phases, not owed in %0d, pass at most %0d edges after the return",
+               owed_cases, free_cases, core.slots.longest_return_wait);
 
       // random operations without gaps, a third of them multiply/divide
       begin_case("random_without_gaps");

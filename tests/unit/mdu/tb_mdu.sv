@@ -262,6 +262,12 @@ module tb_mdu;
     if (expect_low && ready) begin
       ready_next_early++;
     end
+
+    // never ready in the cycle after a start cycle
+    if (rst_n && start_valid && ready_next) begin
+      $display("ERROR cycle %0d: ready_next high in a start cycle", cycle);
+      errors++;
+    end
     expect_ready = rst_n && ready_next && !start_valid && !dispatch;
     expect_low = rst_n && !ready_next && !start_valid && !dispatch;
 

@@ -67,6 +67,27 @@ module exu_model_test;
     return -1;
   endfunction
 
+  // write-back pass edges of the first three of a list offered in every cycle
+  function automatic bit list_passes(exu_slot_model slots, int limit, logic [5:0] operations[$], longint return_at,
+                                        output longint pass_edges[3]);
+    int sent;
+    bit accept;
+    sent = 0;
+    pass_edges = '{-1, -1, -1};
+    for (longint edge_number = 0; edge_number < longint'(limit); edge_number++) begin
+      accept = slots.ready && sent < operations.size();
+      slots.step(edge_number, accept, accept ? operations[sent] : OP_ADD, 1'b0, 1'b0, 5'(1 + sent % 8), 5'(2 + sent % 7),
+                 5'(16 + sent % 10), 6'(sent), 1'b0, edge_number == return_at, 6'd0);
+      if (accept) begin
+        sent++;
+      end
+      if (slots.wake_valid && slots.wake_tag < 6'd3) begin
+        pass_edges[int'(slots.wake_tag)] = edge_number;
+      end
+    end
+    return pass_edges[0] >= 0 && pass_edges[1] >= 0 && pass_edges[2] >= 0;
+  endfunction
+
   // accept, check status, complete
   function automatic logic [2:0] run(logic [5:0] op, logic word, logic use_imm, logic [4:0] rs1,
                                      logic [4:0] rs2, logic [4:0] rd, logic [31:0] imm,
@@ -614,6 +635,8 @@ module exu_model_test;
       longint last_accept;
       longint pass_edge;
       int passes;
+      logic [5:0] operations[$];
+      longint passes_seen[3];
       passes = 64 / MUL_PASS_WIDTH;
 
       slots = new();
@@ -633,9 +656,29 @@ module exu_model_test;
       pass_edge = first_pass(slots, 0, 200, OP_LD, OP_ADD, 40, 5, low_edge, last_accept);
       check("load return under additions, iss_ready low", 64'(low_edge), 64'd5);
       check("load return under additions, pass", 64'(pass_edge), 64'd7);
+
+      // multiplies from edge 1, dispatched at 2 + 4j, results ready at 10 + 4j (four passes)
       slots = new();
-      pass_edge = first_pass(slots, 0, 400, OP_LD, OP_MUL, 40, 12, low_edge, last_accept);
-      check("load return behind back-to-back multiplies waits for the stream", 64'(pass_edge > last_accept), 64'd1);
+      pass_edge = first_pass(slots, 0, 400, OP_LD, OP_MUL, 40, 15, low_edge, last_accept);
+      check("return just after a multiply's pass, not owed", 64'(pass_edge), 64'd16);
+      slots = new();
+      pass_edge = first_pass(slots, 0, 400, OP_LD, OP_MUL, 40, 14, low_edge, last_accept);
+      check("return with a result ready, owed after its pass", 64'(pass_edge), 64'd16);
+      slots = new();
+      pass_edge = first_pass(slots, 0, 400, OP_LD, OP_MUL, 40, 17, low_edge, last_accept);
+      check("return before a multiply's slot, owed after the next pass", 64'(pass_edge), 64'd20);
+
+      // load, divide and multiply, then additions: the return is owed after the divide's pass and goes
+      // before the multiply, whose result waits from the same edge
+      slots = new();
+      operations = '{OP_LD, OP_DIV, OP_MUL};
+      for (int index = 0; index < 30; index++) begin
+        operations.push_back(OP_ADD);
+      end
+      void'(list_passes(slots, 200, operations, 75, passes_seen));
+      check("owed return after the divide's pass", 64'(passes_seen[0]), 64'd78);
+      check("divide's pass", 64'(passes_seen[1]), 64'd76);
+      check("multiply's pass behind the owed return", 64'(passes_seen[2]), 64'd80);
     end
 
     check("no further model anomalies", 64'(model.anomalies()), 64'd1);
