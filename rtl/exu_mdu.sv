@@ -41,6 +41,7 @@ module exu_mdu (
   localparam int PASS_WIDTH = exu_pkg::MUL_PASS_WIDTH;
   localparam int PASSES = 64 / PASS_WIDTH;
   localparam int DIGITS = PASS_WIDTH / 2;
+  localparam int GROUPS = 4;
   localparam int ACC = 67;
   localparam int SPAN = ACC + PASS_WIDTH;
   localparam logic [6:0] LAST_PASS = 7'(PASSES - 1);
@@ -179,15 +180,12 @@ module exu_mdu (
   // window. Bit 0 of the multiplier is left out of the first window and added as a row of its
   // own, so the top digit reaches bit 64, the sign of a signed multiplier or zero.
   logic                  multiplier_sign;
-  logic                  multiplier_low;
+  logic                  multiplicand_top;
   logic [64:0]           multiplier;
   logic [PASS_WIDTH:0]   window;
   logic [DIGITS-1:0]     window_one;
   logic [DIGITS-1:0]     window_two;
   logic [DIGITS-1:0]     window_negative;
-  logic [DIGITS-1:0]     select_one;
-  logic [DIGITS-1:0]     select_two;
-  logic [DIGITS-1:0]     select_negative;
 
   assign multiplier = {multiplier_sign, operand_b};
   assign window = start_valid ? {load_b[PASS_WIDTH:1], 1'b0} : multiplier[2*PASS_WIDTH:PASS_WIDTH];
@@ -206,19 +204,36 @@ module exu_mdu (
   end
 
   always_ff @(posedge clk) begin
-    if (start_valid || mul_pass) begin
-      select_one <= window_one;
-      select_two <= window_two;
-      select_negative <= window_negative;
+    if (start_valid) begin
+      multiplier_sign <= start_b_signed && load_b[63];
+      multiplicand_top <= start_a_signed && load_a[63];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_valid) begin
-      multiplier_sign <= start_b_signed && load_b[63];
-      multiplier_low <= load_b[0];
+  // one copy for each 16-bit group, fixed in the group's middle slice, of every control that
+  // the multiplier and divider read across the slices
+  logic [GROUPS-1:0][DIGITS-1:0] select_one;
+  logic [GROUPS-1:0][DIGITS-1:0] select_two;
+  logic [GROUPS-1:0][DIGITS-1:0] select_negative;
+  logic [GROUPS-1:0]             first_group;
+  logic [GROUPS-1:0]             multiplier_low_group;
+  logic [GROUPS-1:0]             divide_group;
+  logic [GROUPS-1:0]             negate_n_group;
+  logic [GROUPS-1:0]             negate_d_group;
+  logic [GROUPS-1:0]             negate_q_group;
+  logic [GROUPS-1:0]             negate_r_group;
+  logic [GROUPS-1:0]             done_divide_group;
+  logic [GROUPS-1:0]             high_group;
+  logic [GROUPS-1:0]             word_group;
+
+  // a control of each bit's own group, bits from 64 up in the last
+  function automatic logic [66:0] spread(input logic [GROUPS-1:0] control);
+    logic [66:0] bits;
+    for (int index = 0; index < 67; index++) begin
+      bits[index] = control[index < 64 ? index / 16 : GROUPS - 1];
     end
-  end
+    return bits;
+  endfunction
 
   // multiplier pass
   logic [ACC-1:0]        accumulator_sum;
@@ -228,7 +243,6 @@ module exu_mdu (
   logic                  chain;
   logic [63:0]           low;
 
-  logic                  multiplicand_top;
   logic                  first_sign;
   logic [ACC-1:0]        first_row;
   logic [ACC-1:0]        pass_sum_in;
@@ -240,15 +254,20 @@ module exu_mdu (
 
   // the row of multiplier bit 0 enters the first pass in place of the accumulator carry, its
   // sign extended as not-s, s, s, which starts the chain of constants that the digit rows close
-  assign multiplicand_top = op_a_signed && operand_a[63];
-  assign first_sign = multiplicand_top && multiplier_low;
-  assign first_row = {!first_sign, first_sign, first_sign, operand_a & {64{multiplier_low}}};
-  assign pass_sum_in = op_first ? '0 : accumulator_sum;
-  assign pass_carry_in = op_first ? first_row : accumulator_carry;
+  logic [66:0] first_bits;
+  logic [66:0] multiplier_low_bits;
+
+  assign first_bits = spread(first_group);
+  assign multiplier_low_bits = spread(multiplier_low_group);
+  assign first_sign = multiplicand_top && multiplier_low_group[GROUPS-1];
+  assign first_row = {!first_sign, first_sign, first_sign, operand_a & multiplier_low_bits[63:0]};
+  assign pass_sum_in = accumulator_sum & ~first_bits;
+  assign pass_carry_in = (first_row & first_bits) | (accumulator_carry & ~first_bits);
 
   exu_mdu_mul #(
-    .WIDTH (PASS_WIDTH),
-    .ACC   (ACC)
+    .WIDTH  (PASS_WIDTH),
+    .ACC    (ACC),
+    .GROUPS (GROUPS)
   ) u_mul (
     .multiplicand     (operand_a),
     .multiplicand_top (multiplicand_top),
@@ -276,6 +295,8 @@ module exu_mdu (
   logic        div_negate_n;
   logic        div_zero;
   logic        div_overflow;
+  logic [66:0] negate_n_bits;
+  logic [66:0] negate_d_bits;
   logic        prep_negate_n;
   logic        prep_negate_d;
   logic        prep_zero;
@@ -286,12 +307,14 @@ module exu_mdu (
   logic        div_bit;
   logic [63:0] div_remainder;
 
-  assign prep_negate_n = op_a_signed && operand_a[63];
-  assign prep_negate_d = op_b_signed && operand_b[63];
+  assign negate_n_bits = spread(negate_n_group);
+  assign negate_d_bits = spread(negate_d_group);
+  assign prep_negate_n = negate_n_group[0];
+  assign prep_negate_d = negate_d_group[GROUPS-1];
   assign prep_zero = (operand_b == 64'd0);
   assign prep_overflow = op_a_signed && (&operand_b) && (op_word ? (operand_a[31:0] == 32'h8000_0000) : (operand_a == {1'b1, 63'd0}));
   exu_adder #(.WIDTH(64)) u_dividend (
-    .a         (operand_a ^ {64{prep_negate_n}}),
+    .a         (operand_a ^ negate_n_bits[63:0]),
     .b         (64'd0),
     .carry_in  (prep_negate_n),
     .sum       (div_dividend),
@@ -333,14 +356,17 @@ module exu_mdu (
   );
   assign range_error = range_difference[64] && !div_zero;
 
-  // operand registers
+  // operand registers; the data selects come from the group copies, which hold through an
+  // operation, and only the enables from the stage's progress
+  logic [66:0] divide_bits;
+
+  assign divide_bits = spread(divide_group);
+
   always_ff @(posedge clk) begin
     if (start_valid) begin
       operand_a <= load_a;
-    end else if (div_prep) begin
-      operand_a <= div_dividend;
-    end else if (div_step) begin
-      operand_a <= {operand_a[62:0], 1'b0};
+    end else if (div_prep || div_step) begin
+      operand_a <= (div_dividend & first_bits[63:0]) | ({operand_a[62:0], 1'b0} & ~first_bits[63:0]);
     end
   end
 
@@ -348,45 +374,38 @@ module exu_mdu (
   always_ff @(posedge clk) begin
     if (start_valid) begin
       operand_b <= load_b;
-    end else if (mul_pass) begin
-      operand_b <= {{PASS_WIDTH{multiplier_sign}}, operand_b[63:PASS_WIDTH]};
-    end else if (div_prep) begin
-      operand_b <= operand_b ^ {64{!prep_negate_d}};
+    end else if (mul_pass || div_prep) begin
+      operand_b <= ((operand_b ^ ~negate_d_bits[63:0]) & divide_bits[63:0]) |
+                   ({{PASS_WIDTH{multiplier_sign}}, operand_b[63:PASS_WIDTH]} & ~divide_bits[63:0]);
     end
   end
 
   // accumulator, quotient and remainder
   always_ff @(posedge clk) begin
-    if (mul_pass) begin
-      accumulator_sum <= mul_sum[SPAN-1:PASS_WIDTH];
-      accumulator_carry <= mul_carry[SPAN-1:PASS_WIDTH];
-    end else if (div_prep) begin
-      accumulator_sum <= '0;
-      accumulator_carry <= '0;
-    end else if (div_step) begin
-      accumulator_sum <= {3'b000, div_remainder};
+    if (mul_pass || div_prep || div_step) begin
+      accumulator_sum <= ({3'b000, div_remainder} & divide_bits & ~first_bits) | (mul_sum[SPAN-1:PASS_WIDTH] & ~divide_bits);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mul_pass || div_prep) begin
+      accumulator_carry <= mul_carry[SPAN-1:PASS_WIDTH] & ~divide_bits;
     end
   end
 
   // a divide leaves ones and a carry here when its remainder is negated, so that the final add
   // forms the two's complement
   always_ff @(posedge clk) begin
-    if (mul_pass) begin
-      pending_sum <= mul_sum[PASS_WIDTH-1:0];
-      pending_carry <= mul_carry[PASS_WIDTH-1:0];
-      chain <= !op_first && resolved_carry;
-    end else if (div_prep) begin
-      pending_sum <= {PASS_WIDTH{prep_negate_n}};
-      pending_carry <= '0;
-      chain <= prep_negate_n;
+    if (mul_pass || div_prep) begin
+      pending_sum <= divide_group[0] ? {PASS_WIDTH{prep_negate_n}} : mul_sum[PASS_WIDTH-1:0];
+      pending_carry <= divide_group[0] ? '0 : mul_carry[PASS_WIDTH-1:0];
+      chain <= divide_group[0] ? prep_negate_n : !first_group[0] && resolved_carry;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (mul_pass && !op_first) begin
-      low <= {resolved, low[63:PASS_WIDTH]};
-    end else if (div_step) begin
-      low <= {low[62:0], div_bit};
+    if ((mul_pass && !op_first) || div_step) begin
+      low <= ({low[62:0], div_bit} & divide_bits[63:0]) | ({resolved, low[63:PASS_WIDTH]} & ~divide_bits[63:0]);
     end
   end
 
@@ -402,8 +421,6 @@ module exu_mdu (
   logic [3:0] done_term_a;
   logic [3:0] done_term_b;
   logic       done_overflow;
-  logic       done_negate_q;
-  logic       done_negate_r;
   logic       done_range_error;
   logic       done_divide;
   logic       slot_free;
@@ -433,13 +450,85 @@ module exu_mdu (
       done_term_a <= term_a;
       done_term_b <= term_b;
       done_overflow <= op_divide && div_overflow;
-      done_negate_q <= op_divide && (div_negate_n == div_add_one) && !div_zero;
-      done_negate_r <= op_divide && div_negate_n;
       done_range_error <= op_divide && range_error;
     end
   end
 
+  // group copies
+  for (genvar group = 0; group < GROUPS; group++) begin : g_control
+    (* keep *) logic [DIGITS-1:0] select_one_q;
+    (* keep *) logic [DIGITS-1:0] select_two_q;
+    (* keep *) logic [DIGITS-1:0] select_negative_q;
+    (* keep *) logic              first_copy_q;
+    (* keep *) logic              multiplier_low_copy_q;
+    (* keep *) logic              divide_copy_q;
+    (* keep *) logic              negate_n_copy_q;
+    (* keep *) logic              negate_d_copy_q;
+    (* keep *) logic              negate_q_copy_q;
+    (* keep *) logic              negate_r_copy_q;
+    (* keep *) logic              done_divide_copy_q;
+    (* keep *) logic              high_copy_q;
+    (* keep *) logic              word_copy_q;
+
+    always_ff @(posedge clk) begin
+      if (start_valid || mul_pass) begin
+        select_one_q <= window_one;
+        select_two_q <= window_two;
+        select_negative_q <= window_negative;
+      end
+    end
+
+    // the operand signs are taken at the start, since the operands hold until the preparation
+    always_ff @(posedge clk) begin
+      if (start_valid) begin
+        first_copy_q <= 1'b1;
+        multiplier_low_copy_q <= load_b[0];
+        divide_copy_q <= start_func[2];
+        negate_n_copy_q <= start_a_signed && load_a[63];
+        negate_d_copy_q <= start_b_signed && load_b[63];
+      end else if (op_advance && !op_last) begin
+        first_copy_q <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (op_complete) begin
+        negate_q_copy_q <= op_divide && (div_negate_n == div_add_one) && !div_zero;
+        negate_r_copy_q <= op_divide && div_negate_n;
+        done_divide_copy_q <= op_divide;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (done_move) begin
+        high_copy_q <= (done_func != exu_pkg::MDU_MUL) && (done_func != exu_pkg::MDU_DIV) && (done_func != exu_pkg::MDU_DIVU);
+        word_copy_q <= done_word;
+      end
+    end
+
+    assign select_one[group] = select_one_q;
+    assign select_two[group] = select_two_q;
+    assign select_negative[group] = select_negative_q;
+    assign first_group[group] = first_copy_q;
+    assign multiplier_low_group[group] = multiplier_low_copy_q;
+    assign divide_group[group] = divide_copy_q;
+    assign negate_n_group[group] = negate_n_copy_q;
+    assign negate_d_group[group] = negate_d_copy_q;
+    assign negate_q_group[group] = negate_q_copy_q;
+    assign negate_r_group[group] = negate_r_copy_q;
+    assign done_divide_group[group] = done_divide_copy_q;
+    assign high_group[group] = high_copy_q;
+    assign word_group[group] = word_copy_q;
+  end
+
   // final carry-propagate add with the last pass's low bits, and sign of quotient and remainder
+  logic [66:0] negate_q_bits;
+  logic [66:0] negate_r_bits;
+  logic [66:0] done_divide_bits;
+
+  assign negate_q_bits = spread(negate_q_group);
+  assign negate_r_bits = spread(negate_r_group);
+  assign done_divide_bits = spread(done_divide_group);
   logic [63:0]           high_sum;
   logic [PASS_WIDTH-1:0] low_top;
   logic [63:0]           low_product;
@@ -449,7 +538,7 @@ module exu_mdu (
   logic [3:0]  factor;
 
   exu_adder #(.WIDTH(64 + PASS_WIDTH)) u_final (
-    .a         ({accumulator_sum[63:0] ^ {64{done_negate_r}}, pending_sum}),
+    .a         ({accumulator_sum[63:0] ^ negate_r_bits[63:0], pending_sum}),
     .b         ({accumulator_carry[63:0], pending_carry}),
     .carry_in  (chain),
     .sum       ({high_sum, low_top}),
@@ -457,9 +546,9 @@ module exu_mdu (
   );
   assign low_product = {low_top, low[63:PASS_WIDTH]};
   exu_adder #(.WIDTH(64)) u_quotient_sign (
-    .a         (low ^ {64{done_negate_q}}),
+    .a         (low ^ negate_q_bits[63:0]),
     .b         (64'd0),
-    .carry_in  (done_negate_q),
+    .carry_in  (negate_q_group[0]),
     .sum       (low_result),
     .carry_out ()
   );
@@ -522,7 +611,7 @@ module exu_mdu (
 
   always_ff @(posedge clk) begin
     if (done_move) begin
-      product <= {high_sum, done_divide ? low_result : low_product};
+      product <= {high_sum, (low_result & done_divide_bits[63:0]) | (low_product & ~done_divide_bits[63:0])};
       slot_func <= done_func;
       slot_word <= done_word;
       slot_rd <= done_rd;
@@ -634,14 +723,17 @@ module exu_mdu (
   end
 
   // result selection
-  logic        select_high;
   logic [63:0] chosen;
   logic [63:0] slot_result;
   logic        slot_error;
 
-  assign select_high = (slot_func != exu_pkg::MDU_MUL) && (slot_func != exu_pkg::MDU_DIV) && (slot_func != exu_pkg::MDU_DIVU);
-  assign chosen = select_high ? product[127:64] : product[63:0];
-  assign slot_result = slot_word ? {{32{chosen[31]}}, chosen[31:0]} : chosen;
+  logic [66:0] high_bits;
+  logic [66:0] word_bits;
+
+  assign high_bits = spread(high_group);
+  assign word_bits = spread(word_group);
+  assign chosen = (product[127:64] & high_bits[63:0]) | (product[63:0] & ~high_bits[63:0]);
+  assign slot_result = {({32{chosen[31]}} & word_bits[63:32]) | (chosen[63:32] & ~word_bits[63:32]), chosen[31:0]};
 
   // an injected flip is applied to the check residue before its zero test, so that every
   // nonzero mask is reported whatever the operands; a result lost to a core reset fires nothing
@@ -687,14 +779,7 @@ module exu_mdu (
   assign count_two_before = (op_count + 7'd2 == last_count);
   assign ready = !op_busy || op_last || (count_next_last && (!op_first || accumulator_free_sure));
 
-  // ready_next also covers an operation in its start cycle. A two-pass multiply is ready for
-  // the next start after its first pass, which advances when the slot is empty then or at
-  // its last phase with the result register free.
-  logic slot_next_last;
-  logic start_ready_next;
-
-  assign slot_next_last = slot_valid && !slot_last && (slot_phase == (slot_divide ? 2'd2 : 2'd1));
-  assign start_ready_next = (PASSES == 2) && !start_func[2] && ((!done_valid && !slot_valid) || (slot_next_last && result_free));
-  assign ready_next = start_valid ? start_ready_next : (!op_busy || op_last || ((count_next_last || count_two_before) && (!op_first || accumulator_free_sure)));
+  // an operation in its start cycle is not ready in the next one
+  assign ready_next = !start_valid && (!op_busy || op_last || ((count_next_last || count_two_before) && (!op_first || accumulator_free_sure)));
 
 endmodule

@@ -1,12 +1,13 @@
 module exu_mdu_mul #(
   parameter int WIDTH = 16,
-  parameter int ACC = 67
+  parameter int ACC = 67,
+  parameter int GROUPS = 4
 ) (
-  input  logic [63:0]          multiplicand,
-  input  logic                 multiplicand_top,
-  input  logic [WIDTH/2-1:0]   select_one,
-  input  logic [WIDTH/2-1:0]   select_two,
-  input  logic [WIDTH/2-1:0]   select_negative,
+  input  logic [63:0]                     multiplicand,
+  input  logic                            multiplicand_top,
+  input  logic [GROUPS-1:0][WIDTH/2-1:0]  select_one,
+  input  logic [GROUPS-1:0][WIDTH/2-1:0]  select_two,
+  input  logic [GROUPS-1:0][WIDTH/2-1:0]  select_negative,
   input  logic [ACC-1:0]       sum_in,
   input  logic [ACC-1:0]       carry_in,
   output logic [ACC+WIDTH-1:0] sum_out,
@@ -60,28 +61,38 @@ module exu_mdu_mul #(
   assign double = {multiplicand_top, multiplicand, 1'b0};
 
   // one radix-4 row per digit at bit 2*digit+1. The row's sign bit is inverted and a one is set
-  // above it, so every row is nonnegative and the added constants cancel over the 32 rows of a
-  // product. The +1 of a negative row goes into the free bits below the next row.
+  // above it, so every row is nonnegative and the added constants cancel over the rows of a
+  // product. The +1 of a negative row goes into the free bits below the next row. Each
+  // multiplicand bit takes the selects of its own 16-bit group.
   for (genvar digit = 0; digit < DIGITS; digit++) begin : g_row
-    logic [65:0]     chosen;
+    logic [65:0]     one;
+    logic [65:0]     two;
+    logic [65:0]     negative;
     logic [65:0]     signed_row;
     logic [ACC-1:0]  pattern;
     logic [SPAN-1:0] round;
 
-    assign chosen = (single & {66{select_one[digit]}}) | (double & {66{select_two[digit]}});
-    assign signed_row = chosen ^ {66{select_negative[digit]}};
+    for (genvar bit_index = 0; bit_index < 66; bit_index++) begin : g_bit
+      localparam int OWN = bit_index < 64 ? bit_index * GROUPS / 64 : GROUPS - 1;
+
+      assign one[bit_index] = select_one[OWN][digit];
+      assign two[bit_index] = select_two[OWN][digit];
+      assign negative[bit_index] = select_negative[OWN][digit];
+    end
+
+    assign signed_row = ((single & one) | (double & two)) ^ negative;
     assign pattern = ACC'({1'b1, ~signed_row[65], signed_row[64:0]});
 
     if (digit == 0) begin : g_first
       assign round = '0;
     end else begin : g_next
-      assign round = SPAN'(select_negative[digit-1]) << (2 * digit - 1);
+      assign round = SPAN'(select_negative[0][digit-1]) << (2 * digit - 1);
     end
 
     assign node[2+digit] = (SPAN'(pattern) << (2 * digit + 1)) | round;
   end
 
-  assign node[2+DIGITS] = SPAN'(select_negative[DIGITS-1]) << (WIDTH - 1);
+  assign node[2+DIGITS] = SPAN'(select_negative[0][DIGITS-1]) << (WIDTH - 1);
 
   // carry-save reduction
   for (genvar level = 0; level < LEVELS; level++) begin : g_level

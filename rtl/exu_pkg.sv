@@ -1,7 +1,7 @@
 package exu_pkg;
 
   // multiplier pass width: 64 / MUL_PASS_WIDTH passes per product
-  localparam int MUL_PASS_WIDTH = 32;
+  localparam int MUL_PASS_WIDTH = 16;
 
   localparam int XLEN = 64;
   localparam int RES_W = 4;

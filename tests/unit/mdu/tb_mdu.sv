@@ -463,9 +463,9 @@ module tb_mdu;
         while (!dut.slot_leave) begin
           @(negedge clk);
         end
-        force dut.select_high = !dut.select_high;
+        force dut.high_bits = ~dut.high_bits;
         @(negedge clk);
-        release dut.select_high;
+        release dut.high_bits;
       end
       // sign extension of a W result, after the check
       default: begin
