@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power
 plans, and the design's own hazards. A second reading of the plan added R14 to R19, R20 and R21 record
-later changes with the cases that called for them, and R22 a fault found in the frozen RTL. Each row gives
+later changes with the cases that called for them, and R22 a fault found in the frozen RTL. R23 to R28
+come from a reading of the multiplier change that followed release 1.1. Each row gives
 the failing case, its severity, the fix taken into the specification, and the test or run that covers it.
 Bench runs are named as the signoff bench names them (``test=corners`` and so on).
 
@@ -171,9 +172,60 @@ Bench runs are named as the signoff bench names them (``test=corners`` and so on
        leaves for the return, so the return waits until the stream ends: 74 edges behind 40 multiplies.
        An operation that reads the load's destination cannot be issued meanwhile.
      - serious
-     - None in the frozen RTL. The specification states the wait, and the issue block bounds it by ending a
-       multiply stream. A fix for the next RTL change lets a return that has lost a bubble go before the
-       multiply/divide result at the next one.
-     - bench ``test=sustained`` case ``load_return_under_multiplies`` (the pass at the edge the model gives
-       after the stream, wait printed); every run compares ``iss_ready`` and the passes with the model in
-       every cycle
+     - Release 1.1 states the wait, and the issue block bounds it by ending a multiply stream. Since the
+       multiplier change a return that has lost a bubble to a multiply/divide result is owed the next one,
+       and no multiply/divide pass goes before it, so it waits for at most one such pass.
+     - bench ``test=sustained`` case ``load_return_under_multiplies`` (the return's pass at the edge that the
+       rule gives, at most one multiply/divide pass before it); every run compares ``iss_ready`` and the
+       passes with the model in every cycle
+   * - R23
+     - Folding a negation into the final add of a carry-save pair is off by one: for MULH of -1 by 0 the
+       sum and carry are 0, and ``~S + ~C + 1`` gives all ones, so -1 is written for 0. MULH of -2^32 by
+       2^32 gives -2 for -1, and with the low half also in carry-save form MUL of -1 by 1 gives -2.
+     - serious
+     - A multiply's sign stays in its Booth rows, so the accumulator holds the signed product and the
+       final adder only adds. Inverted input with carry-in is used only for one binary operand: the
+       dividend at the preparation, the remainder in the final add (no carry-save partner) and the
+       quotient in its own prefix adder, never an increment after an add.
+     - bench ``test=corners`` cases for MULH -1 x 0, MULH -2^32 x 2^32, MUL -1 x 1, MULHSU with a zero
+       magnitude, and DIV and REM with a negative result whose low bits are zero (-2^32 / 1, -2^32 / -1,
+       2^63 patterns), against the model
+   * - R24
+     - Pass widths that differ by level are not one RTL: two independent MULs back to back complete 2
+       cycles apart on one macro and 4 on the other, with different accumulator widths and digit counts,
+       while both kits are signed off from the same RTL.
+     - serious
+     - ``MUL_PASS_WIDTH`` is 16 on both levels, one constant in ``exu_pkg``.
+     - bench figures ``mul_pass_width`` 16 and ``mul_interval_cycles`` 4 on both levels, held by the
+       sign-off goals of both
+   * - R25
+     - A per-level define with a default would check one level at the wrong width: the bench, mutants and
+       equivalence of that level would elaborate at the default, and equivalence against its netlist
+       would fail at sign-off.
+     - serious
+     - No define. The width is one constant (R24).
+     - equivalence and the gate-level bench in the sign-off of both levels
+   * - R26
+     - A pass register between the whole reduction and the accumulator halves throughput, because the
+       11 terms include the accumulator's sum and carry: each pass would take two cycles, and 8 x 16 =
+       128 cycles exceed 64.
+     - serious
+     - A pass register, if placement needs one, follows the reduction of the digit rows alone (9 terms to
+       2), and the accumulator's pair is added after it (4 terms to 2). Placement did not need one.
+     - bench ``mul_interval_cycles`` 4 and the throughput goal on both levels
+   * - R27
+     - The row skew figures were those of a radix-2 array. Radix-4 rows are offset by 2 bits, so the 8 rows
+       of a 16-bit pass span 14 bits (16 with the extra digit), and 30 at width 32.
+     - minor
+     - Figures corrected, and the map from accumulator bit to slice derived from them (specification,
+       Floorplan).
+     - the floorplan check of the MDU registers after routing
+   * - R28
+     - The outline was fixed before the RTL steps that change the cell area were decided. A pass register
+       adds about 164 flip-flops on IHP, 1.7% of the cell area, so a fixed outline would end near 61%, and
+       a larger ASAP7 netlist would outgrow its locked outline.
+     - minor
+     - The RTL steps are judged on provisional outlines at 58% and 60% of each step's netlist. At the new
+       freeze both outlines are derived at 58% and 60% of the netlist's cell area at the floorplan and
+       fixed as dimensions. An outline may shrink, never grow past its goal.
+     - the floorplan check (utilization within one point) and the die goals

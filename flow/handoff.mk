@@ -40,8 +40,9 @@ handoff: handoff-$(1)
 
 # read-back in fresh sessions: the abstract placed in a top of its own, the timing views under
 # the specification's budgets; HANDOFF_CHECKED may name another folder of the same files
+# an existing hand-off is read back as it stands, so the check needs no run name
 HANDOFF_CHECKED_$(1) = $$(or $$(HANDOFF_CHECKED),$(HANDOFF_OUT)/$(1))
-handoff-check-$(1): $$(if $$(HANDOFF_CHECKED),,$(HANDOFF_OUT)/$(1)/manifest.txt)
+handoff-check-$(1): $$(if $$(HANDOFF_CHECKED),,$$(filter-out $$(wildcard $(HANDOFF_OUT)/$(1)/manifest.txt),$(HANDOFF_OUT)/$(1)/manifest.txt))
 	@mkdir -p $(HANDOFF_OUT)/check
 	bash tests/handoff/run.sh $(1) $$(HANDOFF_CHECKED_$(1)) $(FLOW_BUILD)/$(1) $(HANDOFF_OUT)/check/$(1).txt
 handoff-check: handoff-check-$(1)

@@ -1,13 +1,14 @@
 #!/bin/sh
 # cell counts at first synthesis for each multiplier pass width, both kits,
-# from the RTL of one commit (default HEAD)
+# from the RTL of one commit (default HEAD); usage: sizing.sh [commit [widths]]
 root=$(cd "$(dirname "$0")/.." && pwd)
 commit=${1:-HEAD}
+widths=${2:-16 32}
 out=$root/build/sizing
 mkdir -p "$out"
 cd "$root" || exit 1
 
-for width in 8 16 32; do
+for width in $widths; do
   rtl=$out/w$width/rtl
   rm -rf "$out/w$width"
   mkdir -p "$out/w$width"
@@ -24,7 +25,7 @@ echo "rtl of commit $(git rev-parse --short "$commit")"
 
 # logic cells: buffers and ties aside, as the sign-off size figure counts them
 printf '%-6s %-6s %8s %8s %8s %8s %9s\n' width kit total buffers logic planned error
-for width in 8 16 32; do
+for width in $widths; do
   for kit in asap7 ihp; do
     stat=$out/w$width/flow/$kit/reports/synth_stat.txt
     [ -f "$stat" ] || { echo "no synthesis report for width $width on $kit"; exit 1; }
