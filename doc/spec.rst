@@ -411,20 +411,44 @@ checker.
 band (south    share of   contents
 to north)      height
 ============== ========== =================================================================================
-MDU            about 45%  immediate flip-flops along the south edge, multiplier array columns aligned with
-                          operand bits, accumulator, divider
+MDU            about 1/3  immediate flip-flops along the south edge, the unit's datapath registers in their
+                          slices, multiplier array and divider between them
 execute        about 20%  operand, store-data and result flip-flops, ALU, group residue trees
-register file  about 30%  31 data flip-flops per slice, read multiplexers
+register file  about 40%  31 data flip-flops per slice, read multiplexers
 LSU            about 5%   request and return flip-flops at the north edge
 ============== ========== =================================================================================
 
-Every datapath register (register file, operand, result, store data and LSU data) is placed by the flow in
-its slice's band and in bit order, and fixed before global placement. The bypass and store selects, and the
-ALU's result controls (adder inversion, sum, logic, pass and rotate selects), have one copy for each 16-bit
-group, fixed in the execute band at the group's middle slice, so that no control of the E1 loop is broadcast
-over the whole length. Issue ports enter on the south edge
-and LSU ports on the north edge, each data bit over its slice, with control fields at the east end beside
-the control column; commit, error and ring ports are on the east edge, scan ports on the west.
+The shares follow the cell area of each band's units at the first synthesis of the width-16 RTL with
+every unit kept whole (ASAP7 36%, 22%, 37% and 5%, IHP 31%, 20%, 43% and 6%, south to north).
+
+Every datapath register (register file, operand, result, store data, LSU data and the MDU's) is placed by
+the flow in its slice's band and in bit order, and fixed before global placement. The bypass and store
+selects, and the ALU's result controls (adder inversion, sum, logic, pass and rotate selects), have one
+copy for each 16-bit group, fixed in the execute band at the group's middle slice, so that no control of
+the E1 loop is broadcast over the whole length. The MDU's group copies are fixed in its band at the same
+slices. Issue ports enter on the south edge and LSU ports on the north edge, each data bit over its slice,
+with control fields at the east end beside the control column; commit, error and ring ports are on the
+east edge, scan ports on the west.
+
+========================================== ==========================================================
+MDU register                               slice
+========================================== ==========================================================
+multiplicand and dividend (``operand_a``)  bit k in slice k
+multiplier and divisor (``operand_b``)     bit k in slice k
+accumulator sum and carry                  bit k in slice k, bits 64 to 66 in the first columns of
+                                           the control column
+low bits of a pass (``pending_*``)         bit k in slice k
+product low half and quotient (``low``)    bit k in slice k
+product                                    bits k and k + 64 in slice k
+result                                     bit k in slice k
+========================================== ==========================================================
+
+The accumulator's map follows from the rows' skew. The radix-4 rows of a pass are offset by 2 bits, so
+the eight digit rows of a 16-bit pass span 14 bits, and 16 with the doubled multiplicand and the extra
+digit. The reduction column of weight i therefore reads multiplicand bits i-16 to i-1, centred on slice
+i-8, and accumulator bit i, and it writes accumulator bit i-16, since the low 16 bits of each pass leave
+to ``pending_*``. With accumulator bit k in slice k, the wire from column k+16 and the wire to column k
+each run 8 slices.
 
 The outline was fixed at RTL freeze from the cell area at the floorplan, which is the frozen netlist after
 the scan swap and the tie cells. The core is that area over the utilization target, and the die adds the

@@ -225,6 +225,7 @@ module exu_mdu (
   logic [GROUPS-1:0]             done_divide_group;
   logic [GROUPS-1:0]             high_group;
   logic [GROUPS-1:0]             word_group;
+  logic [GROUPS-1:0]             subtract_group;
 
   // a control of each bit's own group, bits from 64 up in the last
   function automatic logic [66:0] spread(input logic [GROUPS-1:0] control);
@@ -302,10 +303,12 @@ module exu_mdu (
   logic        prep_zero;
   logic        prep_overflow;
   logic [63:0] div_dividend;
+  logic [66:0] subtract_bits;
+  logic [63:0] div_held;
+  logic        dividend_next;
   logic [64:0] div_partial;
   logic [65:0] div_trial;
   logic        div_bit;
-  logic [63:0] div_remainder;
 
   assign negate_n_bits = spread(negate_n_group);
   assign negate_d_bits = spread(negate_d_group);
@@ -321,8 +324,23 @@ module exu_mdu (
     .carry_out ()
   );
 
+  // a step keeps the shifted remainder in the accumulator's sum and the difference in its carry,
+  // and the next step selects between them by its group copy of the quotient bit, so that no
+  // step's carry out selects 64 bits in its own cycle
+  assign subtract_bits = spread(subtract_group);
+  assign div_held = (accumulator_carry[63:0] & subtract_bits[63:0]) | (accumulator_sum[63:0] & ~subtract_bits[63:0]);
+
+  // the dividend's next bit, held at the remainder's low end
+  always_ff @(posedge clk) begin
+    if (div_prep) begin
+      dividend_next <= div_dividend[63];
+    end else if (div_step) begin
+      dividend_next <= operand_a[62];
+    end
+  end
+
   // remainder minus the divisor magnitude, with a carry out when the difference is not negative
-  assign div_partial = {accumulator_sum[63:0], operand_a[63]};
+  assign div_partial = {div_held, dividend_next};
   exu_adder #(.WIDTH(65)) u_trial (
     .a         (div_partial),
     .b         ({1'b1, operand_b}),
@@ -331,7 +349,6 @@ module exu_mdu (
     .carry_out (div_trial[65])
   );
   assign div_bit = div_trial[65];
-  assign div_remainder = div_bit ? div_trial[63:0] : div_partial[63:0];
 
   always_ff @(posedge clk) begin
     if (div_prep) begin
@@ -348,7 +365,7 @@ module exu_mdu (
   logic        range_error;
 
   exu_adder #(.WIDTH(64)) u_range (
-    .a         (accumulator_sum[63:0]),
+    .a         (div_held),
     .b         (operand_b),
     .carry_in  (div_add_one),
     .sum       (range_difference[63:0]),
@@ -383,13 +400,8 @@ module exu_mdu (
   // accumulator, quotient and remainder
   always_ff @(posedge clk) begin
     if (mul_pass || div_prep || div_step) begin
-      accumulator_sum <= ({3'b000, div_remainder} & divide_bits & ~first_bits) | (mul_sum[SPAN-1:PASS_WIDTH] & ~divide_bits);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (mul_pass || div_prep) begin
-      accumulator_carry <= mul_carry[SPAN-1:PASS_WIDTH] & ~divide_bits;
+      accumulator_sum <= ({3'b000, div_partial[63:0]} & divide_bits & ~first_bits) | (mul_sum[SPAN-1:PASS_WIDTH] & ~divide_bits);
+      accumulator_carry <= ({3'b000, div_trial[63:0]} & divide_bits & ~first_bits) | (mul_carry[SPAN-1:PASS_WIDTH] & ~divide_bits);
     end
   end
 
@@ -469,6 +481,7 @@ module exu_mdu (
     (* keep *) logic              done_divide_copy_q;
     (* keep *) logic              high_copy_q;
     (* keep *) logic              word_copy_q;
+    (* keep *) logic              subtract_copy_q;
 
     always_ff @(posedge clk) begin
       if (start_valid || mul_pass) begin
@@ -488,6 +501,13 @@ module exu_mdu (
         negate_d_copy_q <= start_b_signed && load_b[63];
       end else if (op_advance && !op_last) begin
         first_copy_q <= 1'b0;
+      end
+    end
+
+    // the quotient bit of the last step selects the remainder until the accumulator is rewritten
+    always_ff @(posedge clk) begin
+      if (op_advance && !(op_divide && op_last)) begin
+        subtract_copy_q <= divide_copy_q && !first_copy_q && div_bit;
       end
     end
 
@@ -519,6 +539,7 @@ module exu_mdu (
     assign done_divide_group[group] = done_divide_copy_q;
     assign high_group[group] = high_copy_q;
     assign word_group[group] = word_copy_q;
+    assign subtract_group[group] = subtract_copy_q;
   end
 
   // final carry-propagate add with the last pass's low bits, and sign of quotient and remainder
@@ -538,8 +559,8 @@ module exu_mdu (
   logic [3:0]  factor;
 
   exu_adder #(.WIDTH(64 + PASS_WIDTH)) u_final (
-    .a         ({accumulator_sum[63:0] ^ negate_r_bits[63:0], pending_sum}),
-    .b         ({accumulator_carry[63:0], pending_carry}),
+    .a         ({div_held ^ negate_r_bits[63:0], pending_sum}),
+    .b         ({accumulator_carry[63:0] & ~done_divide_bits[63:0], pending_carry}),
     .carry_in  (chain),
     .sum       ({high_sum, low_top}),
     .carry_out ()

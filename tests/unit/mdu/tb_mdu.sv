@@ -436,10 +436,10 @@ module tb_mdu;
       // remainder late in the division
       3: begin
         repeat (61) @(negedge clk);
-        forced_remainder = dut.div_remainder ^ 64'd2;
-        force dut.div_remainder = forced_remainder;
+        forced_remainder = dut.div_held ^ 64'd2;
+        force dut.div_held = forced_remainder;
         @(negedge clk);
-        release dut.div_remainder;
+        release dut.div_held;
       end
       // quotient after its sign correction
       4: begin
