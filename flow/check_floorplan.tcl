@@ -165,22 +165,19 @@ foreach bterm [$block getBTerms] {
 # every datapath register inside its band and slice
 set checked 0
 foreach entry $flow_registers {
-  lassign $entry patterns band anchor group_width
+  lassign $entry patterns band
   lassign [dict get $geometry bands $band] first last band_y0 band_y1
   set found 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential]} {
       continue
     }
-    set indices [register_matches $patterns [$inst getName]]
-    if {![llength $indices]} {
+    set slice [register_slice $entry [$inst getName]]
+    if {![llength $slice]} {
       continue
     }
     incr found
-    set bit [lindex $indices end]
-    if {$group_width ne ""} {
-      set bit [expr {$bit * $group_width + $group_width / 2}]
-    }
+    set bit [lindex $slice 0]
     lassign [slice_range $geometry $bit] x0 x1
     set box [$inst getBBox]
     if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $band_y0 || [$box yMax] > $band_y1} {

@@ -44,25 +44,21 @@ set groups {}
 set owner {}
 set order 0
 foreach entry $flow_registers {
-  lassign $entry pattern band anchor group_width
+  lassign $entry pattern band anchor
   set found 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential]} {
       continue
     }
-    set indices [register_matches $pattern [$inst getName]]
-    if {![llength $indices]} {
+    set slice [register_slice $entry [$inst getName]]
+    if {![llength $slice]} {
       continue
     }
     if {[dict exists $owner [$inst getName]]} {
       error "[$inst getName] matches both [dict get $owner [$inst getName]] and $pattern"
     }
     dict set owner [$inst getName] $pattern
-    set bit [lindex $indices end]
-    if {$group_width ne ""} {
-      set bit [expr {$bit * $group_width + $group_width / 2}]
-    }
-    set entry_index [expr {[llength $indices] > 1 ? [lindex $indices 0] : 0}]
+    lassign $slice bit entry_index
     dict lappend groups [list $band $bit] [list $order $entry_index $anchor $inst]
     incr found
   }
@@ -73,8 +69,8 @@ foreach entry $flow_registers {
   incr order
 }
 
-# place each group in its slice and band, in rows spread over the band or
-# packed against the band edge that the table names
+# place each group in its slice and band: registers packed against the band edge that
+# their entry names, the others in rows spread over the rest of the band
 set placed 0
 dict for {key members} $groups {
   lassign $key band bit
@@ -84,31 +80,39 @@ dict for {key members} $groups {
     error "bit $bit of band $band lies beyond the core"
   }
   set members [lsort -integer -index 1 [lsort -integer -index 0 $members]]
-  set anchor [lindex $members 0 2]
 
   set width 0
   foreach member $members {
     set width [expr {max($width, [[[lindex $member 3] getMaster] getWidth])}]
   }
   set columns [expr {max(1, ($slice_x1 - $slice_x0) / $width)}]
-  set count [llength $members]
-  set needed [expr {($count + $columns - 1) / $columns}]
+  set span [expr {$columns * $width}]
+  set start [expr {$slice_x0 + (($slice_x1 - $slice_x0 - $span) / 2 / $site_width) * $site_width}]
+
+  set lines {}
+  foreach anchor {south north spread} {
+    set count [llength [lsearch -all -index 2 $members $anchor]]
+    dict set lines $anchor [expr {($count + $columns - 1) / $columns}]
+  }
+  set needed [expr {[dict get $lines south] + [dict get $lines north] + [dict get $lines spread]}]
   set available [expr {$last - $first}]
   if {$needed > $available} {
     error "band $band holds $available rows, bit $bit needs $needed"
   }
-  set span [expr {$columns * $width}]
-  set start [expr {$slice_x0 + (($slice_x1 - $slice_x0 - $span) / 2 / $site_width) * $site_width}]
+  set spread_first [expr {$first + [dict get $lines south]}]
+  set spread_rows [expr {$available - [dict get $lines south] - [dict get $lines north]}]
 
-  set index 0
+  set counts {south 0 north 0 spread 0}
   foreach member $members {
-    set inst [lindex $member 3]
+    lassign $member order entry_index anchor inst
+    set index [dict get $counts $anchor]
+    dict incr counts $anchor
     set line [expr {$index / $columns}]
     set column [expr {$index % $columns}]
     switch $anchor {
       south {set row_index [expr {$first + $line}]}
       north {set row_index [expr {$last - 1 - $line}]}
-      default {set row_index [expr {$first + int(($line + 0.5) * $available / $needed)}]}
+      default {set row_index [expr {$spread_first + int(($line + 0.5) * $spread_rows / [dict get $lines spread])}]}
     }
     set inst_width [[$inst getMaster] getWidth]
     set x [expr {$start + $column * $width}]
@@ -148,7 +152,6 @@ dict for {key members} $groups {
     if {!$done} {
       error "no room for [$inst getName] in slice $bit, row $row_index"
     }
-    incr index
     incr placed
   }
 }

@@ -11,13 +11,23 @@ set flow_bands {
 set flow_slices 64
 set flow_control_share 0.17
 
-# datapath registers: instance patterns, band, place in the band, and a group width
-# the last [*] is the bit; bits from 64 up go to the control column; a register
-# that drives a port directly takes the port's name in synthesis. With a group width,
-# the last [*] numbers a group of that many bits, and the register sits in the group's
-# middle slice
+# datapath registers: instance patterns, band, place in the band, then options.
+# The last [*] is the bit, and bits from 64 up go to the control column. A register
+# that drives a port directly takes the port's name in synthesis.
+# With group W, that [*] numbers a group of W bits, placed in the group's middle slice.
+# With index I, the [*] at position I (from 0) gives the bit or group instead of the last.
+# With fold N, bit N + k sits in slice k beside bit k.
 set flow_registers {
   {u_dispatch.op_imm_q[*]           mdu      south}
+  {u_mdu.accumulator_sum[*]         mdu      spread}
+  {u_mdu.accumulator_carry[*]       mdu      spread}
+  {u_mdu.pending_sum[*]             mdu      spread}
+  {u_mdu.pending_carry[*]           mdu      spread}
+  {u_mdu.low[*]                     mdu      spread}
+  {u_mdu.product[*]                 mdu      spread  fold 64}
+  {u_mdu.operand_a[*]               mdu      spread}
+  {u_mdu.operand_b[*]               mdu      spread}
+  {u_mdu.result_data[*]             mdu      spread}
   {u_operand.opa_q[*]               execute  spread}
   {u_operand.opb_q[*]               execute  spread}
   {u_alu.e1_result_q[*]             execute  spread}
@@ -30,11 +40,11 @@ set flow_registers {
   {{u_operand.g_select[*].a_own_copy_q u_operand.g_select[*].a_e1_copy_q u_operand.g_select[*].a_e2_copy_q
     u_operand.g_select[*].b_own_copy_q u_operand.g_select[*].b_e1_copy_q u_operand.g_select[*].b_e2_copy_q
     u_operand.g_select[*].s_own_copy_q u_operand.g_select[*].s_e1_copy_q u_operand.g_select[*].s_e2_copy_q
-    u_operand.g_select[*].store_copy_q}  execute  spread  16}
+    u_operand.g_select[*].store_copy_q}  execute  spread  group 16}
   {{u_alu.g_control[*].invert_copy_q u_alu.g_control[*].sum_copy_q u_alu.g_control[*].xor_copy_q
     u_alu.g_control[*].or_copy_q u_alu.g_control[*].and_copy_q u_alu.g_control[*].pass_copy_q
     u_alu.g_control[*].rotate_copy_q u_alu.g_word_control[*].word_sum_copy_q
-    u_alu.g_word_control[*].word_copy_q}  execute  spread  16}
+    u_alu.g_word_control[*].word_copy_q}  execute  spread  group 16}
 }
 
 # pin edges; buses listed under slices put bit N over slice N, and control
@@ -73,6 +83,32 @@ proc register_matches {patterns name} {
     }
   }
   return $indices
+}
+
+# register name to {slice order} under one entry of flow_registers, or {} when it does not
+# match; order sorts the registers of one entry that share a slice
+proc register_slice {entry name} {
+  set options [lrange $entry 3 end]
+  set indices [register_matches [lindex $entry 0] $name]
+  if {![llength $indices]} {
+    return {}
+  }
+  set position end
+  if {[dict exists $options index]} {
+    set position [dict get $options index]
+  }
+  set bit [lindex $indices $position]
+  set others [lreplace $indices $position $position]
+  set order [expr {[llength $others] ? [lindex $others 0] : 0}]
+  if {[dict exists $options fold]} {
+    set order [expr {$bit / [dict get $options fold]}]
+    set bit [expr {$bit % [dict get $options fold]}]
+  }
+  if {[dict exists $options group]} {
+    set width [dict get $options group]
+    set bit [expr {$bit * $width + $width / 2}]
+  }
+  return [list $bit $order]
 }
 
 proc pin_edge {name} {
