@@ -18,8 +18,44 @@ set row_height [expr {double([$site getHeight]) / $units}]
 set margin_x [expr {ceil($flow_margin / $site_width - 1e-6) * $site_width}]
 set margin_y [expr {ceil($flow_margin / $row_height - 1e-6) * $row_height}]
 
-# outline fixed in the settings; rows and sites fill the core inside the margins
-lassign $flow_die die_width die_height
+# outline fixed in the settings, or else derived from the cell area that the ties below
+# will give, one tie for each load: the core height h solves
+# (4 (h + 2 margin_y) - 2 margin_x) h = area / utilization, and of the row counts either
+# side the one nearer the target is taken
+if {[llength $flow_die]} {
+  set outline "fixed in the settings"
+  lassign $flow_die die_width die_height
+} else {
+  set outline [format "derived from the cell area at %.0f%%" [expr {100 * $flow_utilization}]]
+  set cell_area [flow_cell_area $block]
+  foreach tie [list $flow_tie_low $flow_tie_high] {
+    set master [[ord::get_db] findMaster [lindex $tie 0]]
+    set tie_area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    foreach inst [$block getInsts] {
+      if {[$inst getMaster] eq $master} {
+        set net [[$inst findITerm [lindex $tie 1]] getNet]
+        set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        set cell_area [expr {$cell_area + ($loads - 1) * $tie_area}]
+      }
+    }
+  }
+  set linear [expr {8.0 * $margin_y - 2.0 * $margin_x}]
+  set core_height [expr {(sqrt($linear * $linear + 16.0 * $cell_area / $flow_utilization) - $linear) / 8.0}]
+  set nearest ""
+  foreach count [list [expr {int(floor($core_height / $row_height))}] [expr {int(ceil($core_height / $row_height))}]] {
+    set height [expr {$count * $row_height + 2.0 * $margin_y}]
+    set width [expr {floor((4.0 * $height - 2.0 * $margin_x) / $site_width + 1e-6) * $site_width}]
+    set error [expr {abs($cell_area / ($width * $count * $row_height) - $flow_utilization)}]
+    if {$nearest eq "" || $error < $nearest} {
+      set nearest $error
+      set die_height $height
+    }
+  }
+  set die_height [expr {round($die_height * $units) / double($units)}]
+  set die_width [expr {round(4.0 * $die_height * $units) / double($units)}]
+}
+
+# rows and sites fill the core inside the margins
 set rows [expr {int(round(($die_height - 2.0 * $margin_y) / $row_height))}]
 set sites [expr {int(floor(($die_width - 2.0 * $margin_x) / $site_width + 1e-6))}]
 initialize_floorplan \
@@ -41,7 +77,7 @@ set geometry [flow_geometry $block]
 set report [open $::env(FLOW_OUT)/reports/floorplan.txt w]
 puts $report [format "cell area %.1f um2 after scan swap and ties" $cell_area]
 puts $report [format "core area %.1f um2, utilization %.2f%% at the floorplan, target %.0f%%" $core_area [expr {100.0 * $cell_area / $core_area}] [expr {100 * $flow_utilization}]]
-puts $report [format "die %.3f x %.3f um" $die_width $die_height]
+puts $report [format "die %.3f x %.3f um, %s" $die_width $die_height $outline]
 puts $report [format "core %.3f x %.3f um, margins %.3f and %.3f um" [expr {$sites * $site_width}] [expr {$rows * $row_height}] $margin_x $margin_y]
 puts $report [format "rows %d of %.3f um, %d sites of %.3f um" $rows $row_height $sites $site_width]
 set pitch [expr {double([dict get $geometry pitch]) / $units}]
