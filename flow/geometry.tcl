@@ -1,10 +1,11 @@
-# bands, south to north, with their share of the core height on each kit, from
-# the cell area of the units at the first synthesis with scan flip-flops
+# bands, south to north, with their share of the core height on each kit, in proportion
+# to the floorplan area of their units in reports/units.txt at pass width 16 (execute holds
+# u_operand and u_alu, the control column the other units)
 set flow_bands {
-  mdu      {asap7 0.37  ihp 0.33}
-  execute  {asap7 0.22  ihp 0.21}
-  regfile  {asap7 0.36  ihp 0.41}
-  lsu      {asap7 0.05  ihp 0.05}
+  mdu      {asap7 0.36  ihp 0.31}
+  execute  {asap7 0.22  ihp 0.20}
+  regfile  {asap7 0.37  ihp 0.43}
+  lsu      {asap7 0.05  ihp 0.06}
 }
 
 # bit slices from west, then the control column at the east end
