@@ -1,10 +1,12 @@
 # bands, south to north, with their share of the core height on each kit, in proportion
 # to the floorplan area of their units in reports/units.txt at pass width 16 (execute holds
-# u_operand and u_alu, the control column the other units)
+# u_operand and u_alu, the control column the other units). On IHP the MDU band takes 0.34
+# against an area share of 0.31, because a group's middle slice stacks 44 flip-flops there,
+# one to a row
 set flow_bands {
-  mdu      {asap7 0.36  ihp 0.31}
+  mdu      {asap7 0.36  ihp 0.34}
   execute  {asap7 0.22  ihp 0.20}
-  regfile  {asap7 0.37  ihp 0.43}
+  regfile  {asap7 0.37  ihp 0.40}
   lsu      {asap7 0.05  ihp 0.06}
 }
 
@@ -46,6 +48,11 @@ set flow_registers {
     u_alu.g_control[*].or_copy_q u_alu.g_control[*].and_copy_q u_alu.g_control[*].pass_copy_q
     u_alu.g_control[*].rotate_copy_q u_alu.g_word_control[*].word_sum_copy_q
     u_alu.g_word_control[*].word_copy_q}  execute  spread  group 16}
+  {{u_mdu.g_control[*].select_one_q[*] u_mdu.g_control[*].select_two_q[*] u_mdu.g_control[*].select_negative_q[*]
+    u_mdu.g_control[*].first_copy_q u_mdu.g_control[*].multiplier_low_copy_q u_mdu.g_control[*].negate_q_copy_q
+    u_mdu.g_control[*].negate_r_copy_q u_mdu.g_control[*].divide_copy_q u_mdu.g_control[*].negate_n_copy_q
+    u_mdu.g_control[*].negate_d_copy_q u_mdu.g_control[*].high_copy_q
+    u_mdu.g_control[*].word_copy_q}  mdu  spread  group 16  index 0}
 }
 
 # pin edges; buses listed under slices put bit N over slice N, and control
