@@ -1,12 +1,12 @@
 # bands, south to north, with their share of the core height on each kit, in proportion
 # to the floorplan area of their units in reports/units.txt at pass width 16 (execute holds
-# u_operand and u_alu, the control column the other units). On IHP the MDU band takes 0.34
-# against an area share of 0.31, because a group's middle slice stacks 44 flip-flops there,
+# u_operand and u_alu, the control column the other units). On IHP the MDU band takes 0.35
+# against an area share of 0.31, because a group's middle slice stacks 46 flip-flops there,
 # one to a row
 set flow_bands {
-  mdu      {asap7 0.36  ihp 0.34}
+  mdu      {asap7 0.36  ihp 0.35}
   execute  {asap7 0.22  ihp 0.20}
-  regfile  {asap7 0.37  ihp 0.40}
+  regfile  {asap7 0.37  ihp 0.39}
   lsu      {asap7 0.05  ihp 0.06}
 }
 
