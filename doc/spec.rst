@@ -168,10 +168,17 @@ division) and the quotient in an adder of its own. No negation follows an add.
 
 Every control that the unit reads across the slices has one registered copy for each 16-bit group, fixed
 at the group's middle slice: the Booth selects of each digit, the first-pass and multiplier-bit-0 flags,
-the divide flag, the operand signs of a division, the quotient and remainder signs, and the result's
-half and word selects. The operand signs are taken at the start, since the operands hold until the
+the divide flag, the operand signs of a division, the quotient and remainder signs, the quotient bit of
+the last division step, and the result's half and word selects. The operand signs are taken at the start, since the operands hold until the
 preparation step. The copies hold through an operation, so the operand, accumulator and low-half registers
 select their data from them, and only the enables follow the stage's progress.
+
+A division step writes the shifted remainder to the accumulator's sum and its difference with the divisor
+to the accumulator's carry, and the quotient bit to the group copies. The next step, the range check and
+the final add take the remainder from the sum or the carry by that copy, so a step's carry out drives
+five flip-flops and no 64-bit multiplexer in its own cycle. The dividend's next bit is kept in a
+flip-flop of its own for the same reason, since the remainder takes it at its low end and the dividend
+register holds it at bit 63.
 
 The unit has four stages, each holding one operation. An operation moves on at the end of its stage's last
 cycle when the next stage is empty or is left at the same edge:
