@@ -1,12 +1,12 @@
 # bands, south to north, with their share of the core height on each kit, in proportion
 # to the floorplan area of their units in reports/units.txt at pass width 16 (execute holds
-# u_operand and u_alu, the control column the other units). On IHP the MDU band takes 0.35
-# against an area share of 0.31, because a group's middle slice stacks 46 flip-flops there,
+# u_operand and u_alu, the control column the other units). On IHP the MDU band takes 0.33
+# against an area share of 0.31, because a group's middle slices stack 35 flip-flops there,
 # one to a row
 set flow_bands {
-  mdu      {asap7 0.36  ihp 0.35}
+  mdu      {asap7 0.36  ihp 0.33}
   execute  {asap7 0.22  ihp 0.20}
-  regfile  {asap7 0.37  ihp 0.39}
+  regfile  {asap7 0.37  ihp 0.41}
   lsu      {asap7 0.05  ihp 0.06}
 }
 
@@ -17,7 +17,8 @@ set flow_control_share 0.17
 # datapath registers: instance patterns, band, place in the band, then options.
 # The last [*] is the bit, and bits from 64 up go to the control column. A register
 # that drives a port directly takes the port's name in synthesis.
-# With group W, that [*] numbers a group of W bits, placed in the group's middle slice.
+# With group W, that [*] numbers a group of W bits, placed in the group's middle slice,
+# and with west 1 in the slice west of it, the other middle slice of an even group.
 # With index I, the [*] at position I (from 0) gives the bit or group instead of the last.
 # With fold N, bit N + k sits in slice k beside bit k.
 set flow_registers {
@@ -48,11 +49,13 @@ set flow_registers {
     u_alu.g_control[*].or_copy_q u_alu.g_control[*].and_copy_q u_alu.g_control[*].pass_copy_q
     u_alu.g_control[*].rotate_copy_q u_alu.g_word_control[*].word_sum_copy_q
     u_alu.g_word_control[*].word_copy_q}  execute  spread  group 16}
-  {{u_mdu.g_control[*].select_one_q[*] u_mdu.g_control[*].select_two_q[*] u_mdu.g_control[*].select_negative_q[*]
-    u_mdu.g_control[*].first_copy_q u_mdu.g_control[*].multiplier_low_copy_q u_mdu.g_control[*].negate_q_copy_q
-    u_mdu.g_control[*].negate_r_copy_q u_mdu.g_control[*].divide_copy_q u_mdu.g_control[*].negate_n_copy_q
-    u_mdu.g_control[*].negate_d_copy_q u_mdu.g_control[*].done_divide_copy_q u_mdu.g_control[*].high_copy_q
-    u_mdu.g_control[*].word_copy_q u_mdu.g_control[*].subtract_copy_q}  mdu  spread  group 16  index 0}
+  {{u_mdu.g_control[*].select_one_q[*] u_mdu.g_control[*].select_two_q[*]
+    u_mdu.g_control[*].select_negative_q[*]}  mdu  spread  group 16  index 0}
+  {{u_mdu.g_control[*].first_copy_q u_mdu.g_control[*].multiplier_low_copy_q u_mdu.g_control[*].divide_copy_q
+    u_mdu.g_control[*].negate_n_copy_q u_mdu.g_control[*].negate_d_copy_q u_mdu.g_control[*].negate_q_copy_q
+    u_mdu.g_control[*].negate_r_copy_q u_mdu.g_control[*].done_divide_copy_q u_mdu.g_control[*].high_copy_q
+    u_mdu.g_control[*].word_copy_q u_mdu.g_control[*].subtract_copy_q u_mdu.g_control[*].last_copy_q}
+    mdu  spread  group 16  west 1}
 }
 
 # pin edges; buses listed under slices put bit N over slice N, and control
@@ -115,6 +118,9 @@ proc register_slice {entry name} {
   if {[dict exists $options group]} {
     set width [dict get $options group]
     set bit [expr {$bit * $width + $width / 2}]
+    if {[dict exists $options west]} {
+      set bit [expr {$bit - [dict get $options west]}]
+    }
   }
   return [list $bit $order]
 }

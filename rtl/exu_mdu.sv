@@ -226,6 +226,7 @@ module exu_mdu (
   logic [GROUPS-1:0]             high_group;
   logic [GROUPS-1:0]             word_group;
   logic [GROUPS-1:0]             subtract_group;
+  logic [GROUPS-1:0]             last_group;
 
   // a control of each bit's own group, bits from 64 up in the last
   function automatic logic [66:0] spread(input logic [GROUPS-1:0] control);
@@ -308,6 +309,8 @@ module exu_mdu (
   logic        dividend_next;
   logic [64:0] div_partial;
   logic [65:0] div_trial;
+  logic [65:0] trial_kept;
+  logic [65:0] trial_subtracted;
   logic        div_bit;
 
   assign negate_n_bits = spread(negate_n_group);
@@ -325,8 +328,9 @@ module exu_mdu (
   );
 
   // a step keeps the shifted remainder in the accumulator's sum and the difference in its carry,
-  // and the next step selects between them by its group copy of the quotient bit, so that no
-  // step's carry out selects 64 bits in its own cycle
+  // and the next step selects between them by its group copy of the quotient bit. Both are tried
+  // against the divisor, so that the select comes after the adders and no step's carry out
+  // selects 64 bits in its own cycle.
   assign subtract_bits = spread(subtract_group);
   assign div_held = (accumulator_carry[63:0] & subtract_bits[63:0]) | (accumulator_sum[63:0] & ~subtract_bits[63:0]);
 
@@ -342,12 +346,22 @@ module exu_mdu (
   // remainder minus the divisor magnitude, with a carry out when the difference is not negative
   assign div_partial = {div_held, dividend_next};
   exu_adder #(.WIDTH(65)) u_trial (
-    .a         (div_partial),
+    .a         ({accumulator_sum[63:0], dividend_next}),
     .b         ({1'b1, operand_b}),
     .carry_in  (div_add_one),
-    .sum       (div_trial[64:0]),
-    .carry_out (div_trial[65])
+    .sum       (trial_kept[64:0]),
+    .carry_out (trial_kept[65])
   );
+  exu_adder #(.WIDTH(65)) u_trial_subtracted (
+    .a         ({accumulator_carry[63:0], dividend_next}),
+    .b         ({1'b1, operand_b}),
+    .carry_in  (div_add_one),
+    .sum       (trial_subtracted[64:0]),
+    .carry_out (trial_subtracted[65])
+  );
+  assign div_trial = {subtract_group[GROUPS-1] ? trial_subtracted[65] : trial_kept[65],
+                      (trial_subtracted[64:0] & {subtract_bits[63], subtract_bits[63:0]}) |
+                      (trial_kept[64:0] & ~{subtract_bits[63], subtract_bits[63:0]})};
   assign div_bit = div_trial[65];
 
   always_ff @(posedge clk) begin
@@ -398,9 +412,16 @@ module exu_mdu (
   end
 
   // accumulator, quotient and remainder
+  // the last cycle of a division leaves the selected remainder in the sum
+  logic [66:0] last_bits;
+  logic [63:0] div_next_sum;
+
+  assign last_bits = spread(last_group);
+  assign div_next_sum = (div_held & last_bits[63:0]) | (div_partial[63:0] & ~last_bits[63:0]);
+
   always_ff @(posedge clk) begin
-    if (mul_pass || div_prep || div_step) begin
-      accumulator_sum <= ({3'b000, div_partial[63:0]} & divide_bits & ~first_bits) | (mul_sum[SPAN-1:PASS_WIDTH] & ~divide_bits);
+    if (op_advance) begin
+      accumulator_sum <= ({3'b000, div_next_sum} & divide_bits & ~first_bits) | (mul_sum[SPAN-1:PASS_WIDTH] & ~divide_bits);
       accumulator_carry <= ({3'b000, div_trial[63:0]} & divide_bits & ~first_bits) | (mul_carry[SPAN-1:PASS_WIDTH] & ~divide_bits);
     end
   end
@@ -415,9 +436,11 @@ module exu_mdu (
     end
   end
 
+  // a division shifts in each quotient bit one cycle late, from the group copy, so the first
+  // shift enters a zero that the last one pushes out
   always_ff @(posedge clk) begin
-    if ((mul_pass && !op_first) || div_step) begin
-      low <= ({low[62:0], div_bit} & divide_bits[63:0]) | ({resolved, low[63:PASS_WIDTH]} & ~divide_bits[63:0]);
+    if ((mul_pass && !op_first) || (op_advance && op_divide && !op_first)) begin
+      low <= ({low[62:0], subtract_group[0]} & divide_bits[63:0]) | ({resolved, low[63:PASS_WIDTH]} & ~divide_bits[63:0]);
     end
   end
 
@@ -482,6 +505,7 @@ module exu_mdu (
     (* keep *) logic              high_copy_q;
     (* keep *) logic              word_copy_q;
     (* keep *) logic              subtract_copy_q;
+    (* keep *) logic              last_copy_q;
 
     always_ff @(posedge clk) begin
       if (start_valid || mul_pass) begin
@@ -504,10 +528,18 @@ module exu_mdu (
       end
     end
 
-    // the quotient bit of the last step selects the remainder until the accumulator is rewritten
+    // the quotient bit of the last step selects the remainder until the last cycle
     always_ff @(posedge clk) begin
       if (op_advance && !(op_divide && op_last)) begin
         subtract_copy_q <= divide_copy_q && !first_copy_q && div_bit;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (start_valid) begin
+        last_copy_q <= 1'b0;
+      end else if (op_advance) begin
+        last_copy_q <= (op_count + 7'd1 == last_count) && !op_last;
       end
     end
 
@@ -540,6 +572,7 @@ module exu_mdu (
     assign high_group[group] = high_copy_q;
     assign word_group[group] = word_copy_q;
     assign subtract_group[group] = subtract_copy_q;
+    assign last_group[group] = last_copy_q;
   end
 
   // final carry-propagate add with the last pass's low bits, and sign of quotient and remainder
@@ -559,7 +592,7 @@ module exu_mdu (
   logic [3:0]  factor;
 
   exu_adder #(.WIDTH(64 + PASS_WIDTH)) u_final (
-    .a         ({div_held ^ negate_r_bits[63:0], pending_sum}),
+    .a         ({accumulator_sum[63:0] ^ negate_r_bits[63:0], pending_sum}),
     .b         ({accumulator_carry[63:0] & ~done_divide_bits[63:0], pending_carry}),
     .carry_in  (chain),
     .sum       ({high_sum, low_top}),

@@ -382,6 +382,7 @@ module tb_mdu;
   logic [SPAN-1:0] forced_sum;
   logic [63:0]   forced_high;
   logic [63:0]   forced_remainder;
+  logic [65:0]   forced_difference;
   logic [63:0]   forced_low;
 
   task automatic wait_start();
@@ -436,10 +437,13 @@ module tb_mdu;
       // remainder late in the division
       3: begin
         repeat (61) @(negedge clk);
-        forced_remainder = dut.div_held ^ 64'd2;
-        force dut.div_held = forced_remainder;
+        forced_remainder = dut.div_next_sum ^ 64'd2;
+        forced_difference = dut.div_trial ^ 66'd2;
+        force dut.div_next_sum = forced_remainder;
+        force dut.div_trial = forced_difference;
         @(negedge clk);
-        release dut.div_held;
+        release dut.div_next_sum;
+        release dut.div_trial;
       end
       // quotient after its sign correction
       4: begin
