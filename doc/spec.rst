@@ -174,11 +174,13 @@ preparation step. The copies hold through an operation, so the operand, accumula
 select their data from them, and only the enables follow the stage's progress.
 
 A division step writes the shifted remainder to the accumulator's sum and its difference with the divisor
-to the accumulator's carry, and the quotient bit to the group copies. The next step, the range check and
-the final add take the remainder from the sum or the carry by that copy, so a step's carry out drives
-five flip-flops and no 64-bit multiplexer in its own cycle. The dividend's next bit is kept in a
-flip-flop of its own for the same reason, since the remainder takes it at its low end and the dividend
-register holds it at bit 63.
+to the accumulator's carry, and the quotient bit to the group copies. The remainder is the one of the two
+that the copy selects. The next step tries both against the divisor in adders of their own and selects
+the quotient bit and the difference after them, so a step's carry out drives the group copies and no
+64-bit multiplexer in its own cycle. The quotient bit enters the low register one cycle later from the
+copy of group 0, and the last cycle of a division writes the selected remainder to the sum, where the
+range check and the final add read it. The dividend's next bit is kept in a flip-flop of its own,
+because the remainder takes it at its low end and the dividend register holds it at bit 63.
 
 The unit has four stages, each holding one operation. An operation moves on at the end of its stage's last
 cycle when the next stage is empty or is left at the same edge:
