@@ -178,8 +178,8 @@ to the accumulator's carry, and the quotient bit to the group copies. The remain
 that the copy selects. The next step tries both against the divisor in adders of their own and selects
 the quotient bit and the difference after them, so a step's carry out drives the group copies and no
 64-bit multiplexer in its own cycle. The quotient bit enters the low register one cycle later from the
-copy of group 0, and the last cycle of a division writes the selected remainder to the sum, where the
-range check and the final add read it. The dividend's next bit is kept in a flip-flop of its own,
+copy of group 0. In the last cycle of a division the range check takes the selected remainder, which is
+written to the sum for the final add. The dividend's next bit is kept in a flip-flop of its own,
 because the remainder takes it at its low end and the dividend register holds it at bit 63.
 
 The unit has four stages, each holding one operation. An operation moves on at the end of its stage's last
