@@ -179,7 +179,7 @@ at edge w raises ``iss_wake_valid`` from edge w and completes from edge w+5. Eve
 ``iss_wake_valid``, one with ``rd`` x0 included. With the multiply/divide unit idle and the dispatch slot
 free when the result is ready, the pass of a multiply accepted at edge 0 and not held starts at edge
 6 + 64/``MUL_PASS_WIDTH`` (10 at the width of 16), so it completes from edge 11 + 64/``MUL_PASS_WIDTH``
-(15), and the pass of a division starts at edge 73 and completes from edge 78.
+(15), and the pass of a division starts at edge 137 and completes from edge 142.
 
 An operation accepted at edge a is held for one cycle when the operation dispatched at that same edge a is a
 set-less-than, shift or rotate (SLT, SLTU, SLL, SRL, SRA, ROL, ROR and their W forms) whose destination, not

@@ -153,7 +153,7 @@ cycle later. A multiply makes 64/``MUL_PASS_WIDTH`` radix-4 recoded passes throu
 ``MUL_PASS_WIDTH`` array, keeping the accumulator in carry-save form and adding the low bits of each pass
 one pass later, then adds the 128-bit product, checks it and waits for its write-back pass. A new multiply
 can start every 64/``MUL_PASS_WIDTH`` cycles while the previous one is checked and written. Division is
-radix-2, one quotient bit per cycle, 64 iterations for every form, and the remainder is checked to be
+radix-2, one quotient bit every two cycles, 64 steps for every form, and the remainder is checked to be
 smaller than the divisor in magnitude. Only one division is in progress at a time, and a multiply waits for
 it. The issue-pass status of up to eight multiply/divide operations is kept from dispatch to their
 write-back passes.
@@ -168,18 +168,15 @@ division) and the quotient in an adder of its own. No negation follows an add.
 
 Every control that the unit reads across the slices has one registered copy for each 16-bit group, fixed
 at the group's middle slice: the Booth selects of each digit, the first-pass and multiplier-bit-0 flags,
-the divide flag, the operand signs of a division, the quotient and remainder signs, the quotient bit of
-the last division step, and the result's half and word selects. The operand signs are taken at the start, since the operands hold until the
+the divide flag, the operand signs of a division, the quotient and remainder signs, and the result's half and word selects. The operand signs are taken at the start, since the operands hold until the
 preparation step. The copies hold through an operation, so the operand, accumulator and low-half registers
 select their data from them, and only the enables follow the stage's progress.
 
-A division step writes the shifted remainder to the accumulator's sum and its difference with the divisor
-to the accumulator's carry, and the quotient bit to the group copies. The remainder is the one of the two
-that the copy selects. The next step tries both against the divisor in adders of their own and selects
-the quotient bit and the difference after them, so a step's carry out drives the group copies and no
-64-bit multiplexer in its own cycle. The quotient bit enters the low register one cycle later from the
-copy of group 0. In the last cycle of a division the range check takes the selected remainder, which is
-written to the sum for the final add. The dividend's next bit is kept in a flip-flop of its own,
+A division step takes two cycles. The first adds the low 33 bits of the shifted remainder and the divisor
+and keeps the sum in the accumulator's carry, and its carry out in a flip-flop of its own. The second adds
+the high bits, and its carry out, the quotient bit, selects the difference or the shifted remainder for
+the accumulator's sum. One 65-bit add and the 64-bit select that it drives took more than a cycle on IHP
+with the unit's registers in their slices. The dividend's next bit is kept in a flip-flop of its own,
 because the remainder takes it at its low end and the dividend register holds it at bit 63.
 
 The unit has four stages, each holding one operation. An operation moves on at the end of its stage's last
@@ -188,9 +185,9 @@ cycle when the next stage is empty or is left at the same edge:
 ================= ======================================== ==========================================
 stage             cycles                                   held while
 ================= ======================================== ==========================================
-operation         64/``MUL_PASS_WIDTH`` passes, or 66 for  its first cycle, while the done stage holds
-                  a division (preparation, 64 steps and    a result that cannot move on, because both
-                  the last step)                           use the accumulator
+operation         64/``MUL_PASS_WIDTH`` passes, or 130     its first cycle, while the done stage holds
+                  for a division (preparation, 64 steps    a result that cannot move on, because both
+                  of two cycles and the last cycle)        use the accumulator
 done              1, the final add                         the check stage is full and not left
 check             2 for a multiply, 3 for a division       the result register is full and its pass is
                                                            not dispatched at the end of the last cycle
@@ -216,7 +213,7 @@ operands at edge 2.
 operation   write-back pass starts at edge   completes from edge
 =========== ================================ ================================
 multiply    6 + 64/``MUL_PASS_WIDTH``        11 + 64/``MUL_PASS_WIDTH``
-divide      73                               78
+divide      137                              142
 =========== ================================ ================================
 
 At the width of 16 a multiply's pass starts at edge 10 and it completes from edge 15.

@@ -44,8 +44,8 @@ module exu_mdu (
   localparam int GROUPS = 4;
   localparam int ACC = 67;
   localparam int SPAN = ACC + PASS_WIDTH;
-  localparam logic [6:0] LAST_PASS = 7'(PASSES - 1);
-  localparam logic [6:0] LAST_STEP = 7'd65;
+  localparam logic [7:0] LAST_PASS = 8'(PASSES - 1);
+  localparam logic [7:0] LAST_STEP = 8'd129;
 
   // start decode, W forms take operands extended from bit 31
   logic        start_mulw;
@@ -72,7 +72,7 @@ module exu_mdu (
 
   // operation stage
   logic        op_busy;
-  logic [6:0]  op_count;
+  logic [7:0]  op_count;
   logic        op_first;
   logic [2:0]  op_func;
   logic        op_word;
@@ -85,12 +85,13 @@ module exu_mdu (
   logic [63:0] operand_b;
 
   logic        op_divide;
-  logic [6:0]  last_count;
+  logic [7:0]  last_count;
   logic        op_last;
   logic        op_advance;
   logic        op_complete;
   logic        mul_pass;
   logic        div_prep;
+  logic        div_low;
   logic        div_step;
   logic        accumulator_free;
 
@@ -103,7 +104,8 @@ module exu_mdu (
   assign op_complete = op_advance && op_last;
   assign mul_pass = op_advance && !op_divide;
   assign div_prep = op_advance && op_divide && op_first;
-  assign div_step = op_advance && op_divide && !op_first && !op_last;
+  assign div_low = op_advance && op_divide && !op_first && !op_last && op_count[0];
+  assign div_step = op_advance && op_divide && !op_first && !op_last && !op_count[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -118,7 +120,7 @@ module exu_mdu (
   // op_first is a flip-flop of its own because it selects the accumulator input of every pass
   always_ff @(posedge clk) begin
     if (start_valid) begin
-      op_count <= 7'd0;
+      op_count <= 8'd0;
       op_first <= 1'b1;
       op_func <= start_func;
       op_word <= start_word;
@@ -128,7 +130,7 @@ module exu_mdu (
       op_b_signed <= start_b_signed;
       op_pick <= start_pick;
     end else if (op_advance && !op_last) begin
-      op_count <= op_count + 7'd1;
+      op_count <= op_count + 8'd1;
       op_first <= 1'b0;
     end
   end
@@ -225,8 +227,6 @@ module exu_mdu (
   logic [GROUPS-1:0]             done_divide_group;
   logic [GROUPS-1:0]             high_group;
   logic [GROUPS-1:0]             word_group;
-  logic [GROUPS-1:0]             subtract_group;
-  logic [GROUPS-1:0]             last_group;
 
   // a control of each bit's own group, bits from 64 up in the last
   function automatic logic [66:0] spread(input logic [GROUPS-1:0] control);
@@ -304,14 +304,14 @@ module exu_mdu (
   logic        prep_zero;
   logic        prep_overflow;
   logic [63:0] div_dividend;
-  logic [66:0] subtract_bits;
-  logic [63:0] div_held;
   logic        dividend_next;
+  logic        carry_low;
   logic [64:0] div_partial;
-  logic [65:0] div_trial;
-  logic [65:0] trial_kept;
-  logic [65:0] trial_subtracted;
+  logic [33:0] trial_low;
+  logic [32:0] trial_high;
+  logic [64:0] div_trial;
   logic        div_bit;
+  logic [63:0] div_remainder;
 
   assign negate_n_bits = spread(negate_n_group);
   assign negate_d_bits = spread(negate_d_group);
@@ -327,13 +327,6 @@ module exu_mdu (
     .carry_out ()
   );
 
-  // a step keeps the shifted remainder in the accumulator's sum and the difference in its carry,
-  // and the next step selects between them by its group copy of the quotient bit. Both are tried
-  // against the divisor, so that the select comes after the adders and no step's carry out
-  // selects 64 bits in its own cycle.
-  assign subtract_bits = spread(subtract_group);
-  assign div_held = (accumulator_carry[63:0] & subtract_bits[63:0]) | (accumulator_sum[63:0] & ~subtract_bits[63:0]);
-
   // the dividend's next bit, held at the remainder's low end
   always_ff @(posedge clk) begin
     if (div_prep) begin
@@ -343,26 +336,36 @@ module exu_mdu (
     end
   end
 
-  // remainder minus the divisor magnitude, with a carry out when the difference is not negative
-  assign div_partial = {div_held, dividend_next};
-  exu_adder #(.WIDTH(65)) u_trial (
-    .a         ({accumulator_sum[63:0], dividend_next}),
-    .b         ({1'b1, operand_b}),
+  // remainder minus the divisor magnitude, with a carry out when the difference is not negative.
+  // A step takes two cycles: the low 33 bits of the difference go to the accumulator's carry
+  // with their carry in the first, and the high bits, the quotient bit and the remainder follow
+  // in the second, since one 65-bit add and the select it drives do not fit a cycle across
+  // the slices.
+  assign div_partial = {accumulator_sum[63:0], dividend_next};
+  exu_adder #(.WIDTH(33)) u_trial (
+    .a         (div_partial[32:0]),
+    .b         (operand_b[32:0]),
     .carry_in  (div_add_one),
-    .sum       (trial_kept[64:0]),
-    .carry_out (trial_kept[65])
+    .sum       (trial_low[32:0]),
+    .carry_out (trial_low[33])
   );
-  exu_adder #(.WIDTH(65)) u_trial_subtracted (
-    .a         ({accumulator_carry[63:0], dividend_next}),
-    .b         ({1'b1, operand_b}),
-    .carry_in  (div_add_one),
-    .sum       (trial_subtracted[64:0]),
-    .carry_out (trial_subtracted[65])
+
+  always_ff @(posedge clk) begin
+    if (div_low) begin
+      carry_low <= trial_low[33];
+    end
+  end
+
+  exu_adder #(.WIDTH(32)) u_trial_high (
+    .a         (div_partial[64:33]),
+    .b         ({1'b1, operand_b[63:33]}),
+    .carry_in  (carry_low),
+    .sum       (trial_high[31:0]),
+    .carry_out (trial_high[32])
   );
-  assign div_trial = {subtract_group[GROUPS-1] ? trial_subtracted[65] : trial_kept[65],
-                      (trial_subtracted[64:0] & {subtract_bits[63], subtract_bits[63:0]}) |
-                      (trial_kept[64:0] & ~{subtract_bits[63], subtract_bits[63:0]})};
-  assign div_bit = div_trial[65];
+  assign div_trial = {trial_high[31:0], accumulator_carry[32:0]};
+  assign div_bit = trial_high[32];
+  assign div_remainder = div_bit ? div_trial[63:0] : div_partial[63:0];
 
   always_ff @(posedge clk) begin
     if (div_prep) begin
@@ -379,7 +382,7 @@ module exu_mdu (
   logic        range_error;
 
   exu_adder #(.WIDTH(64)) u_range (
-    .a         (div_held),
+    .a         (accumulator_sum[63:0]),
     .b         (operand_b),
     .carry_in  (div_add_one),
     .sum       (range_difference[63:0]),
@@ -412,17 +415,15 @@ module exu_mdu (
   end
 
   // accumulator, quotient and remainder
-  // the last cycle of a division leaves the selected remainder in the sum
-  logic [66:0] last_bits;
-  logic [63:0] div_next_sum;
-
-  assign last_bits = spread(last_group);
-  assign div_next_sum = (div_held & last_bits[63:0]) | (div_partial[63:0] & ~last_bits[63:0]);
+  always_ff @(posedge clk) begin
+    if (mul_pass || div_prep || div_step) begin
+      accumulator_sum <= ({3'b000, div_remainder} & divide_bits & ~first_bits) | (mul_sum[SPAN-1:PASS_WIDTH] & ~divide_bits);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (op_advance) begin
-      accumulator_sum <= ({3'b000, div_next_sum} & divide_bits & ~first_bits) | (mul_sum[SPAN-1:PASS_WIDTH] & ~divide_bits);
-      accumulator_carry <= ({3'b000, div_trial[63:0]} & divide_bits & ~first_bits) | (mul_carry[SPAN-1:PASS_WIDTH] & ~divide_bits);
+    if (mul_pass || div_prep || div_low) begin
+      accumulator_carry <= ({34'd0, trial_low[32:0]} & divide_bits & ~first_bits) | (mul_carry[SPAN-1:PASS_WIDTH] & ~divide_bits);
     end
   end
 
@@ -436,11 +437,9 @@ module exu_mdu (
     end
   end
 
-  // a division shifts in each quotient bit one cycle late, from the group copy, so the first
-  // shift enters a zero that the last one pushes out
   always_ff @(posedge clk) begin
-    if ((mul_pass && !op_first) || (op_advance && op_divide && !op_first)) begin
-      low <= ({low[62:0], subtract_group[0]} & divide_bits[63:0]) | ({resolved, low[63:PASS_WIDTH]} & ~divide_bits[63:0]);
+    if ((mul_pass && !op_first) || div_step) begin
+      low <= ({low[62:0], div_bit} & divide_bits[63:0]) | ({resolved, low[63:PASS_WIDTH]} & ~divide_bits[63:0]);
     end
   end
 
@@ -504,8 +503,6 @@ module exu_mdu (
     (* keep *) logic              done_divide_copy_q;
     (* keep *) logic              high_copy_q;
     (* keep *) logic              word_copy_q;
-    (* keep *) logic              subtract_copy_q;
-    (* keep *) logic              last_copy_q;
 
     always_ff @(posedge clk) begin
       if (start_valid || mul_pass) begin
@@ -525,21 +522,6 @@ module exu_mdu (
         negate_d_copy_q <= start_b_signed && load_b[63];
       end else if (op_advance && !op_last) begin
         first_copy_q <= 1'b0;
-      end
-    end
-
-    // the quotient bit of the last step selects the remainder until the last cycle
-    always_ff @(posedge clk) begin
-      if (op_advance && !(op_divide && op_last)) begin
-        subtract_copy_q <= divide_copy_q && !first_copy_q && div_bit;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (start_valid) begin
-        last_copy_q <= 1'b0;
-      end else if (op_advance) begin
-        last_copy_q <= (op_count + 7'd1 == last_count) && !op_last;
       end
     end
 
@@ -571,8 +553,6 @@ module exu_mdu (
     assign done_divide_group[group] = done_divide_copy_q;
     assign high_group[group] = high_copy_q;
     assign word_group[group] = word_copy_q;
-    assign subtract_group[group] = subtract_copy_q;
-    assign last_group[group] = last_copy_q;
   end
 
   // final carry-propagate add with the last pass's low bits, and sign of quotient and remainder
@@ -829,8 +809,8 @@ module exu_mdu (
 
   assign slot_free_sure = !slot_valid || (slot_last && !result_valid);
   assign accumulator_free_sure = !done_valid || slot_free_sure;
-  assign count_next_last = (op_count + 7'd1 == last_count);
-  assign count_two_before = (op_count + 7'd2 == last_count);
+  assign count_next_last = (op_count + 8'd1 == last_count);
+  assign count_two_before = (op_count + 8'd2 == last_count);
   assign ready = !op_busy || op_last || (count_next_last && (!op_first || accumulator_free_sure));
 
   // an operation in its start cycle is not ready in the next one

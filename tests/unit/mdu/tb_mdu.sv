@@ -6,7 +6,7 @@ module tb_mdu;
   localparam int PASSES = 64 / W;
   localparam int SPAN = 67 + W;
   localparam int MUL_LIMIT = PASSES + 6;
-  localparam int DIV_LIMIT = 72;
+  localparam int DIV_LIMIT = 136;
   localparam int FAULT_KINDS = 8;
   localparam int INJECTIONS = 2;
 
@@ -382,7 +382,6 @@ module tb_mdu;
   logic [SPAN-1:0] forced_sum;
   logic [63:0]   forced_high;
   logic [63:0]   forced_remainder;
-  logic [65:0]   forced_difference;
   logic [63:0]   forced_low;
 
   task automatic wait_start();
@@ -436,14 +435,13 @@ module tb_mdu;
       end
       // remainder late in the division
       3: begin
-        repeat (61) @(negedge clk);
-        forced_remainder = dut.div_next_sum ^ 64'd2;
-        forced_difference = dut.div_trial ^ 66'd2;
-        force dut.div_next_sum = forced_remainder;
-        force dut.div_trial = forced_difference;
+        while (!(dut.div_step && dut.op_count > 8'd110)) begin
+          @(negedge clk);
+        end
+        forced_remainder = dut.div_remainder ^ 64'd2;
+        force dut.div_remainder = forced_remainder;
         @(negedge clk);
-        release dut.div_next_sum;
-        release dut.div_trial;
+        release dut.div_remainder;
       end
       // quotient after its sign correction
       4: begin
@@ -457,7 +455,7 @@ module tb_mdu;
       end
       // quotient bit 6 of 256 / 3 = 85 lost in its step; N = DQ + R still holds
       5: begin
-        while (dut.op_count != 7'd58) begin
+        while (dut.op_count != 8'd116) begin
           @(negedge clk);
         end
         if (dut.div_bit !== 1'b1) begin
