@@ -804,7 +804,7 @@ package exu_model_pkg;
 
     localparam int PASSES = 64 / MUL_PASS_WIDTH;
     localparam int LAST_PASS = PASSES - 1;
-    localparam int LAST_STEP = 65;
+    localparam int LAST_STEP = 129;
     localparam int MDU_OUTSTANDING = 8;
 
     // operation register

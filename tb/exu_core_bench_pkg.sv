@@ -657,7 +657,7 @@ package exu_core_bench_pkg;
           entry.previous_result = last_result;
           entry.idle_pass_edge = -1;
           if (!entry.held && (last_result == null || (last_result.woken && last_result.wake_sample <= cycle))) begin
-            entry.idle_pass_edge = cycle + (offer.op[2] ? 73 : 6 + 64 / MUL_PASS_WIDTH);
+            entry.idle_pass_edge = cycle + (offer.op[2] ? 137 : 6 + 64 / MUL_PASS_WIDTH);
           end
           last_result = entry;
           result_accepted++;

@@ -142,9 +142,9 @@ package exu_runs_core_pkg;
 
     // Under additions in every cycle a waiting pass lowers iss_ready for one cycle, the register then empties
     // and the next slot but one is free, so while a pass waits every other slot is free. The divide accepted at
-    // edge d has its result ready at r = d + 72 and takes the bubble at r + 3. The return accepted at r + 2 waits
-    // with it, loses that bubble and is owed the next free slot, r + 5. The multiply dispatched at d + 67, as the
-    // divide's last step starts, leaves its check stage at d + 71 + P at the earliest and not before the divide's
+    // edge d has its result ready at r = d + 136 and takes the bubble at r + 3. The return accepted at r + 2 waits
+    // with it, loses that bubble and is owed the next free slot, r + 5. The multiply dispatched at d + 131, as the
+    // divide's last cycle starts, leaves its check stage at d + 135 + P at the earliest and not before the divide's
     // pass, so with P = 4 its result is ready at r + 3. It waits behind the owed return and takes r + 7.
     function void check_divide_then_multiply();
       longint divide_accept;
@@ -156,8 +156,8 @@ package exu_runs_core_pkg;
         return;
       end
       divide_accept = core.mark_accepts[7][0];
-      ready_edge = divide_accept + 72;
-      multiply_ready = divide_accept + 71 + longint'(64 / MUL_PASS_WIDTH);
+      ready_edge = divide_accept + 136;
+      multiply_ready = divide_accept + 135 + longint'(64 / MUL_PASS_WIDTH);
       if (multiply_ready < ready_edge + 3) begin
         multiply_ready = ready_edge + 3;
       end
@@ -703,7 +703,7 @@ package exu_runs_core_pkg;
       // the return lost the bubble to a divide, and the multiply behind it is ready at the next slot
       begin_case("owed_return_before_next_result");
       clear_marks();
-      entry = load_value(5'd12, 64'hfedc_ba98_7654_3210, 69);
+      entry = load_value(5'd12, 64'hfedc_ba98_7654_3210, 133);
       entry.mark = 5;
       push(entry);
       entry = register_form(OP_DIV, 1'b0, 5'd16, 5'd1, 5'd2);

@@ -644,7 +644,7 @@ module exu_model_test;
       check("idle multiply pass", 64'(pass_edge), 64'(6 + passes));
       slots = new();
       pass_edge = first_pass(slots, 0, 200, OP_DIV, OP_ADD, 0, -1, low_edge, last_accept);
-      check("idle divide pass", 64'(pass_edge), 64'd73);
+      check("idle divide pass", 64'(pass_edge), 64'd137);
       slots = new();
       pass_edge = first_pass(slots, 0, 200, OP_MUL, OP_ADD, 40, -1, low_edge, last_accept);
       check("multiply under additions, iss_ready low", 64'(low_edge), 64'(6 + passes));
@@ -675,10 +675,10 @@ module exu_model_test;
       for (int index = 0; index < 30; index++) begin
         operations.push_back(OP_ADD);
       end
-      void'(list_passes(slots, 200, operations, 75, passes_seen));
-      check("owed return after the divide's pass", 64'(passes_seen[0]), 64'd78);
-      check("divide's pass", 64'(passes_seen[1]), 64'd76);
-      check("multiply's pass behind the owed return", 64'(passes_seen[2]), 64'd80);
+      void'(list_passes(slots, 300, operations, 139, passes_seen));
+      check("owed return after the divide's pass", 64'(passes_seen[0]), 64'd142);
+      check("divide's pass", 64'(passes_seen[1]), 64'd140);
+      check("multiply's pass behind the owed return", 64'(passes_seen[2]), 64'd144);
     end
 
     check("no further model anomalies", 64'(model.anomalies()), 64'd1);
