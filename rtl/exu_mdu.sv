@@ -571,13 +571,46 @@ module exu_mdu (
   logic [3:0]  expected;
   logic [3:0]  factor;
 
-  exu_adder #(.WIDTH(64 + PASS_WIDTH)) u_final (
-    .a         ({accumulator_sum[63:0] ^ negate_r_bits[63:0], pending_sum}),
-    .b         ({accumulator_carry[63:0] & ~done_divide_bits[63:0], pending_carry}),
+  // the high half is added for both carries in and selected by the low half's carry out, since
+  // one carry across the 80 bits took more than a cycle on IHP
+  localparam int FINAL = 64 + PASS_WIDTH;
+  localparam int FINAL_LOW = FINAL / 2;
+
+  logic [FINAL-1:0]         final_a;
+  logic [FINAL-1:0]         final_b;
+  logic [FINAL_LOW-1:0]     final_low;
+  logic                     final_carry;
+  logic [FINAL-FINAL_LOW:0] final_high_zero;
+  logic [FINAL-FINAL_LOW:0] final_high_one;
+
+  assign final_a = {accumulator_sum[63:0] ^ negate_r_bits[63:0], pending_sum};
+  assign final_b = {accumulator_carry[63:0] & ~done_divide_bits[63:0], pending_carry};
+
+  exu_adder #(.WIDTH(FINAL_LOW)) u_final (
+    .a         (final_a[FINAL_LOW-1:0]),
+    .b         (final_b[FINAL_LOW-1:0]),
     .carry_in  (chain),
-    .sum       ({high_sum, low_top}),
-    .carry_out ()
+    .sum       (final_low),
+    .carry_out (final_carry)
   );
+
+  exu_adder #(.WIDTH(FINAL - FINAL_LOW)) u_final_high (
+    .a         (final_a[FINAL-1:FINAL_LOW]),
+    .b         (final_b[FINAL-1:FINAL_LOW]),
+    .carry_in  (1'b0),
+    .sum       (final_high_zero[FINAL-FINAL_LOW-1:0]),
+    .carry_out (final_high_zero[FINAL-FINAL_LOW])
+  );
+
+  exu_adder #(.WIDTH(FINAL - FINAL_LOW)) u_final_high_one (
+    .a         (final_a[FINAL-1:FINAL_LOW]),
+    .b         (final_b[FINAL-1:FINAL_LOW]),
+    .carry_in  (1'b1),
+    .sum       (final_high_one[FINAL-FINAL_LOW-1:0]),
+    .carry_out (final_high_one[FINAL-FINAL_LOW])
+  );
+
+  assign {high_sum, low_top} = {final_carry ? final_high_one[FINAL-FINAL_LOW-1:0] : final_high_zero[FINAL-FINAL_LOW-1:0], final_low};
   assign low_product = {low_top, low[63:PASS_WIDTH]};
   exu_adder #(.WIDTH(64)) u_quotient_sign (
     .a         (low ^ negate_q_bits[63:0]),
