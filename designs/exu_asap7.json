@@ -59,6 +59,7 @@
       "+test=random +seed=3 +ring_period_ns=10",
       "+test=corners +ring_period_ns=10",
       "+test=hazards +ring_period_ns=10",
+      "+test=sustained +ring_period_ns=10",
       "+test=inject +ring_period_ns=10",
       "+test=ring +ring_period_ns=10",
       "+test=reset_core +ring_period_ns=10",

@@ -59,6 +59,7 @@
       "+test=random +seed=3 +ring_period_ns=50",
       "+test=corners +ring_period_ns=50",
       "+test=hazards +ring_period_ns=50",
+      "+test=sustained +ring_period_ns=50",
       "+test=inject +ring_period_ns=50",
       "+test=ring +ring_period_ns=50",
       "+test=reset_core +ring_period_ns=50",

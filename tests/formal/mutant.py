@@ -19,15 +19,18 @@ FORMAL = ROOT / "tests" / "formal"
 
 SOURCES = ["exu_pkg.sv", "exu_residue.sv", "exu_adder.sv", "exu_mdu_mul.sv", "exu_mdu.sv"]
 
-# every register of exu_mdu; the miter holds each equal in both copies unless the case lists it
+# every register of exu_mdu, the group copies by the words that gather them; the miter holds each
+# equal in both copies unless the case lists it
 REGISTERS = [
     "op_busy", "op_count", "op_first", "op_func", "op_word", "op_rd", "op_tag", "op_a_signed",
     "op_b_signed", "op_pick", "res_pending", "term_a", "term_b", "select_one", "select_two",
-    "select_negative", "multiplier_sign", "multiplier_low", "div_add_one", "div_negate_n",
+    "select_negative", "first_group", "multiplier_low_group", "divide_group", "negate_n_group",
+    "negate_d_group", "negate_q_group", "negate_r_group", "done_divide_group", "high_group",
+    "word_group", "multiplier_sign", "multiplicand_top", "div_add_one", "div_negate_n",
     "div_zero", "div_overflow", "operand_a", "operand_b", "accumulator_sum", "accumulator_carry",
     "pending_sum", "pending_carry", "chain", "low", "done_valid", "done_func", "done_word",
     "done_rd", "done_tag", "done_signed", "done_pick", "done_term_a", "done_term_b",
-    "done_overflow", "done_negate_q", "done_negate_r", "done_range_error", "slot_valid",
+    "done_overflow", "done_range_error", "slot_valid",
     "slot_phase", "product", "slot_func", "slot_word", "slot_rd", "slot_tag", "slot_signed",
     "slot_pick", "slot_overflow", "slot_range_error", "slot_expected", "slot_factor",
     "group_residue[0]", "group_residue[1]", "group_residue[2]", "group_residue[3]", "fold",
