@@ -134,6 +134,47 @@ r14 it detected 62 of 62 faults on ASAP7 (183 patterns) and on IHP (230 patterns
   report with an extra line, each before the build.
 
 
+Owed load return and the multiplier at width 16
+-----------------------------------------------
+
+The checks added for the write-back rule of c0604d9 and the MDU at pass width 16, each run through
+``tb/run.sh`` with ``BENCH_RTL`` and ``BENCH_BUILD`` pointing at a copy:
+
+======================================================= =======================================================
+check                                                   bad input and the line it gave
+======================================================= =======================================================
+``load_return_under_multiplies``, the return's slot     the dispatch of c0604d9's parent (no owed return), the
+and the number of multiply/divide passes before it      model comparison off in a copy of the bench:
+                                                        ``return owed since the divide's pass at edge 2879
+                                                        dispatched at edge 2883, not 2881, after 2
+                                                        multiply/divide passes, not 1 (multiply's pass at edge
+                                                        2881)``; with the comparison on, the model stops it
+                                                        first: ``write-back pass 1 for x17 at edge 2881, the
+                                                        model expects the pass of tag 56 for x12``
+slot model's owed return (unit test of the model)       the model before the change: ``owed return after the
+                                                        divide's pass: got 50, expected 4e`` (hexadecimal)
+``negation_corners``                                    quotient sign adder cut at bit 32, the case run alone:
+                                                        ``tag 46 (op 24 ...) completed with MDU, the model
+                                                        expects OK``; a typed result changed: ``corner 23:
+                                                        typed result fffffffe00000000 disagrees with the bench
+                                                        reference ffffffff00000000 or the model``
+pass width 16 and a multiply every four cycles          ``MUL_PASS_WIDTH`` 8: ``pass width 8 and multiply
+                                                        interval 8.00 cycles, the specification's are 16 and
+                                                        4``
+``ready_next`` low in a start cycle (MDU unit bench)    release 1.1's MDU at width 32 (``run.sh 32``):
+                                                        ``ERROR cycle 5: ready_next high in a start cycle``
+injection points of the product check, the division     the flip of each point dropped in turn:
+check and the write-back comparison (``INJECT`` bits 7  ``completed with OK, the model expects MDU`` in
+to 9) on the MDU at width 16                            ``product_check_injection``,
+                                                        ``division_check_injection`` and
+                                                        ``write_back_comparison_injection``
+======================================================= =======================================================
+
+At width 16 a back-to-back multiply stream leaves two slots free in every four, so the return's slot in
+that stream is the same under both rules. The old rule shows only where two results follow each other
+closely: a divide and the multiply behind it under additions, with the return accepted two edges after
+the divide's result is ready.
+
 Hand-off read-back
 ------------------
 
