@@ -89,32 +89,35 @@ divide checks were being added to it, and the mutation edits match the text, not
 At pass width 16
 ----------------
 
-With the MDU at width 16 (commit 2ca4fca), the divider of commit 240cbb0 and the owed load return,
+With the MDU at width 16 (commit 2ca4fca), the divider of commit e6e7657 and the owed load return,
 ``make function`` passes the ``mutants`` check on both levels with three survivors in the draw of 30 over
-all modules and one in the 20 of control logic (on ``exu_asap7`` 46 caught, 2 proved equivalent by the
-sign-off, 4 survived):
+all modules (on ``exu_asap7`` 47 caught, 4 proved equivalent by the sign-off, 3 survived):
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 175 s
-           note: survivor 21 (all): rtl/exu_adder.sv:27: u_mdu.u_range.propagate_level[381] stuck at 0
-           note: survivor 23 (all): rtl/exu_mdu.sv:697: 'slot_valid && slot_divide' stuck at 1 in
+   PASS  mutants      2 of 2 items passed, 160 s
+           note: survivor 22 (all): rtl/exu_adder.sv:27: u_mdu.u_range.propagate_level[381] stuck at 0
+           note: survivor 23 (all): rtl/exu_mdu.sv:730: 'slot_valid && slot_divide' stuck at 1 in
                  'slot_valid && slot_divide && slot_phase == 2'd2', in the logic of u_mdu.group_residue
            note: survivor 24 (all): rtl/exu_mdu.sv:203: u_mdu.g_digit[0].middle stuck at 0 in
                  'middle && low_bit', in the logic of u_mdu.window_negative
-           note: survivor 106 (control): rtl/exu_mdu.sv:130: u_mdu.op_advance stuck at 1 in
-                 'op_advance && !op_last', in the logic of u_mdu.op_count
+
+With the divider of commit 240cbb0 in between, a fourth survived in the control draw (106,
+``u_mdu.op_advance`` stuck at 1 in ``op_advance && !op_last``, the first pass counted on while the done
+stage holds the accumulator). At e6e7657 the sign-off proves it equivalent again.
 
 The ``u_range`` mutant is the one above. Its proof needed only the new register names in the miter (the
 group copies, gathered in ``select_*`` and the ``*_group`` words, ``multiplicand_top`` and
-``dividend_next``) and proves again in 9 s. The ``u_trial`` case is still not proved and still fails ``divide_killed_carry``.
+``dividend_next``) and proves again in 12 s. The ``u_trial`` case is still not proved, and its mutant
+still fails ``divide_killed_carry``.
 
 The digit-0 mutant is the one above, but its proof no longer applies. At width 16 digit 0 can read 111 in
 the second, third and fourth pass, so the accumulator pairs of the two copies can differ in form while
 later passes still read them, which breaks the step's invariant that they differ only after the last
 pass. The lemma instantiates the pass at width 32 with the old shape of the select inputs. Both need
 rewriting. The step would have to hold the total of the accumulator pair, the pending pair and the chain
-equal in both copies, and the lemma would have to cover pass inputs that differ in form, not only in digit 0.
+equal in both copies, and the lemma would have to cover pass inputs that differ in form, not only in
+digit 0.
 Until then ``make mutant-proofs`` ends on it:
 
 .. code-block:: text
@@ -126,18 +129,17 @@ Until then ``make mutant-proofs`` ends on it:
 The mutant passes all 11 bench runs and the MDU unit bench (11,327 results of random and corner
 operands, with random write-back delays).
 
-Survivors 23 and 106 are new. Survivor 23 lets phase 2 of a multiply overwrite group residues 0 and 2
-with the divide's sums. A multiply reads them only in that phase, so the mutant shows only when a
-multiply's check stage stays in its last cycle for a second cycle because the result register is still
-full. Survivor 106 counts the first pass on while the done stage holds the accumulator, which happens
-only when the done stage is held. In the slice neither stage is ever held. A copy of ``exu_mdu`` that
-prints every cycle in which the check stage, the done stage or a first pass is held printed none over the
-11 runs, while results waited for their pass in 1,165 cycles. Under the write-back
-rule a result waits at most four edges (behind an owed return), and the results of two operations are
-at least four edges apart, except a multiply behind a divide, which is three apart and finds the divide's
-pass taken by r+3. Both mutants pass all 11 runs, so they stay survivors of the top-level bench. The MDU
-unit bench, whose write-back takes results late at random, catches both (survivor 23 with ``result
-residue 12, expected 9`` for a MUL, survivor 106 with wrong MULH results).
+Survivor 23 is new. It lets phase 2 of a multiply overwrite group residues 0 and 2 with the divide's
+sums. A multiply reads them only in that phase, so the mutant shows only when a multiply's check stage
+stays in its last cycle for a second cycle because the result register is still full. In the slice the
+check stage, the done stage and a first pass are never held (which is also all that mutant 106 changed).
+A copy of ``exu_mdu`` that prints every cycle in which one of them is held printed none over the 11 runs,
+while results waited for their pass in 1,165 cycles. Under the write-back rule a result waits at most
+four edges (behind an owed return), and the results of two operations are at least four edges apart,
+except a multiply behind a divide, which is three apart and finds the divide's pass taken by r+3. The
+mutant passes all 11 runs, so it stays a survivor of the top-level bench. The MDU unit bench, whose
+write-back takes results late at random, catches it (``result residue 12, expected 9`` for a MUL, then
+MDU errors on correct results), and it caught mutant 106 with wrong MULH results.
 
 Planted faults
 --------------

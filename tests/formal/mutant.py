@@ -26,7 +26,7 @@ REGISTERS = [
     "op_b_signed", "op_pick", "res_pending", "term_a", "term_b", "select_one", "select_two",
     "select_negative", "first_group", "multiplier_low_group", "divide_group", "negate_n_group",
     "negate_d_group", "negate_q_group", "negate_r_group", "done_divide_group", "subtract_group",
-    "high_group", "word_group", "multiplier_sign", "multiplicand_top", "div_add_one",
+    "last_group", "high_group", "word_group", "multiplier_sign", "multiplicand_top", "div_add_one",
     "div_negate_n", "div_zero", "div_overflow", "dividend_next", "operand_a", "operand_b",
     "accumulator_sum", "accumulator_carry", "pending_sum", "pending_carry", "chain", "low",
     "done_valid", "done_func", "done_word", "done_rd", "done_tag", "done_signed", "done_pick",
