@@ -163,12 +163,13 @@ pass (the accumulator's pair after it) and the constant that closes the last neg
 sign stays in its Booth rows, so the accumulator holds the signed product and the final carry-propagate
 add of the done stage only adds. The adders are parallel-prefix adders written in the slices. A negation is
 folded into an adder as inverted input with carry-in only where the operand is a single binary number: the
-dividend at the preparation step, the remainder in the final add (whose carry-save partner is zero in a
-division) and the quotient in an adder of its own. No negation follows an add.
+dividend at the preparation step, the remainder in the final add (inverted in the division's last cycle,
+with a zero carry-save partner) and the quotient in an adder of its own. No negation follows an add. The
+final add adds its high 40 bits for both carries in and selects by the carry out of its low 40 bits.
 
 Every control that the unit reads across the slices has one registered copy for each 16-bit group, fixed
 at the group's middle slice: the Booth selects of each digit, the first-pass and multiplier-bit-0 flags,
-the divide flag, the operand signs of a division, the quotient and remainder signs, and the result's half and word selects. The operand signs are taken at the start, since the operands hold until the
+the divide flag, the operand signs of a division, the quotient's sign, and the result's half and word selects. The operand signs are taken at the start, since the operands hold until the
 preparation step. The copies hold through an operation, so the operand, accumulator and low-half registers
 select their data from them, and only the enables follow the stage's progress.
 

@@ -223,7 +223,6 @@ module exu_mdu (
   logic [GROUPS-1:0]             negate_n_group;
   logic [GROUPS-1:0]             negate_d_group;
   logic [GROUPS-1:0]             negate_q_group;
-  logic [GROUPS-1:0]             negate_r_group;
   logic [GROUPS-1:0]             done_divide_group;
   logic [GROUPS-1:0]             high_group;
   logic [GROUPS-1:0]             word_group;
@@ -414,16 +413,26 @@ module exu_mdu (
     end
   end
 
-  // accumulator, quotient and remainder
+  // accumulator, quotient and remainder. The last cycle of a division, the only odd count that
+  // writes the sum, inverts a remainder that is to be negated, and the second cycle of each step
+  // clears the carry, so the final add takes both without a gate in front.
+  logic        div_last;
+  logic [63:0] div_sum_next;
+  logic [32:0] div_carry_next;
+
+  assign div_last = op_complete && op_divide;
+  assign div_sum_next = op_count[0] ? accumulator_sum[63:0] ^ negate_n_bits[63:0] : div_remainder;
+  assign div_carry_next = op_count[0] ? trial_low[32:0] : 33'd0;
+
   always_ff @(posedge clk) begin
-    if (mul_pass || div_prep || div_step) begin
-      accumulator_sum <= ({3'b000, div_remainder} & divide_bits & ~first_bits) | (mul_sum[SPAN-1:PASS_WIDTH] & ~divide_bits);
+    if (mul_pass || div_prep || div_step || div_last) begin
+      accumulator_sum <= ({3'b000, div_sum_next} & divide_bits & ~first_bits) | (mul_sum[SPAN-1:PASS_WIDTH] & ~divide_bits);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (mul_pass || div_prep || div_low) begin
-      accumulator_carry <= ({34'd0, trial_low[32:0]} & divide_bits & ~first_bits) | (mul_carry[SPAN-1:PASS_WIDTH] & ~divide_bits);
+    if (mul_pass || div_prep || div_low || div_step) begin
+      accumulator_carry <= ({34'd0, div_carry_next} & divide_bits & ~first_bits) | (mul_carry[SPAN-1:PASS_WIDTH] & ~divide_bits);
     end
   end
 
@@ -499,7 +508,6 @@ module exu_mdu (
     (* keep *) logic              negate_n_copy_q;
     (* keep *) logic              negate_d_copy_q;
     (* keep *) logic              negate_q_copy_q;
-    (* keep *) logic              negate_r_copy_q;
     (* keep *) logic              done_divide_copy_q;
     (* keep *) logic              high_copy_q;
     (* keep *) logic              word_copy_q;
@@ -528,7 +536,6 @@ module exu_mdu (
     always_ff @(posedge clk) begin
       if (op_complete) begin
         negate_q_copy_q <= op_divide && (div_negate_n == div_add_one) && !div_zero;
-        negate_r_copy_q <= op_divide && div_negate_n;
         done_divide_copy_q <= op_divide;
       end
     end
@@ -549,7 +556,6 @@ module exu_mdu (
     assign negate_n_group[group] = negate_n_copy_q;
     assign negate_d_group[group] = negate_d_copy_q;
     assign negate_q_group[group] = negate_q_copy_q;
-    assign negate_r_group[group] = negate_r_copy_q;
     assign done_divide_group[group] = done_divide_copy_q;
     assign high_group[group] = high_copy_q;
     assign word_group[group] = word_copy_q;
@@ -557,11 +563,9 @@ module exu_mdu (
 
   // final carry-propagate add with the last pass's low bits, and sign of quotient and remainder
   logic [66:0] negate_q_bits;
-  logic [66:0] negate_r_bits;
   logic [66:0] done_divide_bits;
 
   assign negate_q_bits = spread(negate_q_group);
-  assign negate_r_bits = spread(negate_r_group);
   assign done_divide_bits = spread(done_divide_group);
   logic [63:0]           high_sum;
   logic [PASS_WIDTH-1:0] low_top;
@@ -583,8 +587,8 @@ module exu_mdu (
   logic [FINAL-FINAL_LOW:0] final_high_zero;
   logic [FINAL-FINAL_LOW:0] final_high_one;
 
-  assign final_a = {accumulator_sum[63:0] ^ negate_r_bits[63:0], pending_sum};
-  assign final_b = {accumulator_carry[63:0] & ~done_divide_bits[63:0], pending_carry};
+  assign final_a = {accumulator_sum[63:0], pending_sum};
+  assign final_b = {accumulator_carry[63:0], pending_carry};
 
   exu_adder #(.WIDTH(FINAL_LOW)) u_final (
     .a         (final_a[FINAL_LOW-1:0]),

@@ -14,37 +14,59 @@ Placement
 
 Each step was judged at placement (``make <kit>-timing``: slow corner, estimated wires at maximum RC,
 scan flip-flops, clock gates, 5% derates and the clock uncertainty, ideal clocks), on provisional
-outlines derived at 58% and 60% of the step's cell area at the floorplan, 4:1.
+outlines derived at 58% and 60% of the step's cell area at the floorplan, 4:1. The bar for routing was an
+IHP placed worst slack of -0.30 ns or better (5% of the period) and ASAP7 no worse than r33c's +22.4 ps.
 
-============================== ================ ================ ================
-figure                         r33c (release    r40 (2ca4fca,    r41 (registers
-                               1.1, f1d6291)    registers free)  in slices)
-============================== ================ ================ ================
-IHP die                        2,162.160 x      2,056.320 x      
-                               540.540 um       514.080 um
-IHP cell area at floorplan     674,737 um2      609,491 um2
-IHP utilization at floorplan   59.23%           59.85%
-IHP placed worst slack         -1.527 ns        -0.193 ns
-IHP placed TNS                 -117.0 ns        -0.479 ns
-IHP worst path                 multiplier       E1 loop
-                               accumulator      (operand select
-                                                copy to
-                                                ``e1_result_q``)
-IHP cells after placement      56,908           47,866
-ASAP7 die                      196.560 x        189.000 x
-                               49.140 um        47.250 um
-ASAP7 cell area at floorplan   5,272.3 um2      4,871.1 um2
-ASAP7 utilization at floorplan 57.96%           57.82%
-ASAP7 placed worst slack       +22.4 ps         +24.1 ps
-ASAP7 cells after placement    39,354           36,310
-============================== ================ ================ ================
+====== ============================================ =========== ========== =================== ==========
+run    RTL and floorplan                            IHP WNS     IHP TNS    IHP worst path      ASAP7 WNS
+====== ============================================ =========== ========== =================== ==========
+r33c   release 1.1 (f1d6291), width 32, fixed die   -1.527 ns   -117.0 ns  multiplier          +22.4 ps
+                                                                           accumulator
+r40    2ca4fca, width 16 with group copies, MDU     -0.193 ns   -0.479 ns  E1 loop             +24.1 ps
+       registers free
+r41    MDU registers in slices (e698700 to          -0.743 ns   -17.3 ns   division step:      +7.8 ps
+       c41b0a3)                                                            trial carry to 64
+                                                                           multiplexers
+r42    240cbb0: remainder select delayed to the     -1.130 ns   -10.1 ns   select, trial add   not read
+       next step by group copies                                           and the carry back
+                                                                           to ``low[0]``
+r43    e6e7657: both stored remainders tried,       -1.581 ns   -13.9 ns   trial carry to the  +13.1 ps
+       select after the adders                                             far group copy
+r44    4fc5769: division step of two cycles         -0.721 ns   -4.61 ns   final add, carry    +101.7 ps
+                                                                           across 80 bits
+r45    c-s final add (this record's next step)
+====== ============================================ =========== ========== =================== ==========
 
-The bar for routing was an IHP placed worst slack of -0.30 ns or better (5% of the period) and ASAP7 no
-worse than r33c's +22.4 ps. r40 met both. Its three failing IHP endpoints are the E1 loop: the
-bypass select copy of group 0 through the operand multiplexer and the 64-bit adder into
-``e1_result_q[56]``, 5.68 ns of data path. No multiplier path is among the worst, so neither a further
-cycle for the final add nor the pass register of R26 was needed. The IHP band of the multiplier was 60.5%
-full after placement (90 to 98% in r33).
+============================== ============= ============= ============= ============= =============
+figure                         r33c          r40           r41           r44           r45
+============================== ============= ============= ============= ============= =============
+IHP die (um)                   2,162.160 x   2,056.320 x   2,056.320 x   2,056.320 x
+                               540.540       514.080       514.080       514.080
+IHP cell area at floorplan     674,737 um2   609,491 um2   609,491 um2   610,419 um2
+IHP utilization at floorplan   59.23%        59.85%        59.85%        59.94%
+IHP cells after placement      56,908        47,866        47,965        48,014
+IHP MDU band after placement   90 to 98%     60.5%         65.7%         66.5%
+ASAP7 die (um)                 196.560 x     189.000 x     189.000 x     192.240 x
+                               49.140        47.250        47.250        48.060
+ASAP7 utilization at floorplan 57.96%        57.82%        57.82%        57.82%
+ASAP7 cells after placement    39,354        36,310        36,430        37,727
+============================== ============= ============= ============= ============= =============
+
+r40 met both bars with the MDU's registers left to the placer, its failing IHP endpoints in the E1 loop.
+Fixing the registers in their slices (r41) stretched the division step across the die: the trial
+subtraction's carry out, computed at the east end, selected 64 remainder bits back to the west, and on
+ASAP7 the dividend's top bit ran from slice 63 to the adder's bit 0. Three single-cycle forms were tried
+and dropped. Delaying the select to the next step by group copies of the quotient bit (r42) put a
+multiplexer in front of the 65-bit add and left the carry out to travel back to ``low[0]``. Trying both
+stored remainders and selecting after the adders (r43) removed the front multiplexer, but the carry out
+still had to reach the far group copy, through a weak gate that placement left unbuffered. In every form a
+65-bit add across the slices and a return across them took more than the 5.8 ns available. The step was
+then split over two cycles (r44): the low 33 bits of the difference and their carry in the first, the
+high bits, the quotient bit and the select in the second. A division takes 130 cycles in the operation
+stage instead of 66. The multiplier pass met in every run from r40 on.
+
+The next worst path of r44 is the final add's carry across its 80 bits. The issue of a further cycle for
+it was met instead by a carry-select on the high half (r45), which keeps the multiply latency.
 
 Placement estimate against sign-off (r33)
 -----------------------------------------
