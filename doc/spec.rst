@@ -457,27 +457,33 @@ i-8, and accumulator bit i, and it writes accumulator bit i-16, since the low 16
 to ``pending_*``. With accumulator bit k in slice k, the wire from column k+16 and the wire to column k
 each run 8 slices.
 
-The outline was fixed at RTL freeze from the cell area at the floorplan, which is the frozen netlist after
+The outline is fixed at RTL freeze from the cell area at the floorplan, which is the frozen netlist after
 the scan swap and the tie cells. The core is that area over the utilization target, and the die adds the
 margins and is four times as long as high. Rows and sites are rounded to whole numbers, and the die is then
 fixed in the flow's settings as dimensions. An approved RTL change moves the utilization at the floorplan,
 not the die, and a change of more than one point is reported. Cells that come after the floorplan (taps,
 clock tree, port buffers, repair and hold buffers, antenna diodes) raise the routed utilization and are
-reported by cause.
+reported by cause. The outline below is that of the width-16 RTL (run r46), within the die goals of the
+limits. Release 1.1's outline, fixed at the first freeze, was 196.560 x 49.140 um and 2,162.160 x 540.540 um.
 
 =============================== ======================== ==========================
 item                            ASAP7                    IHP
 =============================== ======================== ==========================
-cell area at RTL freeze         5,272.3 um2              674,737.3 um2
+cell area at RTL freeze         4,906.6 um2              607,504.7 um2
 utilization target              58%                      60%
 margins (x, y)                  1.080, 1.080 um          7.680, 7.560 um
-rows, sites                     174 of 0.270 um,         139 of 3.780 um,
-                                3,600 of 0.054 um        4,472 of 0.480 um
-core                            194.400 x 46.980 um      2,146.560 x 525.420 um
-utilization at RTL freeze       57.7%                    59.8%
-die                             196.560 x 49.140 um      2,162.160 x 540.540 um
-die area (goal)                 9,659.0 um2 (9,700)      1,168,734 um2 (1,175,000)
+rows, sites                     167 of 0.270 um,         132 of 3.780 um,
+                                3,460 of 0.054 um        4,252 of 0.480 um
+core                            186.840 x 45.090 um      2,040.960 x 498.960 um
+utilization at RTL freeze       58.2%                    59.7%
+die                             189.000 x 47.250 um      2,056.320 x 514.080 um
+die area (goal)                 8,930.3 um2 (9,700)      1,057,113 um2 (1,175,000)
+slice pitch                     2.430 um                 26.400 um
 =============================== ======================== ==========================
+
+The plan put ``exu_asap7`` at about 46,000 cells. At width 16 its first synthesis gives 32,879 logic cells
+(run r39), so its planned size is about 33,000 logic cells; ``exu_ihp`` gives 34,950 against its planned
+34,000.
 
 Budgets
 -------

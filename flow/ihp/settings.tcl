@@ -21,10 +21,10 @@ set flow_site CoreSite
 set flow_utilization 0.60
 set flow_margin 7.56
 
-# outline derived at the floorplan from the cell area while the RTL changes, four times as
-# long as high; it is fixed here as dimensions {width height} at RTL freeze (derived in the
-# specification, Floorplan), after which an approved RTL change moves the utilization, not the die
-set flow_die {}
+# outline fixed at RTL freeze, four times as long as high (derived in the specification, Floorplan);
+# an approved RTL change moves the utilization, not the die. With {} the floorplan derives it from
+# the cell area, as the RTL steps before the freeze were judged
+set flow_die {2056.320 514.080}
 
 # pins: vertical layer on north and south, horizontal on east and west
 set flow_pin_layer_vertical Metal2
