@@ -34,22 +34,28 @@ r43    e6e7657: both stored remainders tried,       -1.581 ns   -13.9 ns   trial
        select after the adders                                             far group copy
 r44    4fc5769: division step of two cycles         -0.721 ns   -4.61 ns   final add, carry    +101.7 ps
                                                                            across 80 bits
-r45    c-s final add (this record's next step)
+r45    1ef1eaa: final add's high half added for     -0.628 ns   -9.27 ns   remainder-sign copy +30.5 ps
+       both carries in, selected by the low                                through the gate in
+       half's carry out                                                    front of the final
+                                                                           add
+r46    the gate in front of the final add moved     -0.198 ns   -1.39 ns   E1 loop, bypass     +37.8 ps
+       into the division's last cycle (frozen as                           select copy to
+       0e6de46)                                                            result bit 63
 ====== ============================================ =========== ========== =================== ==========
 
 ============================== ============= ============= ============= ============= =============
-figure                         r33c          r40           r41           r44           r45
+figure                         r33c          r40           r41           r44           r46
 ============================== ============= ============= ============= ============= =============
-IHP die (um)                   2,162.160 x   2,056.320 x   2,056.320 x   2,056.320 x
-                               540.540       514.080       514.080       514.080
-IHP cell area at floorplan     674,737 um2   609,491 um2   609,491 um2   610,419 um2
-IHP utilization at floorplan   59.23%        59.85%        59.85%        59.94%
-IHP cells after placement      56,908        47,866        47,965        48,014
-IHP MDU band after placement   90 to 98%     60.5%         65.7%         66.5%
-ASAP7 die (um)                 196.560 x     189.000 x     189.000 x     192.240 x
-                               49.140        47.250        47.250        48.060
-ASAP7 utilization at floorplan 57.96%        57.82%        57.82%        57.82%
-ASAP7 cells after placement    39,354        36,310        36,430        37,727
+IHP die (um)                   2,162.160 x   2,056.320 x   2,056.320 x   2,056.320 x   2,056.320 x
+                               540.540       514.080       514.080       514.080       514.080
+IHP cell area at floorplan     674,737 um2   609,491 um2   609,491 um2   610,419 um2   607,505 um2
+IHP utilization at floorplan   59.23%        59.85%        59.85%        59.94%        59.66%
+IHP cells after placement      56,908        47,866        47,965        48,014        48,099
+IHP MDU band after placement   90 to 98%     60.5%         65.7%         66.5%         66.0%
+ASAP7 die (um)                 196.560 x     189.000 x     189.000 x     192.240 x     189.000 x
+                               49.140        47.250        47.250        48.060        47.250
+ASAP7 utilization at floorplan 57.96%        57.82%        57.82%        57.82%        58.24%
+ASAP7 cells after placement    39,354        36,310        36,430        37,727        36,511
 ============================== ============= ============= ============= ============= =============
 
 r40 met both bars with the MDU's registers left to the placer, its failing IHP endpoints in the E1 loop.
@@ -65,8 +71,15 @@ then split over two cycles (r44): the low 33 bits of the difference and their ca
 high bits, the quotient bit and the select in the second. A division takes 130 cycles in the operation
 stage instead of 66. The multiplier pass met in every run from r40 on.
 
-The next worst path of r44 is the final add's carry across its 80 bits. The issue of a further cycle for
-it was met instead by a carry-select on the high half (r45), which keeps the multiply latency.
+The next worst path of r44 was the final add's carry across its 80 bits. Rather than a further cycle for
+the done stage, which would have needed the accumulator held through it, or 80 flip-flops to hold its
+high half, the high 40 bits are added for both carries in and selected by the low half's carry out
+(r45). That left the inversion of a remainder to be negated and the mask of the division's carry in
+front of the add, two gates (r45's worst path). The division's last cycle now inverts the remainder in
+the accumulator, and the second cycle of each step clears its carry (r46), so the final add has no gate
+in front. r46 met both bars, and its RTL was frozen with the outlines derived from its cell area at the
+floorplan (specification, Floorplan). Neither a further cycle for the final add nor the pass register
+of R26 was needed.
 
 Placement estimate against sign-off (r33)
 -----------------------------------------

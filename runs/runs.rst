@@ -86,6 +86,20 @@ r38c  ASAP7  bcea976   placement (CI)   0 (+22 ps) 0           not run  not run 
 r38c  IHP    bcea976   placement (CI)   -1.527 ns  -117.0 ns   not run  not run  not run  801,606 um2  this table
 r23   ASAP7  71552f4   placement (CI)   0 (+22 ps) 0           not run  not run  not run  5,306 um2    this table
 r23   IHP    71552f4   placement (CI)   -1.527 ns  -117.0 ns   not run  not run  not run  801,606 um2  this table
+r39   both   2ca4fca   synthesis        not run    not run     not run  not run  not run  see record   r39_sizing.rst
+r40   ASAP7  2ca4fca   placement        0 (+24 ps) 0           not run  not run  not run  4,883 um2    multiplier_w16.rst
+r40   IHP    2ca4fca   placement        -0.193 ns  -0.479 ns   not run  not run  not run  688,841 um2  multiplier_w16.rst
+r41   ASAP7  2ca4fca * placement        0 (+8 ps)  0           not run  not run  not run  4,895 um2    multiplier_w16.rst
+r41   IHP    2ca4fca * placement        -0.743 ns  -17.3 ns    not run  not run  not run  692,352 um2  multiplier_w16.rst
+r42   IHP    90b1c88   placement        -1.130 ns  -10.1 ns    not run  not run  not run  696,842 um2  multiplier_w16.rst
+r43   ASAP7  e6e7657   placement        0 (+13 ps) 0           not run  not run  not run  5,059 um2    multiplier_w16.rst
+r43   IHP    e6e7657   placement        -1.581 ns  -13.9 ns    not run  not run  not run  704,370 um2  multiplier_w16.rst
+r44   ASAP7  4fc5769   placement        +101.7 ps  0           not run  not run  not run  5,047 um2    multiplier_w16.rst
+r44   IHP    4fc5769   placement        -0.721 ns  -4.61 ns    not run  not run  not run  692,313 um2  multiplier_w16.rst
+r45   ASAP7  1ef1eaa   placement        0 (+30 ps) 0           not run  not run  not run  4,987 um2    multiplier_w16.rst
+r45   IHP    1ef1eaa   placement        -0.628 ns  -9.27 ns    not run  not run  not run  685,567 um2  multiplier_w16.rst
+r46   ASAP7  7458be1   placement        0 (+38 ps) 0           not run  not run  not run  4,927 um2    multiplier_w16.rst
+r46   IHP    7458be1   placement        -0.198 ns  -1.39 ns    not run  not run  not run  689,737 um2  multiplier_w16.rst
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
 
 \* The RTL of the working copy ahead of that commit, without all of its changes; the record says which.
