@@ -481,9 +481,9 @@ die area (goal)                 8,930.3 um2 (9,700)      1,057,113 um2 (1,175,00
 slice pitch                     2.430 um                 26.400 um
 =============================== ======================== ==========================
 
-The plan put ``exu_asap7`` at about 46,000 cells. At width 16 its first synthesis gives 32,879 logic cells
-(run r39), so its planned size is about 33,000 logic cells; ``exu_ihp`` gives 34,950 against its planned
-34,000.
+The plan put ``exu_asap7`` at about 46,000 cells. At width 16 the frozen RTL's first synthesis gives
+33,025 logic cells (run r39), so its planned size is about 33,000 logic cells. ``exu_ihp`` gives 34,971
+against its planned 34,000.
 
 Budgets
 -------
