@@ -516,17 +516,23 @@ package exu_runs_core_pkg;
       end
       wait_idle(60000);
 
-      // the last step's trial subtraction kills a carry at bit 44 that bits 41 to 43 generate and
-      // propagate, and every bit above it propagates, so a carry wrongly passed there sets the
-      // quotient bit
+      // The last step's trial subtraction kills a carry that the bits below generate and propagate. In the
+      // first pair every bit above bit 44 propagates, so a carry wrongly passed there sets the quotient
+      // bit. In the second the low 33-bit half of the two-cycle step kills at bit 14 (bit 11 generates,
+      // 12 and 13 propagate, 15 to 17 propagate) and the subtraction succeeds, so a carry wrongly passed
+      // around bit 14 in the prefix tree shows in the remainder.
       begin_case("divide_killed_carry");
-      a = 64'h0000_0c00_0000_0000;
-      b = 64'h0000_1800_0000_0000;
-      push(load_value(5'd25, a, 2));
-      push(load_value(5'd26, b, 2));
-      foreach (divides[index]) begin
-        check_result(register_form(divides[index], 1'b0, 5'd0, 5'd25, 5'd26), next_result(),
-                     expected_mdu(divides[index], 1'b0, a, b));
+      for (int pair = 0; pair < 2; pair++) begin
+        a = pair == 0 ? 64'h0000_0c00_0000_0000 : 64'h0000_0000_0008_0800;
+        b = pair == 0 ? 64'h0000_1800_0000_0000 : 64'h0000_0000_0004_4000;
+        push(load_value(5'd25, a, 2));
+        push(load_value(5'd26, b, 2));
+        foreach (divides[index]) begin
+          check_result(register_form(divides[index], 1'b0, 5'd0, 5'd25, 5'd26), next_result(),
+                       expected_mdu(divides[index], 1'b0, a, b));
+          check_result(register_form(divides[index], 1'b1, 5'd0, 5'd25, 5'd26), next_result(),
+                       expected_mdu(divides[index], 1'b1, a, b));
+        end
       end
       wait_idle(60000);
 
