@@ -89,26 +89,40 @@ divide checks were being added to it, and the mutation edits match the text, not
 At pass width 16
 ----------------
 
-With the MDU at width 16 (commit 2ca4fca), the divider of commit e6e7657 and the owed load return,
-``make function`` passes the ``mutants`` check on both levels with three survivors in the draw of 30 over
-all modules (on ``exu_asap7`` 47 caught, 4 proved equivalent by the sign-off, 3 survived):
+With the MDU at width 16 (commit 2ca4fca), the two-cycle division step of commit 4fc5769 and the owed
+load return, ``make function`` passes the ``mutants`` check on both levels with three survivors in the
+draw of 30 over all modules and one in the 20 of control logic:
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 160 s
+   PASS  mutants      2 of 2 items passed, 165 s
            note: survivor 22 (all): rtl/exu_adder.sv:27: u_mdu.u_range.propagate_level[381] stuck at 0
-           note: survivor 23 (all): rtl/exu_mdu.sv:730: 'slot_valid && slot_divide' stuck at 1 in
+           note: survivor 23 (all): rtl/exu_mdu.sv:710: 'slot_valid && slot_divide' stuck at 1 in
                  'slot_valid && slot_divide && slot_phase == 2'd2', in the logic of u_mdu.group_residue
-           note: survivor 24 (all): rtl/exu_mdu.sv:203: u_mdu.g_digit[0].middle stuck at 0 in
+           note: survivor 24 (all): rtl/exu_mdu.sv:205: u_mdu.g_digit[0].middle stuck at 0 in
                  'middle && low_bit', in the logic of u_mdu.window_negative
+           note: survivor 105 (control): rtl/exu_mdu.sv:132: u_mdu.op_advance stuck at 1 in
+                 'op_advance && !op_last', in the logic of u_mdu.op_count
 
-With the divider of commit 240cbb0 in between, a fourth survived in the control draw (106,
-``u_mdu.op_advance`` stuck at 1 in ``op_advance && !op_last``, the first pass counted on while the done
-stage holds the accumulator). At e6e7657 the sign-off proves it equivalent again.
+Before the second pair of ``divide_killed_carry``, a fifth survived on ``exu_asap7``:
+``u_mdu.u_trial.propagate_level[180]`` stuck at 1, bit 15 of level 1 of the new 33-bit low trial adder,
+read as 1 in the level-2 propagate. It passed all 11 runs. The new pair (0x80800 by 0x44000, both forms)
+makes the last step kill a carry at bit 14 of that adder while the subtraction succeeds, so the wrong
+carry shows in the remainder, and the mutant then fails the corners run:
+
+.. code-block:: text
+
+   corners              0.70 s  BENCH FAIL divide_killed_carry: tag 42 (op 24 rd x30 rs1 x25 rs2 x26
+                        imm 00000000) completed with MDU, the model expects OK
+
+``tests/cases/mutants/trial_propagate.toml`` now holds that mutant, since the 65-bit trial adder of the
+first one is gone. The same pair also catches the mutant read at the other place where that node is read
+(the level-2 propagate of bit 17), as a standalone test of the adder showed.
 
 The ``u_range`` mutant is the one above. Its proof needed only the new register names in the miter (the
-group copies, gathered in ``select_*`` and the ``*_group`` words, ``multiplicand_top`` and
-``dividend_next``) and proves again in 12 s. The ``u_trial`` case is still not proved, and its mutant
+group copies, gathered in ``select_*`` and the ``*_group`` words, ``multiplicand_top``,
+``dividend_next`` and ``carry_low``). With the two-cycle step it needs induction over four frames
+instead of two, and then proves in 10 s. The ``u_trial`` case is still not proved, and its mutant
 still fails ``divide_killed_carry``.
 
 The digit-0 mutant is the one above, but its proof no longer applies. At width 16 digit 0 can read 111 in
@@ -117,13 +131,12 @@ later passes still read them, which breaks the step's invariant that they differ
 pass. The lemma instantiates the pass at width 32 with the old shape of the select inputs. Both need
 rewriting. The step would have to hold the total of the accumulator pair, the pending pair and the chain
 equal in both copies, and the lemma would have to cover pass inputs that differ in form, not only in
-digit 0.
-Until then ``make mutant-proofs`` ends on it:
+digit 0. Until then ``make mutant-proofs`` ends on it:
 
 .. code-block:: text
 
-   negative_zero_lemma     NOT PROVED after 2 s
-   range_propagate         equivalent, proved in 10 s
+   negative_zero_lemma     NOT PROVED after 3 s
+   range_propagate         equivalent, proved in 9 s
    digit_negative_zero     NOT PROVED after 0 s
 
 The mutant passes all 11 bench runs and the MDU unit bench (11,327 results of random and corner
@@ -132,14 +145,15 @@ operands, with random write-back delays).
 Survivor 23 is new. It lets phase 2 of a multiply overwrite group residues 0 and 2 with the divide's
 sums. A multiply reads them only in that phase, so the mutant shows only when a multiply's check stage
 stays in its last cycle for a second cycle because the result register is still full. In the slice the
-check stage, the done stage and a first pass are never held (which is also all that mutant 106 changed).
+check stage, the done stage and a first pass are never held, and survivor 105, which counts a held first
+pass on, changes nothing else.
 A copy of ``exu_mdu`` that prints every cycle in which one of them is held printed none over the 11 runs,
 while results waited for their pass in 1,165 cycles. Under the write-back rule a result waits at most
 four edges (behind an owed return), and the results of two operations are at least four edges apart,
 except a multiply behind a divide, which is three apart and finds the divide's pass taken by r+3. The
 mutant passes all 11 runs, so it stays a survivor of the top-level bench. The MDU unit bench, whose
 write-back takes results late at random, catches it (``result residue 12, expected 9`` for a MUL, then
-MDU errors on correct results), and it caught mutant 106 with wrong MULH results.
+MDU errors on correct results), and survivor 105 with wrong results (a REM of random operands).
 
 Planted faults
 --------------
