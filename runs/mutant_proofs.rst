@@ -89,15 +89,15 @@ divide checks were being added to it, and the mutation edits match the text, not
 At pass width 16
 ----------------
 
-With the MDU at width 16 (commit 2ca4fca), the two-cycle division step of commit 4fc5769 and the owed
-load return, ``make function`` passes the ``mutants`` check on both levels with three survivors in the
-draw of 30 over all modules and one in the 20 of control logic:
+With the MDU at width 16 (commit 2ca4fca), the two-cycle division step of commit 4fc5769, the final add of
+commit 7458be1 and the owed load return, ``make function`` passes the ``mutants`` check on both levels with
+three survivors in the draw of 30 over all modules and one in the 20 of control logic:
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 165 s
+   PASS  mutants      2 of 2 items passed, 188 s
            note: survivor 22 (all): rtl/exu_adder.sv:27: u_mdu.u_range.propagate_level[381] stuck at 0
-           note: survivor 23 (all): rtl/exu_mdu.sv:710: 'slot_valid && slot_divide' stuck at 1 in
+           note: survivor 23 (all): rtl/exu_mdu.sv:747: 'slot_valid && slot_divide' stuck at 1 in
                  'slot_valid && slot_divide && slot_phase == 2'd2', in the logic of u_mdu.group_residue
            note: survivor 24 (all): rtl/exu_mdu.sv:205: u_mdu.g_digit[0].middle stuck at 0 in
                  'middle && low_bit', in the logic of u_mdu.window_negative
