@@ -164,7 +164,9 @@ sign stays in its Booth rows, so the accumulator holds the signed product and th
 add of the done stage only adds. The adders are parallel-prefix adders written in the slices. A negation is
 folded into an adder as inverted input with carry-in only where the operand is a single binary number: the
 dividend at the preparation step, the remainder in the final add (inverted in the division's last cycle,
-with a zero carry-save partner) and the quotient in an adder of its own. No negation follows an add. The
+with a zero carry-save partner). The quotient is negated without a carry: the unit keeps the quotient less
+one beside it, updated in the first cycle of each step from the bit that the step before shifted in, and
+a negated quotient is its inverse. No negation follows an add. The
 final add adds its high 40 bits for both carries in and selects by the carry out of its low 40 bits.
 
 Every control that the unit reads across the slices has one registered copy for each 16-bit group, fixed

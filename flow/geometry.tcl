@@ -1,7 +1,7 @@
 # bands, south to north, with their share of the core height on each kit, in proportion
 # to the floorplan area of their units in reports/units.txt at pass width 16 (execute holds
 # u_operand and u_alu, the control column the other units). On IHP the MDU band takes 0.33
-# against an area share of 0.31, because a group's middle slices stack 35 and 22 flip-flops there,
+# against an area share of 0.31, because a group's middle slices stack 36 and 22 flip-flops there,
 # one to a row
 set flow_bands {
   mdu      {asap7 0.36  ihp 0.33}
@@ -28,6 +28,7 @@ set flow_registers {
   {u_mdu.pending_sum[*]             mdu      spread}
   {u_mdu.pending_carry[*]           mdu      spread}
   {u_mdu.low[*]                     mdu      spread}
+  {u_mdu.quotient_minus[*]          mdu      spread}
   {u_mdu.product[*]                 mdu      spread  fold 64}
   {u_mdu.operand_a[*]               mdu      spread}
   {u_mdu.operand_b[*]               mdu      spread}
@@ -54,7 +55,7 @@ set flow_registers {
   {{u_mdu.g_control[*].first_copy_q u_mdu.g_control[*].multiplier_low_copy_q u_mdu.g_control[*].divide_copy_q
     u_mdu.g_control[*].negate_n_copy_q u_mdu.g_control[*].negate_d_copy_q u_mdu.g_control[*].negate_q_copy_q
     u_mdu.g_control[*].done_divide_copy_q u_mdu.g_control[*].high_copy_q
-    u_mdu.g_control[*].word_copy_q}
+    u_mdu.g_control[*].g_word.word_copy_q}
     mdu  spread  group 16  west 1}
 }
 

@@ -117,7 +117,7 @@ module exu_mdu (
     end
   end
 
-  // op_first is a flip-flop of its own because it selects the accumulator input of every pass
+  // op_first gates every pass's advance; the data selects take the group copies
   always_ff @(posedge clk) begin
     if (start_valid) begin
       op_count <= 8'd0;
@@ -447,8 +447,20 @@ module exu_mdu (
   end
 
   always_ff @(posedge clk) begin
-    if ((mul_pass && !op_first) || div_step) begin
-      low <= ({low[62:0], div_bit} & divide_bits[63:0]) | ({resolved, low[63:PASS_WIDTH]} & ~divide_bits[63:0]);
+    if ((mul_pass && !op_first) || div_prep || div_step) begin
+      low <= ({low[62:0], div_bit} & divide_bits[63:0] & ~first_bits[63:0]) | ({resolved, low[63:PASS_WIDTH]} & ~divide_bits[63:0]);
+    end
+  end
+
+  // the quotient less one, kept in the first cycle of each step from the bit that the step before
+  // shifted in, so that a negated quotient is its inverse and needs no carry
+  logic [63:0] quotient_minus;
+
+  always_ff @(posedge clk) begin
+    if (div_prep) begin
+      quotient_minus <= '1;
+    end else if (op_advance && op_divide && !op_first && op_count[0]) begin
+      quotient_minus <= low[0] ? {low[63:1], 1'b0} : {quotient_minus[62:0], 1'b1};
     end
   end
 
@@ -510,7 +522,6 @@ module exu_mdu (
     (* keep *) logic              negate_q_copy_q;
     (* keep *) logic              done_divide_copy_q;
     (* keep *) logic              high_copy_q;
-    (* keep *) logic              word_copy_q;
 
     always_ff @(posedge clk) begin
       if (start_valid || mul_pass) begin
@@ -543,7 +554,6 @@ module exu_mdu (
     always_ff @(posedge clk) begin
       if (done_move) begin
         high_copy_q <= (done_func != exu_pkg::MDU_MUL) && (done_func != exu_pkg::MDU_DIV) && (done_func != exu_pkg::MDU_DIVU);
-        word_copy_q <= done_word;
       end
     end
 
@@ -558,7 +568,21 @@ module exu_mdu (
     assign negate_q_group[group] = negate_q_copy_q;
     assign done_divide_group[group] = done_divide_copy_q;
     assign high_group[group] = high_copy_q;
-    assign word_group[group] = word_copy_q;
+
+    // the word select is read by the upper half alone
+    if (group >= GROUPS / 2) begin : g_word
+      (* keep *) logic word_copy_q;
+
+      always_ff @(posedge clk) begin
+        if (done_move) begin
+          word_copy_q <= done_word;
+        end
+      end
+
+      assign word_group[group] = word_copy_q;
+    end else begin : g_no_word
+      assign word_group[group] = 1'b0;
+    end
   end
 
   // final carry-propagate add with the last pass's low bits, and sign of quotient and remainder
@@ -616,13 +640,7 @@ module exu_mdu (
 
   assign {high_sum, low_top} = {final_carry ? final_high_one[FINAL-FINAL_LOW-1:0] : final_high_zero[FINAL-FINAL_LOW-1:0], final_low};
   assign low_product = {low_top, low[63:PASS_WIDTH]};
-  exu_adder #(.WIDTH(64)) u_quotient_sign (
-    .a         (low ^ negate_q_bits[63:0]),
-    .b         (64'd0),
-    .carry_in  (negate_q_group[0]),
-    .sum       (low_result),
-    .carry_out ()
-  );
+  assign low_result = (~quotient_minus & negate_q_bits[63:0]) | (low & ~negate_q_bits[63:0]);
 
   // a times b mod 15 as a sum of copies of a rotated by the set bits of b
   exu_residue #(.WIDTH(16)) u_expected (

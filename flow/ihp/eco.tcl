@@ -15,6 +15,7 @@ set flow_eco_repair_design {-slew_margin 10 -cap_margin 10}
 # is dropped: an allowance for the extraction of the unchanged nets, which is made anew
 set flow_eco_tolerance 0.005
 
-# gates of one strength whose output slew on the extracted wires exceeds 0.5 ns on a violating
-# path get a buffer at their own place (run r31: the worst path's three slowest stages)
-set flow_eco_weak_drivers {0.5 sg13g2_buf_8}
+# gates of one strength whose output slew on the extracted wires exceeds 0.35 ns on a violating
+# path get a buffer at their own place (run r31: the worst path's three slowest stages; run r47:
+# the last gates of the two worst paths left unbuffered at 0.43 and 0.49 ns)
+set flow_eco_weak_drivers {0.35 sg13g2_buf_8}
