@@ -187,9 +187,9 @@ Bench runs are named as the signoff bench names them (``test=corners`` and so on
        final adder only adds. Inverted input with carry-in is used only for one binary operand: the
        dividend at the preparation, the remainder in the final add (no carry-save partner) and the
        quotient in its own prefix adder, never an increment after an add.
-     - bench ``test=corners`` cases for MULH -1 x 0, MULH -2^32 x 2^32, MUL -1 x 1, MULHSU with a zero
-       magnitude, and DIV and REM with a negative result whose low bits are zero (-2^32 / 1, -2^32 / -1,
-       2^63 patterns), against the model
+     - bench ``test=corners`` case ``negation_corners``: MULH -1 x 0, MULH -2^32 x 2^32, MUL -1 x 1,
+       MULHSU with a zero magnitude, and DIV and REM with a negative result whose low bits are zero
+       (-2^32 / 1, -2^32 / -1, 2^63 patterns, word forms), each against a typed value and the model
    * - R24
      - Pass widths that differ by level are not one RTL: two independent MULs back to back complete 2
        cycles apart on one macro and 4 on the other, with different accumulator widths and digit counts,

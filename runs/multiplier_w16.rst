@@ -1,4 +1,4 @@
-The multiplier at width 16 (runs r39 to r42)
+The multiplier at width 16 (runs r39 to r49)
 ============================================
 
 Release 1.1 left ``exu_ihp`` at -1.240 ns setup, every missing endpoint in the multiplier. Its worst path
@@ -103,3 +103,87 @@ placed worst 100                                      +0.167  +0.186  -0.533  +0
 The scripts and the per-endpoint table are in ``runs/r33_gap/`` (``run.sh`` reads r33's build folder). The
 clock step was not split into skew and the derate of the clock branches, and only ``func`` setup at the
 slow corner was compared.
+
+Closure (runs r47 to r49)
+-------------------------
+
+r47 is ``make signoff`` on a clean checkout of the frozen commit 0e6de46, uninterrupted (73 minutes).
+``exu_asap7`` passed sign-off with setup +28.8 ps at SS and hold +10.4 ps at FF. ``exu_ihp`` was open on
+setup alone, -0.807 ns at slow with maximum RC, every other check passing (28). Its worst path ran from
+``u_mdu.g_control[0].negate_q_copy_q`` through the 64-bit increment that negated a quotient into
+``u_mdu.product[61]``; the next was the E1 loop (``b_e2_copy_q`` to ``u_alu.e1_result_q[57]``, -0.611 ns,
+ending on an ``sg13g2_a22oi_1`` at 0.49 ns of output slew). By the flow's own extraction IHP read
+-0.869 ns at global routing, -1.436 ns routed and -0.796 ns (TNS -33.5 ns) after the ECO's 58 cells.
+r47's build folder was lost with its machine before its endpoint list was read, so its count of
+failing endpoints and its TNS at sign-off are not known; its figures here are those of its record and
+its logs as read at the time.
+
+Two changes followed (commit ba15044). The divider keeps the quotient less one beside the quotient, set
+on the fly as each quotient bit enters, so a negated quotient is the inverse of that register and no
+increment follows the division; R23's rule that a negation is never an increment after an add now also
+holds for the quotient. The ECO's buffers after weak gates start at 0.35 ns of output slew instead of
+0.5 ns, since r47's two worst paths ended on weak gates at 0.43 and 0.49 ns.
+
+r48 is ``make signoff`` on a clean checkout of commit ba15044, uninterrupted, 02:37:59 to 03:56:17 UTC
+(``runs/r48/``). ``exu_asap7``: ``SIGNOFF PASS``, setup +13.1 ps, hold +7.9 ps. ``exu_ihp``:
+``SIGNOFF OPEN`` on setup alone, -0.417 ns on 67 of 9,444 endpoints, TNS -6.07 ns, hold +0.043 ns, 28
+checks passed. By the flow's own extraction IHP read -0.932 ns (TNS -111.4 ns) at global routing, the
+worst a register-file residue bit; -0.937 ns (TNS -28.2 ns) routed; and -0.409 ns (TNS -5.6 ns) after the
+ECO, which added 78 buffers after weak gates and 2 hold buffers and resized 55 cells, and was kept. The
+own checks passed: ``XCHECK PASS``, ``SCAN PASS`` (8 chains, 98 to 658 flip-flops, 4,700 in all),
+``CAPTURE PASS`` and the final floorplan check on both kits, with 3,461 of 3,461 datapath registers in
+their band and slice after routing (register file 2,108, MDU 769, execute 392, LSU 192).
+
+The 67 endpoints that miss (``runs/r48/ihp_setup_misses.txt``) fall in four groups, each a carry across
+the 64 slices of the 2.06 mm die:
+
+============================================ ========== ======= ===========================================
+group                                        endpoints  worst   path
+============================================ ========== ======= ===========================================
+E1 loop                                      18         -0.417  group-0 bypass select copy, bypass and-or,
+                                                                the ALU's 64-bit adder to result bits 33 to
+                                                                63 (and the checker's E2 group residues)
+register-file residue write                  38         -0.158  the checker's group residues of the E1
+                                                                result, the residue select and the write to
+                                                                bits 64 to 66 of 32 entries
+dividend negation at the preparation         4          -0.337  group-0 negation copy through the 64-bit
+                                                                increment into ``operand_a[63]``
+MDU final add and others                     7          -0.128  the final add's carry into ``product[125]``
+                                                                and ``product[127]``; the divisor's group
+                                                                residue into ``term_b``; one operand bit
+============================================ ========== ======= ===========================================
+
+The worst path (``runs/r48/ihp_worst_path.txt``) has 5.77 ns from the launching clock pin to the
+endpoint: 0.72 ns of clock-to-output and two buffers on the select copy's fanout, 0.43 ns of bypass
+multiplexer and its buffer, and 4.6 ns through the adder and the result multiplexer, of which 1.4 ns is
+in seven buffers on the prefix tree's long wires. The clock tree's ten levels of ``sg13g2_buf_8`` (the kit's fanout limit of 8)
+cost a further 0.14 ns: the 5% derates act on 1.3 to 1.5 ns of insertion on each side, and the
+common part gives back only 0.04 ns.
+
+r49 ran IHP's ECO stage twice more on copies of r48's build, in working copies of ba15044 (two runs of
+seven threads side by side): r49a with buffers after weak gates from 0.25 ns of output slew, r49b the same
+with a second round of buffering and sizing after the first.
+By the stage's own extraction, against r48's -0.409 ns (TNS -5.6 ns) after its ECO:
+
+====== ============================================ ======= ======= ================= =================
+run    ECO                                          buffers cells   setup, repair's   setup, routed
+                                                                    estimate          again
+====== ============================================ ======= ======= ================= =================
+r48    weak gates from 0.35 ns                      78      80      -0.309 ns         -0.409 ns, TNS
+                                                                                      -5.6 ns
+r49a   weak gates from 0.25 ns                      154     156     -0.313 ns         -0.624 ns, TNS
+                                                                                      -10.5 ns
+r49b   weak gates from 0.25 ns, then a second       159     161     -0.301 ns (second -0.777 ns, TNS
+       round of buffers and sizing                                  round)            -10.9 ns
+====== ============================================ ======= ======= ================= =================
+
+Both start the repair from -0.395 ns on their own estimate, no better than r48's -0.382 ns, and both
+route worse: twice the buffers bring twice the detours where they join the routed nets. Both changes
+were dropped, and the flow keeps 0.35 ns.
+
+What stands is r48's: ``exu_ihp`` is not signed off, and its setup item is in ``signoff/pending``. The
+multiplier pass, the r33 failure, meets on every endpoint. Each of the remaining groups is a 64-bit carry
+from one end of the die to the other in one cycle of 6 ns: the die's length follows from the
+specification's utilization and aspect ratio, and the E1 loop's single cycle from the ALU's throughput and
+the status edge. Closing them would need a change of that plan, such as a two-cycle ALU add with the
+bypass rule and status edge that follow, or a dividend negated over two cycles; neither was tried.

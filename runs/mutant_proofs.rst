@@ -155,6 +155,17 @@ mutant passes all 11 runs, so it stays a survivor of the top-level bench. The MD
 write-back takes results late at random, catches it (``result residue 12, expected 9`` for a MUL, then
 MDU errors on correct results), and survivor 105 with wrong results (a REM of random operands).
 
+At commit ba15044, which keeps the quotient less one beside the quotient, sign-off of run r48 drew the same
+four survivors on both levels, numbered 24, 25 and 26 in the draw of 30 and 105 in the control logic
+(survivor 25's line is now ``rtl/exu_mdu.sv:765``), and ``make mutant-proofs`` on that commit ended as
+before:
+
+.. code-block:: text
+
+   negative_zero_lemma     NOT PROVED after 2 s
+   range_propagate         equivalent, proved in 8 s
+   digit_negative_zero     NOT PROVED after 0 s
+
 Planted faults
 --------------
 

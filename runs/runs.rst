@@ -100,6 +100,14 @@ r45   ASAP7  1ef1eaa   placement        0 (+30 ps) 0           not run  not run 
 r45   IHP    1ef1eaa   placement        -0.628 ns  -9.27 ns    not run  not run  not run  685,567 um2  multiplier_w16.rst
 r46   ASAP7  7458be1   placement        0 (+38 ps) 0           not run  not run  not run  4,927 um2    multiplier_w16.rst
 r46   IHP    7458be1   placement        -0.198 ns  -1.39 ns    not run  not run  not run  689,737 um2  multiplier_w16.rst
+r47   ASAP7  0e6de46   sign-off         +28.8 ps   0           +10.4 ps 0        0        5,309 um2    multiplier_w16.rst
+r47   IHP    0e6de46   sign-off         -0.807 ns  not read    +0.050   0        0        728,991 um2  multiplier_w16.rst
+r48   ASAP7  ba15044   placement        0 (+20 ps) 0           not run  not run  not run  4,860 um2    multiplier_w16.rst
+r48   IHP    ba15044   placement        -0.223 ns  -2.32 ns    not run  not run  not run  690,368 um2  multiplier_w16.rst
+r48   ASAP7  ba15044   sign-off         +13.1 ps   0           +7.9 ps  0        0        5,231 um2    multiplier_w16.rst
+r48   IHP    ba15044   sign-off         -0.417 ns  -6.07 ns    +0.043   0        0        729,980 um2  multiplier_w16.rst
+r49a  IHP    ba15044 * ECO              -0.624 ns  -10.5 ns    +0.037   not run  0        not read     multiplier_w16.rst
+r49b  IHP    ba15044 * ECO              -0.777 ns  -10.9 ns    +0.036   not run  0        not read     multiplier_w16.rst
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
 
 \* The RTL of the working copy ahead of that commit, without all of its changes; the record says which.
@@ -184,3 +192,11 @@ signoff-ihp`` in a working copy of eca1758 with buffers after weak gates at glob
 of r33's build, so the stages from global routing on ran. r38c is ``.ci/run`` on a clean checkout
 of commit bcea976 with an empty ``HOME``, at low priority beside a ``make signoff`` of the same commit:
 ``CI PASS`` after 13 minutes, with r33c's placement figures.
+
+r47 is ``make signoff`` on a clean checkout of the frozen commit 0e6de46, uninterrupted (73 minutes);
+its build folder was lost with its machine before its endpoint list was read. r48 is ``make signoff`` on
+a clean checkout of commit ba15044, uninterrupted, 02:38 to 03:56 UTC on a new machine, followed by ``make
+<kit>-timing`` on its build for the placement rows, the hand-off and its read-back on both kits, and the
+release runs (``runs/r48/``). r49a and r49b ran IHP's ECO stage on copies of r48's build in working copies
+of ba15044 with other settings for the buffers after weak gates (``runs/r49/eco_trials.diff``); their
+rows give the stage's own extraction. The ECO's "DRC" is the detailed router's count after the change.
