@@ -10,7 +10,7 @@ what the chip needs to place, supply, clock, reset and time the macro.
 
 Since release 1.1 (run r33) the multiplier takes 16 bits a pass on both macros, so a 64 x 64 multiply can
 start every four cycles, where release 1.1 started one every two. A division takes 130 cycles in the
-unit's operation stage (the specification, Multiply and divide). The unit's datapath registers are now
+unit's operation stage (the specification, Pipeline). The unit's datapath registers are now
 placed in their bit slices, and both outlines were derived again at RTL freeze and fixed, so no layout
 figure of release 1.1 applies to the current macros.
 

@@ -106,6 +106,8 @@ r48   ASAP7  ba15044   placement        0 (+20 ps) 0           not run  not run 
 r48   IHP    ba15044   placement        -0.223 ns  -2.32 ns    not run  not run  not run  690,368 um2  multiplier_w16.rst
 r48   ASAP7  ba15044   sign-off         +13.1 ps   0           +7.9 ps  0        0        5,231 um2    multiplier_w16.rst
 r48   IHP    ba15044   sign-off         -0.417 ns  -6.07 ns    +0.043   0        0        729,980 um2  multiplier_w16.rst
+r48c  ASAP7  ef7c1b9   placement (CI)   0 (+20 ps) 0           not run  not run  not run  4,860 um2    this table
+r48c  IHP    ef7c1b9   placement (CI)   -0.223 ns  -2.32 ns    not run  not run  not run  690,368 um2  this table
 r49a  IHP    ba15044 * ECO              -0.624 ns  -10.5 ns    +0.037   not run  0        not read     multiplier_w16.rst
 r49b  IHP    ba15044 * ECO              -0.777 ns  -10.9 ns    +0.036   not run  0        not read     multiplier_w16.rst
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
@@ -200,3 +202,6 @@ a clean checkout of commit ba15044, uninterrupted, 02:38 to 03:56 UTC on a new m
 release runs (``runs/r48/``). r49a and r49b ran IHP's ECO stage on copies of r48's build in working copies
 of ba15044 with other settings for the buffers after weak gates (``runs/r49/eco_trials.diff``); their
 rows give the stage's own extraction. The ECO's "DRC" is the detailed router's count after the change.
+r48c is ``.ci/run`` on a clean checkout of commit ef7c1b9 (ba15044's RTL, flow and constraints with r48's
+record) with an empty ``HOME``, beside IHP's release run: ``CI PASS`` after 12 minutes, with r48's
+placement figures (35,917 and 47,724 cells, the same slack and cell area).
