@@ -134,7 +134,7 @@ own checks passed: ``XCHECK PASS``, ``SCAN PASS`` (8 chains, 98 to 658 flip-flop
 ``CAPTURE PASS`` and the final floorplan check on both kits, with 3,461 of 3,461 datapath registers in
 their band and slice after routing (register file 2,108, MDU 769, execute 392, LSU 192).
 
-The 67 endpoints that miss (``runs/r48/ihp_setup_misses.txt``) fall in four groups, each a carry across
+The 67 endpoints that miss (``runs/r48/ihp_setup_misses.txt``) fall in four groups, each a path across
 the 64 slices of the 2.06 mm die:
 
 ============================================ ========== ======= ===========================================
@@ -156,9 +156,9 @@ MDU final add and others                     7          -0.128  the final add's 
 The worst path (``runs/r48/ihp_worst_path.txt``) has 5.77 ns from the launching clock pin to the
 endpoint: 0.72 ns of clock-to-output and two buffers on the select copy's fanout, 0.43 ns of bypass
 multiplexer and its buffer, and 4.6 ns through the adder and the result multiplexer, of which 1.4 ns is
-in seven buffers on the prefix tree's long wires. The clock tree's ten levels of ``sg13g2_buf_8`` (the kit's fanout limit of 8)
-cost a further 0.14 ns: the 5% derates act on 1.3 to 1.5 ns of insertion on each side, and the
-common part gives back only 0.04 ns.
+in seven buffers on the prefix tree's long wires. The clock tree's ten levels of ``sg13g2_buf_8`` (the
+kit's fanout limit of 8) cost a further 0.14 ns: the 5% derates act on 1.3 to 1.5 ns of insertion on each
+side, and the common part gives back only 0.04 ns.
 
 r49 ran IHP's ECO stage twice more on copies of r48's build, in working copies of ba15044 (two runs of
 seven threads side by side): r49a with buffers after weak gates from 0.25 ns of output slew, r49b the same
@@ -178,12 +178,16 @@ r49b   weak gates from 0.25 ns, then a second       159     161     -0.301 ns (s
 ====== ============================================ ======= ======= ================= =================
 
 Both start the repair from -0.395 ns on their own estimate, no better than r48's -0.382 ns, and both
-route worse: twice the buffers bring twice the detours where they join the routed nets. Both changes
-were dropped, and the flow keeps 0.35 ns.
+lose more in routing: the routed result falls 0.31 and 0.48 ns short of the repair's estimate, against
+0.10 ns in r48. Both changes were dropped, and the flow keeps 0.35 ns.
 
 What stands is r48's: ``exu_ihp`` is not signed off, and its setup item is in ``signoff/pending``. The
-multiplier pass, the r33 failure, meets on every endpoint. Each of the remaining groups is a 64-bit carry
-from one end of the die to the other in one cycle of 6 ns: the die's length follows from the
-specification's utilization and aspect ratio, and the E1 loop's single cycle from the ALU's throughput and
-the status edge. Closing them would need a change of that plan, such as a two-cycle ALU add with the
-bypass rule and status edge that follow, or a dividend negated over two cycles; neither was tried.
+multiplier pass, the r33 failure, meets on every endpoint. Each of the remaining groups crosses the die
+in one cycle of 6 ns, three of them as 64-bit carries and the fourth as the residue written to all 32
+entries: the die's length follows from the specification's utilization and aspect ratio, and the E1 loop's
+single cycle from the ALU's throughput and the status edge. A change of that plan, such as a two-cycle ALU
+add with the bypass rule and status edge that follow, was not made. Smaller steps inside the plan were
+not tried either: one copy of the bypass selects for every 8 bits (the select's fanout costs 0.72 ns on
+the worst path), zero flags for each 16-bit group of the dividend registered with the operand (so that
+the negation's carry is a 4-input AND), and the checker's residue of the E1 result registered one stage
+earlier. None of them alone would close the E1 loop's 0.417 ns.
