@@ -166,6 +166,59 @@ before:
    range_propagate         equivalent, proved in 8 s
    digit_negative_zero     NOT PROVED after 0 s
 
+Digit-0 proof rewritten for 16-bit passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The step no longer holds the accumulator pair, the pending pair and the chain equal. It holds their
+total equal in both copies, in the forms that the slice reads: the resolved low bits (``resolved``), the
+next pass's input total (``pass_sum_in`` plus ``pass_carry_in`` plus the chained carry, 68 bits) and the
+final add (``high_sum``, ``low_top``). The chain joins the registers that may differ, a division must
+find them written alike by its preparation, and ``first_group``, ``divide_group`` and the select copies
+are held to follow ``op_first``, ``op_func`` and group 0. ``quotient_minus`` joins the registers that the
+miter holds equal.
+
+The cut passes are held by two proofs. ``negative_zero_lemma`` now instantiates the pass at width 16 with
+the four group copies of the selects, and shows that a negative-zero digit 0 leaves the output total
+unchanged in all three forms for any input. ``negative_zero_form`` shows that a pass on any input form
+gives the same output total as a pass on the canonical form of the same input total (half of the total in
+each word, its low bit as the chained carry), for any selects. The step's assumption follows from the two
+by way of that canonical form: each copy's pass equals the pass on the shared canonical form, and the two
+canonical passes differ only by the negative zero. All three files stop at elaboration for a pass width
+other than 16. ``negative_zero_final`` copies the final add of ``exu_mdu``, so that the lemmas state the
+total in the form that the final add reads.
+
+``make mutant-proofs`` passes:
+
+.. code-block:: text
+
+   negative_zero_lemma     proved in 68 s
+   negative_zero_form      equivalent, proved in 403 s
+   range_propagate         equivalent, proved in 8 s
+   digit_negative_zero     equivalent, proved in 133 s
+
+The step reports ``No output asserted in 4 frames`` after 28.5 s and ``Networks are equivalent`` after
+94.5 s. The whole target takes about 10 minutes, most of it ABC's ``cec`` on the input forms.
+
+Each new proof was seen to fail on a bad input. Without the total assumption, and with the old invariant
+that the pairs differ only outside a running operation, the step's miter is asserted in frame 3. A
+canonical form that drops the total's low bit fails ``cec`` at once (``Verification failed for at least
+2 outputs``). Run with the lemmas left out, the step reports that it rests on lemmas not proved in that
+run, and the ``u_trial`` mutant still fails:
+
+.. code-block:: text
+
+   digit_negative_zero     NOT PROVED, the step holds but rests on negative_zero_lemma and negative_zero_form, not proved in this run
+   trial_propagate         NOT PROVED after 17 s (see .../trial_propagate/abc.log)
+
+Two attempts did not work. One lemma over both changes at once (inputs of equal total in any form and
+the negative zero) ran ABC's ``iprove`` for 15 minutes without a verdict. ABC's ``&acec`` reported the
+input-form lemma as not equivalent, but its counterexample gives equal outputs in simulation of the RTL,
+so ``&acec`` is not used.
+
+What remains unproved is the step from the two proofs to the step's assumption, which is the argument
+above and is not checked by a tool. ``negative_zero_final`` must follow the final add of ``exu_mdu``. If it
+does not, the step fails, since it asserts the RTL's ``high_sum`` and ``low_top``.
+
 Planted faults
 --------------
 

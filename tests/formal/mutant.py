@@ -27,8 +27,8 @@ REGISTERS = [
     "select_negative", "first_group", "multiplier_low_group", "divide_group", "negate_n_group",
     "negate_d_group", "negate_q_group", "done_divide_group", "high_group", "word_group",
     "multiplier_sign", "multiplicand_top", "div_add_one", "div_negate_n", "div_zero",
-    "div_overflow", "dividend_next", "carry_low", "operand_a", "operand_b", "accumulator_sum",
-    "accumulator_carry", "pending_sum", "pending_carry", "chain", "low", "done_valid", "done_func",
+    "div_overflow", "dividend_next", "carry_low", "operand_a", "operand_b", "quotient_minus",
+    "accumulator_sum", "accumulator_carry", "pending_sum", "pending_carry", "chain", "low", "done_valid", "done_func",
     "done_word", "done_rd", "done_tag", "done_signed", "done_pick", "done_term_a", "done_term_b",
     "done_overflow", "done_range_error", "slot_valid", "slot_phase", "product", "slot_func",
     "slot_word", "slot_rd", "slot_tag", "slot_signed", "slot_pick", "slot_overflow",
@@ -93,6 +93,8 @@ def ports(text):
 def miter(case, case_name, out_dir):
     for name in SOURCES:
         shutil.copy(RTL / name, out_dir / name)
+    for name in case.get("formal", []):
+        shutil.copy(FORMAL / name, out_dir / name)
     gate_files = mutate(case, RTL, out_dir, "exu_mdu.sv")
 
     port_list = ports((RTL / "exu_mdu.sv").read_text())
@@ -133,7 +135,7 @@ def miter(case, case_name, out_dir):
     lines.append("endmodule")
     (out_dir / "miter.sv").write_text("\n".join(lines) + "\n")
 
-    files = SOURCES + gate_files + ["miter.sv"]
+    files = SOURCES + case.get("formal", []) + gate_files + ["miter.sv"]
     script = [
         f"read_slang -j 1 --top mdu_miter {' '.join(files)}",
         "prep -top mdu_miter",

@@ -15,21 +15,46 @@ done
 status=0
 lemma_proved=no
 
-# the pass of the mutant in u_mdu.g_digit[0]: a negative zero digit leaves the sum unchanged
+# the pass of the mutant in u_mdu.g_digit[0]: a negative zero digit leaves the output total
+# unchanged, and the output total follows from the input total whatever its form. Both are needed.
 if [ "${MUTANT_LEMMA:-yes}" = yes ]; then
   lemma="$out/negative_zero_lemma"
   mkdir -p "$lemma"
   begin=$(date +%s)
-  yosys -q -l "$lemma/yosys.log" -p "read_slang -j 1 --top negative_zero_lemma rtl/exu_adder.sv rtl/exu_mdu_mul.sv \
-      tests/formal/negative_zero_lemma.sv; proc; flatten; opt -fast; techmap; opt -fast; aigmap; \
-      write_aiger -zinit $lemma/lemma.aig" > /dev/null 2>&1
+  yosys -q -l "$lemma/yosys.log" -p "read_slang -j 1 --top negative_zero_lemma rtl/exu_pkg.sv rtl/exu_adder.sv \
+      rtl/exu_mdu_mul.sv tests/formal/negative_zero_final.sv tests/formal/negative_zero_lemma.sv; proc; flatten; \
+      opt -fast; techmap; opt -fast; aigmap; write_aiger -zinit $lemma/lemma.aig" > /dev/null 2>&1
   timeout 900 yosys-abc -c "read_aiger $lemma/lemma.aig; strash; iprove" > "$lemma/abc.log" 2>&1
   seconds=$(($(date +%s) - begin))
+  negative_zero_proved=no
   if grep -q "^UNSATISFIABLE" "$lemma/abc.log"; then
     echo "negative_zero_lemma     proved in $seconds s"
-    lemma_proved=yes
+    negative_zero_proved=yes
   else
     echo "negative_zero_lemma     NOT PROVED after $seconds s (see $lemma/abc.log)"
+    status=1
+  fi
+
+  # the pass on any input form against the pass on the canonical form of the same total
+  form="$out/negative_zero_form"
+  mkdir -p "$form"
+  begin=$(date +%s)
+  rm -f "$form/given.aig" "$form/canonical.aig"
+  for canonical in 0 1; do
+    name=given
+    [ $canonical = 1 ] && name=canonical
+    yosys -q -l "$form/yosys_$name.log" -p "read_slang -j 1 -G CANONICAL=$canonical --top negative_zero_form \
+        rtl/exu_pkg.sv rtl/exu_adder.sv rtl/exu_mdu_mul.sv tests/formal/negative_zero_final.sv \
+        tests/formal/negative_zero_form.sv; proc; flatten; opt -fast; techmap; opt -fast; aigmap; \
+        write_aiger -zinit $form/$name.aig" > /dev/null 2>&1
+  done
+  timeout 900 yosys-abc -c "cec $form/given.aig $form/canonical.aig" > "$form/abc.log" 2>&1
+  seconds=$(($(date +%s) - begin))
+  if grep -q "^Networks are equivalent" "$form/abc.log"; then
+    echo "negative_zero_form      equivalent, proved in $seconds s"
+    [ $negative_zero_proved = yes ] && lemma_proved=yes
+  else
+    echo "negative_zero_form      NOT PROVED after $seconds s (see $form/abc.log)"
     status=1
   fi
 fi
