@@ -197,7 +197,8 @@ total in the form that the final add reads.
    digit_negative_zero     equivalent, proved in 133 s
 
 The step reports ``No output asserted in 4 frames`` after 28.5 s and ``Networks are equivalent`` after
-94.5 s. The whole target takes about 10 minutes, most of it ABC's ``cec`` on the input forms.
+94.5 s. Run again in full on commit ea341c9, after the last edit of ``mutant.py``, the four cases proved in
+73, 407, 9 and 146 s. The whole target takes about 10 minutes, most of it ABC's ``cec`` on the input forms.
 
 Each new proof was seen to fail on a bad input. Without the total assumption, and with the old invariant
 that the pairs differ only outside a running operation, the step's miter is asserted in frame 3. A

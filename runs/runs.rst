@@ -110,6 +110,8 @@ r48c  ASAP7  ef7c1b9   placement (CI)   0 (+20 ps) 0           not run  not run 
 r48c  IHP    ef7c1b9   placement (CI)   -0.223 ns  -2.32 ns    not run  not run  not run  690,368 um2  this table
 r49a  IHP    ba15044 * ECO              -0.624 ns  -10.5 ns    +0.037   not run  0        not read     multiplier_w16.rst
 r49b  IHP    ba15044 * ECO              -0.777 ns  -10.9 ns    +0.036   not run  0        not read     multiplier_w16.rst
+r50c  ASAP7  ea341c9   placement (CI)   0 (+20 ps) 0           not run  not run  not run  4,860 um2    this table
+r50c  IHP    ea341c9   placement (CI)   -0.223 ns  -2.32 ns    not run  not run  not run  690,368 um2  this table
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
 
 \* The RTL of the working copy ahead of that commit, without all of its changes; the record says which.
@@ -205,3 +207,7 @@ rows give the stage's own extraction. The ECO's "DRC" is the detailed router's c
 r48c is ``.ci/run`` on a clean checkout of commit ef7c1b9 (ba15044's RTL, flow and constraints with r48's
 record) with an empty ``HOME``, beside IHP's release run: ``CI PASS`` after 12 minutes, with r48's
 placement figures (35,917 and 47,724 cells, the same slack and cell area).
+r50c is ``.ci/run`` on a clean checkout of commit ea341c9, which adds the width-16 proofs of
+``make mutant-proofs`` to ef7c1b9's design, with an empty ``HOME``: ``CI PASS`` after 10 minutes, with
+r48's placement figures. ``make mutant-proofs`` on the same commit proved all four cases in 11 minutes
+(``runs/mutant_proofs.rst``).
