@@ -80,8 +80,9 @@ figure = "mul_cycles_times_pass_width"
 value = "bench_mul_interval_cycles * bench_mul_pass_width"
 max = 64
 
-# outline fixed at RTL freeze: 5,272.3 um2 of cells at the floorplan (scan flip-flops
-# and ties in) at 58% of the core, die 4:1 with 1.08 um margins, rows and sites rounded
+# outline fixed at the second RTL freeze: 4,906.6 um2 of cells at the floorplan (scan
+# flip-flops and ties in) at 58% of the core, die 189.000 x 47.250 um, 4:1, with 1.08 um
+# margins, rows and sites rounded
 [[goal]]
 figure = "die_area_um2"
-max = 9700
+max = 8931

@@ -84,8 +84,9 @@ figure = "mul_cycles_times_pass_width"
 value = "bench_mul_interval_cycles * bench_mul_pass_width"
 max = 64
 
-# outline fixed at RTL freeze: 674,737 um2 of cells at the floorplan (scan flip-flops
-# and ties in) at 60% of the core, die 4:1 with 7.68 and 7.56 um margins, rows and sites rounded
+# outline fixed at the second RTL freeze: 607,504.7 um2 of cells at the floorplan (scan
+# flip-flops and ties in) at 60% of the core, die 2,056.320 x 514.080 um, 4:1, with 7.68
+# and 7.56 um margins, rows and sites rounded
 [[goal]]
 figure = "die_area_um2"
-max = 1175000
+max = 1057114
