@@ -45,11 +45,11 @@ set flow_registers {
   {{u_operand.g_select[*].a_own_copy_q u_operand.g_select[*].a_e1_copy_q u_operand.g_select[*].a_e2_copy_q
     u_operand.g_select[*].b_own_copy_q u_operand.g_select[*].b_e1_copy_q u_operand.g_select[*].b_e2_copy_q
     u_operand.g_select[*].s_own_copy_q u_operand.g_select[*].s_e1_copy_q u_operand.g_select[*].s_e2_copy_q
-    u_operand.g_select[*].store_copy_q}  execute  spread  group 16}
+    u_operand.g_select[*].store_copy_q}  execute  spread  group 8}
   {{u_alu.g_control[*].invert_copy_q u_alu.g_control[*].sum_copy_q u_alu.g_control[*].xor_copy_q
     u_alu.g_control[*].or_copy_q u_alu.g_control[*].and_copy_q u_alu.g_control[*].pass_copy_q
     u_alu.g_control[*].rotate_copy_q u_alu.g_word_control[*].word_sum_copy_q
-    u_alu.g_word_control[*].word_copy_q}  execute  spread  group 16}
+    u_alu.g_word_control[*].word_copy_q}  execute  spread  group 8  west 1}
   {{u_mdu.g_control[*].select_one_q[*] u_mdu.g_control[*].select_two_q[*]
     u_mdu.g_control[*].select_negative_q[*]}  mdu  spread  group 16  index 0}
   {{u_mdu.g_control[*].first_copy_q u_mdu.g_control[*].multiplier_low_copy_q u_mdu.g_control[*].divide_copy_q

@@ -149,7 +149,6 @@ module exu (
   logic [4:0]  d_rd;
   logic [5:0]  d_tag;
 
-  logic        e1_valid;
   logic [5:0]  e1_op;
   logic        e1_word;
   logic        e1_wb;
@@ -310,7 +309,7 @@ module exu (
     .d_b_e2             (d_b_e2),
     .d_rd               (d_rd),
     .d_tag              (d_tag),
-    .e1_valid           (e1_valid),
+    .e1_valid           (),
     .e1_op              (e1_op),
     .e1_word            (e1_word),
     .e1_wb              (e1_wb),
@@ -420,7 +419,6 @@ module exu (
     .d_wb         (d_wb),
     .d_op         (d_op),
     .d_word       (d_word),
-    .e1_valid     (e1_valid),
     .a_used       (a_used),
     .b_used       (b_used),
     .pass_data    (pass_data),

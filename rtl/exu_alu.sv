@@ -8,7 +8,6 @@ module exu_alu (
   input  logic        d_word,
 
   // first execute stage
-  input  logic        e1_valid,
   input  logic [63:0] a_used,
   input  logic [63:0] b_used,
   input  logic [63:0] pass_data,
@@ -60,19 +59,19 @@ module exu_alu (
     end
   end
 
-  // one copy of each result control for every 16-bit group, kept apart through synthesis,
-  // so that no control of the adder or the result multiplexer crosses the whole length
-  logic [3:0] invert_group_q;
-  logic [3:0] sum_group_q;
-  logic [3:2] word_sum_group_q;
-  logic [3:0] xor_group_q;
-  logic [3:0] or_group_q;
-  logic [3:0] and_group_q;
-  logic [3:0] pass_group_q;
-  logic [3:0] rotate_group_q;
-  logic [3:2] word_group_q;
+  // one copy of each result control for every 8-bit group, kept apart through synthesis,
+  // so that no control of the adder or the result multiplexer runs past its group
+  logic [7:0] invert_group_q;
+  logic [7:0] sum_group_q;
+  logic [7:4] word_sum_group_q;
+  logic [7:0] xor_group_q;
+  logic [7:0] or_group_q;
+  logic [7:0] and_group_q;
+  logic [7:0] pass_group_q;
+  logic [7:0] rotate_group_q;
+  logic [7:4] word_group_q;
 
-  for (genvar group = 0; group < 4; group++) begin : g_control
+  for (genvar group = 0; group < 8; group++) begin : g_control
     (* keep *) logic invert_copy_q;
     (* keep *) logic sum_copy_q;
     (* keep *) logic xor_copy_q;
@@ -85,7 +84,7 @@ module exu_alu (
     always_ff @(posedge clk) begin
       if (d_valid) begin
         invert_copy_q <= d_sub || d_compare;
-        sum_copy_q <= d_sum && (group < 2 || !d_word);
+        sum_copy_q <= d_sum && (group < 4 || !d_word);
         xor_copy_q <= d_alu && (d_op == OP_XOR);
         or_copy_q <= d_alu && (d_op == OP_OR);
         and_copy_q <= d_alu && (d_op == OP_AND);
@@ -104,7 +103,7 @@ module exu_alu (
   end
 
   // the high word's own copies for word operations
-  for (genvar group = 2; group < 4; group++) begin : g_word_control
+  for (genvar group = 4; group < 8; group++) begin : g_word_control
     (* keep *) logic word_sum_copy_q;
     (* keep *) logic word_copy_q;
 
@@ -131,50 +130,82 @@ module exu_alu (
   logic [63:32] word_bits;
 
   for (genvar index = 0; index < 64; index++) begin : g_bit_control
-    assign invert_bits[index] = invert_group_q[index / 16];
-    assign sum_bits[index] = sum_group_q[index / 16];
-    assign xor_bits[index] = xor_group_q[index / 16];
-    assign or_bits[index] = or_group_q[index / 16];
-    assign and_bits[index] = and_group_q[index / 16];
-    assign pass_bits[index] = pass_group_q[index / 16];
-    assign rotate_bits[index] = rotate_group_q[index / 16];
+    assign invert_bits[index] = invert_group_q[index / 8];
+    assign sum_bits[index] = sum_group_q[index / 8];
+    assign xor_bits[index] = xor_group_q[index / 8];
+    assign or_bits[index] = or_group_q[index / 8];
+    assign and_bits[index] = and_group_q[index / 8];
+    assign pass_bits[index] = pass_group_q[index / 8];
+    assign rotate_bits[index] = rotate_group_q[index / 8];
   end
 
   for (genvar index = 32; index < 64; index++) begin : g_word_bit_control
-    assign word_sum_bits[index] = word_sum_group_q[index / 16];
-    assign word_bits[index] = word_group_q[index / 16];
+    assign word_sum_bits[index] = word_sum_group_q[index / 8];
+    assign word_bits[index] = word_group_q[index / 8];
   end
 
-  // parallel-prefix adder (Kogge-Stone), carry in at bit 0
+  // bit generate and propagate
   logic [63:0] b_in;
-  logic [63:0] generate_level [7];
-  logic [63:0] propagate_level [7];
-  logic [63:0] carry;
-  logic [63:0] sum;
-
-  logic [63:0] generate_first;
+  logic [63:0] bit_generate;
+  logic [63:0] bit_propagate;
 
   assign b_in = b_used ^ invert_bits;
-  assign generate_first = {a_used[63:1] & b_in[63:1], (a_used[0] & b_in[0]) | ((a_used[0] ^ b_in[0]) & invert_bits[0])};
+  assign bit_generate = a_used & b_in;
+  assign bit_propagate = a_used ^ b_in;
+
+  // carries inside each 4-bit block from its own bits: local_generate[i] is the carry into
+  // bit i for a block carry of 0, and local_propagate[i] passes the block carry to bit i
+  logic [63:0] local_generate;
+  logic [63:0] local_propagate;
+  logic [15:0] block_generate;
+  logic [15:0] block_propagate;
 
   always_comb begin
-    generate_level[0] = generate_first;
-    propagate_level[0] = a_used ^ b_in;
-    for (int level = 1; level < 7; level++) begin
-      for (int index = 0; index < 64; index++) begin
-        if (index >= (1 << (level - 1))) begin
-          generate_level[level][index] = generate_level[level-1][index] | (propagate_level[level-1][index] & generate_level[level-1][index - (1 << (level - 1))]);
-          propagate_level[level][index] = propagate_level[level-1][index] & propagate_level[level-1][index - (1 << (level - 1))];
+    for (int block = 0; block < 16; block++) begin
+      local_generate[4*block] = 1'b0;
+      local_propagate[4*block] = 1'b1;
+      for (int offset = 1; offset < 4; offset++) begin
+        local_generate[4*block+offset] = bit_generate[4*block+offset-1] | (bit_propagate[4*block+offset-1] & local_generate[4*block+offset-1]);
+        local_propagate[4*block+offset] = bit_propagate[4*block+offset-1] & local_propagate[4*block+offset-1];
+      end
+      block_generate[block] = bit_generate[4*block+3] | (bit_propagate[4*block+3] & local_generate[4*block+3]);
+      block_propagate[block] = bit_propagate[4*block+3] & local_propagate[4*block+3];
+    end
+  end
+
+  // sparse prefix tree, Kogge-Stone over the 16 blocks
+  // block_carry[k] enters bit 4k, so 8 and 16 are the carries out of bits 31 and 63
+  logic        carry_in;
+  logic [15:0] tree_generate [5];
+  logic [15:0] tree_propagate [5];
+  logic [16:0] block_carry;
+
+  assign carry_in = invert_bits[0];
+
+  always_comb begin
+    tree_generate[0] = {block_generate[15:1], block_generate[0] | (block_propagate[0] & carry_in)};
+    tree_propagate[0] = block_propagate;
+    for (int level = 1; level < 5; level++) begin
+      for (int block = 0; block < 16; block++) begin
+        if (block >= (1 << (level - 1))) begin
+          tree_generate[level][block] = tree_generate[level-1][block] | (tree_propagate[level-1][block] & tree_generate[level-1][block - (1 << (level - 1))]);
+          tree_propagate[level][block] = tree_propagate[level-1][block] & tree_propagate[level-1][block - (1 << (level - 1))];
         end else begin
-          generate_level[level][index] = generate_level[level-1][index];
-          propagate_level[level][index] = propagate_level[level-1][index];
+          tree_generate[level][block] = tree_generate[level-1][block];
+          tree_propagate[level][block] = tree_propagate[level-1][block];
         end
       end
     end
   end
 
-  assign carry = {generate_level[6][62:0], invert_bits[0]};
-  assign sum = propagate_level[0] ^ carry;
+  assign block_carry = {tree_generate[4], carry_in};
+
+  // sums for both values of the block carry
+  logic [63:0] sum_zero;
+  logic [63:0] sum_one;
+
+  assign sum_zero = bit_propagate ^ local_generate;
+  assign sum_one = bit_propagate ^ (local_generate | local_propagate);
 
   // logic functions
   logic [63:0] logic_result;
@@ -212,19 +243,38 @@ module exu_alu (
     assign byte_equal[index] = compare_a[8*index +: 8] == compare_b[8*index +: 8];
   end
 
-  // first result; a write-back pass puts its data here
+  // result candidates for both values of the block carry; a write-back pass puts its data here
+  logic [63:0] other_result;
+  logic [63:0] candidate_zero;
+  logic [63:0] candidate_one;
+
+  assign other_result = logic_result | (rotate_bits & coarse) | (pass_bits & pass_data);
+  assign candidate_zero[31:0] = (sum_bits[31:0] & sum_zero[31:0]) | other_result[31:0];
+  assign candidate_one[31:0] = (sum_bits[31:0] & sum_one[31:0]) | other_result[31:0];
+
+  // a word sum copies bit 31, whose block carry is the carry into bit 28
+  assign candidate_zero[63:32] = (sum_bits[63:32] & sum_zero[63:32]) | (word_sum_bits & {32{sum_zero[31]}}) | other_result[63:32];
+  assign candidate_one[63:32] = (sum_bits[63:32] & sum_one[63:32]) | (word_sum_bits & {32{sum_one[31]}}) | other_result[63:32];
+
+  // the carry selects last, right before the flip-flop
+  logic [63:0] result_carry;
   logic [63:0] result;
-  logic [63:0] pass_result;
+
+  for (genvar index = 0; index < 32; index++) begin : g_low_carry
+    assign result_carry[index] = block_carry[index / 4];
+  end
+
+  for (genvar index = 32; index < 64; index++) begin : g_high_carry
+    assign result_carry[index] = word_sum_bits[index] ? block_carry[7] : block_carry[index / 4];
+  end
+
+  assign result = (result_carry & candidate_one) | (~result_carry & candidate_zero);
+
+  // loads in every cycle, because no reader takes it after a cycle with E1 empty
   logic [63:0] e1_result_q;
 
-  assign pass_result = pass_bits & pass_data;
-  assign result[31:0] = (sum_bits[31:0] & sum[31:0]) | logic_result[31:0] | (rotate_bits[31:0] & coarse[31:0]) | pass_result[31:0];
-  assign result[63:32] = (sum_bits[63:32] & sum[63:32]) | (word_sum_bits[63:32] & {32{sum[31]}}) | logic_result[63:32] | (rotate_bits[63:32] & coarse[63:32]) | pass_result[63:32];
-
   always_ff @(posedge clk) begin
-    if (e1_valid) begin
-      e1_result_q <= result;
-    end
+    e1_result_q <= result;
   end
 
   assign e1_result = e1_result_q;
@@ -243,8 +293,8 @@ module exu_alu (
   logic       mask_right_e2_q;
 
   always_ff @(posedge clk) begin
-    e1_carry <= generate_level[6][63];
-    e1_carry_low <= generate_level[6][31];
+    e1_carry <= block_carry[16];
+    e1_carry_low <= block_carry[8];
     fine_q <= rotate_amount[2:0];
     amount_q <= amount;
     fill_q <= arith_q && (word_q ? a_used[31] : a_used[63]);

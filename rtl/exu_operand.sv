@@ -111,16 +111,16 @@ module exu_operand (
   assign pass_data = store_data_q;
 
   // bypass selects and reference residues
-  logic [3:0] a_own_q;
-  logic [3:0] a_e1_q;
-  logic [3:0] a_e2_q;
-  logic [3:0] b_own_q;
-  logic [3:0] b_e1_q;
-  logic [3:0] b_e2_q;
-  logic [3:0] s_own_q;
-  logic [3:0] s_e1_q;
-  logic [3:0] s_e2_q;
-  logic [3:0] e1_store_q;
+  logic [7:0] a_own_q;
+  logic [7:0] a_e1_q;
+  logic [7:0] a_e2_q;
+  logic [7:0] b_own_q;
+  logic [7:0] b_e1_q;
+  logic [7:0] b_e2_q;
+  logic [7:0] s_own_q;
+  logic [7:0] s_e1_q;
+  logic [7:0] s_e2_q;
+  logic [7:0] e1_store_q;
   logic [3:0] e1_reference_a_q;
   logic [3:0] e1_reference_b_q;
   logic [3:0] e1_imm_residue_q;
@@ -131,9 +131,9 @@ module exu_operand (
   assign rs2_e1 = d_b_e1;
   assign rs2_e2 = !d_b_e1 && d_b_e2;
 
-  // one copy of each select for every 16-bit group, kept apart through synthesis, so that
-  // no select is broadcast over the whole length of the slices
-  for (genvar group = 0; group < 4; group++) begin : g_select
+  // one copy of each select for every 8-bit group, kept apart through synthesis, so that
+  // no select runs past its group
+  for (genvar group = 0; group < 8; group++) begin : g_select
     (* keep *) logic a_own_copy_q;
     (* keep *) logic a_e1_copy_q;
     (* keep *) logic a_e2_copy_q;
@@ -184,13 +184,13 @@ module exu_operand (
   logic [63:0] store_used;
   logic [63:0] b_side;
 
-  for (genvar group = 0; group < 4; group++) begin : g_bypass
-    localparam int LOW = 16 * group;
+  for (genvar group = 0; group < 8; group++) begin : g_bypass
+    localparam int LOW = 8 * group;
 
-    assign a_used[LOW +: 16] = ({16{a_own_q[group]}} & opa_q[LOW +: 16]) | ({16{a_e1_q[group]}} & e1_result[LOW +: 16]) | ({16{a_e2_q[group]}} & e2_result[LOW +: 16]);
-    assign b_used[LOW +: 16] = ({16{b_own_q[group]}} & opb_q[LOW +: 16]) | ({16{b_e1_q[group]}} & e1_result[LOW +: 16]) | ({16{b_e2_q[group]}} & e2_result[LOW +: 16]);
-    assign store_used[LOW +: 16] = ({16{s_own_q[group]}} & store_data_q[LOW +: 16]) | ({16{s_e1_q[group]}} & e1_result[LOW +: 16]) | ({16{s_e2_q[group]}} & e2_result[LOW +: 16]);
-    assign b_side[LOW +: 16] = e1_store_q[group] ? store_used[LOW +: 16] : b_used[LOW +: 16];
+    assign a_used[LOW +: 8] = ({8{a_own_q[group]}} & opa_q[LOW +: 8]) | ({8{a_e1_q[group]}} & e1_result[LOW +: 8]) | ({8{a_e2_q[group]}} & e2_result[LOW +: 8]);
+    assign b_used[LOW +: 8] = ({8{b_own_q[group]}} & opb_q[LOW +: 8]) | ({8{b_e1_q[group]}} & e1_result[LOW +: 8]) | ({8{b_e2_q[group]}} & e2_result[LOW +: 8]);
+    assign store_used[LOW +: 8] = ({8{s_own_q[group]}} & store_data_q[LOW +: 8]) | ({8{s_e1_q[group]}} & e1_result[LOW +: 8]) | ({8{s_e2_q[group]}} & e2_result[LOW +: 8]);
+    assign b_side[LOW +: 8] = e1_store_q[group] ? store_used[LOW +: 8] : b_used[LOW +: 8];
   end
 
   // group residues and parities of the operands as used
