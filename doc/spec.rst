@@ -101,10 +101,38 @@ register file's write port in D. Set-less-than, shift and rotate results exist o
 operation accepted at the edge where such a producer is dispatched, and reading its destination, is held
 in the operation register for one cycle and dispatched two edges after the producer.
 
+The bypass selects are decoded in D and registered once for every 8-bit group, so the multiplexer of each
+byte has its own copy next to it (see Floorplan).
+
 The residue travels with the data. An operand that was bypassed from E1 or E2 is checked against the
 producer's residue as it was formed in the pipeline. An operand read from the register file, or taken
 from the write port in D, is checked against the residue as stored (with any injected flip). x0 is never
 bypassed and reads as zero with residue zero.
+
+First result
+^^^^^^^^^^^^
+
+The adder forms the carry into every fourth bit in a sparse prefix tree, which takes the generate and
+propagate terms of the 16 blocks of four bits through four Kogge-Stone levels. Each block forms the
+results of its bits (sum, logic, rotate and pass terms) for both values of its incoming carry, and that
+carry selects one of them in a single multiplexer in front of the E1 result flip-flop. A 32-bit add or
+subtract copies sum bit 31 into bits 63 to 32, so those bits take the carry into bit 28 as their select
+under the word control, and the block of bits 28 to 31 forms bit 31 for both values of that carry. The
+carries out of bits 31 and 63, which the residue prediction, set-less-than and the address check read,
+come exactly from the same tree.
+
+The E1 result register has no enable and loads at every edge, so that no gate follows the carry select.
+While E1 is empty it loads a value that no reader takes:
+
+============================== ==========================================================================
+reader                         when it takes the E1 result
+============================== ==========================================================================
+E2 result register             loads only while E2 holds an operation, which was in E1 at the edge before
+second half of the rotator     feeds the E2 result register alone
+E1 bypass                      its select is set in D only while E1 holds the producer
+E1 group residues, parities    used in W and C only for an operation in W, and as an operand's reference
+                               only under the E1 bypass select
+============================== ==========================================================================
 
 Write-back passes
 ^^^^^^^^^^^^^^^^^
@@ -432,12 +460,13 @@ every unit kept whole (ASAP7 36%, 22%, 37% and 5%, IHP 31%, 20%, 43% and 6%, sou
 
 Every datapath register (register file, operand, result, store data, LSU data and the MDU's) is placed by
 the flow in its slice's band and in bit order, and fixed before global placement. The bypass and store
-selects, and the ALU's result controls (adder inversion, sum, logic, pass and rotate selects), have one
-copy for each 16-bit group, fixed in the execute band at the group's middle slice, so that no control of
-the E1 loop is broadcast over the whole length. The MDU's group copies are fixed in its band at the same
-slices. Issue ports enter on the south edge and LSU ports on the north edge, each data bit over its slice,
-with control fields at the east end beside the control column; commit, error and ring ports are on the
-east edge, scan ports on the west.
+selects, and the ALU's result controls (adder inversion, sum, logic, pass, rotate and word selects), have
+one copy for each 8-bit group, fixed in the execute band at the group's two middle slices (selects in
+slice 8g+4, controls in slice 8g+3), so that no control of the E1 loop runs past its own eight bits. The
+MDU's copies, one for each 16-bit group, are fixed in its band at the middle slices of those groups.
+Issue ports enter on the south edge and LSU ports on the north edge, each data bit over its slice, with
+control fields at the east end beside the control column; commit, error and ring ports are on the east
+edge, scan ports on the west.
 
 ========================================== ==========================================================
 MDU register                               slice
