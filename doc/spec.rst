@@ -102,7 +102,9 @@ operation accepted at the edge where such a producer is dispatched, and reading 
 in the operation register for one cycle and dispatched two edges after the producer.
 
 The bypass selects are decoded in D and registered once for every 8-bit group, so the multiplexer of each
-byte has its own copy next to it (see Floorplan).
+byte has its own copy next to it (see Floorplan). An empty dispatch slot registers the selects of the
+operand flip-flops, which hold their values, so the operands and the E1 result stay constant while the
+slice is idle.
 
 The residue travels with the data. An operand that was bypassed from E1 or E2 is checked against the
 producer's residue as it was formed in the pipeline. An operand read from the register file, or taken

@@ -145,17 +145,21 @@ module exu_operand (
     (* keep *) logic s_e2_copy_q;
     (* keep *) logic store_copy_q;
 
+    // an empty slot selects the operand flip-flops, which hold, so an idle E1 result stays still
+    always_ff @(posedge clk) begin
+      a_e1_copy_q <= d_valid && d_a_e1;
+      a_e2_copy_q <= d_valid && !d_a_e1 && d_a_e2;
+      a_own_copy_q <= !d_valid || !(d_a_e1 || d_a_e2);
+      b_e1_copy_q <= d_valid && !d_b_imm && rs2_e1;
+      b_e2_copy_q <= d_valid && !d_b_imm && rs2_e2;
+      b_own_copy_q <= !d_valid || d_b_imm || !(rs2_e1 || rs2_e2);
+      s_e1_copy_q <= d_valid && rs2_e1;
+      s_e2_copy_q <= d_valid && rs2_e2;
+      s_own_copy_q <= !d_valid || !(rs2_e1 || rs2_e2);
+    end
+
     always_ff @(posedge clk) begin
       if (d_valid) begin
-        a_e1_copy_q <= d_a_e1;
-        a_e2_copy_q <= !d_a_e1 && d_a_e2;
-        a_own_copy_q <= !(d_a_e1 || d_a_e2);
-        b_e1_copy_q <= !d_b_imm && rs2_e1;
-        b_e2_copy_q <= !d_b_imm && rs2_e2;
-        b_own_copy_q <= d_b_imm || !(rs2_e1 || rs2_e2);
-        s_e1_copy_q <= rs2_e1;
-        s_e2_copy_q <= rs2_e2;
-        s_own_copy_q <= !(rs2_e1 || rs2_e2);
         store_copy_q <= d_store;
       end
     end
