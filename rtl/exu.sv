@@ -132,7 +132,7 @@ module exu (
   logic [4:0]  rf_write_addr;
   logic        rf_write_init;
   logic [63:0] rf_write_data;
-  logic [3:0]  rf_write_residue;
+  logic [15:0] rf_bank_residue;
 
   logic        d_valid;
   logic        d_wb;
@@ -356,7 +356,7 @@ module exu (
     .write_enable   (rf_write_enable),
     .write_addr     (rf_write_addr),
     .write_data     (rf_write_data),
-    .write_residue  (rf_write_residue),
+    .write_residue  (rf_bank_residue),
     .read_addr_a    (read_addr_a),
     .read_data_a    (read_data_a),
     .read_residue_a (read_residue_a),
@@ -389,7 +389,7 @@ module exu (
     .rf_write_addr    (rf_write_addr),
     .rf_write_init    (rf_write_init),
     .rf_write_data    (rf_write_data),
-    .rf_write_residue (rf_write_residue),
+    .rf_write_residue (),
     .e1_result        (e1_result),
     .e2_result        (e2_result),
     .a_used           (a_used),
@@ -445,6 +445,10 @@ module exu (
     .e1_result           (e1_result),
     .e1_carry            (e1_carry),
     .e1_carry_low        (e1_carry_low),
+    .residue_a           (residue_a),
+    .residue_a_low       (residue_a_low),
+    .residue_b           (residue_b),
+    .residue_b_low       (residue_b_low),
     .w_valid             (w_valid),
     .w_op                (w_op),
     .w_word              (w_word),
@@ -465,8 +469,10 @@ module exu (
     .w_fail_b            (w_fail_b),
     .w_wb_residue        (w_wb_residue),
     .e2_result           (e2_result),
+    .write_init          (rf_write_init),
     .pipe_residue        (pipe_residue),
     .write_residue       (write_residue),
+    .bank_residue        (rf_bank_residue),
     .address_residue     (address_residue),
     .inject_mask         (inject_mask),
     .inject_arm_write    (inject_arm_write),

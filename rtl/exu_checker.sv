@@ -16,6 +16,10 @@ module exu_checker (
   input  logic [63:0] e1_result,
   input  logic        e1_carry,
   input  logic        e1_carry_low,
+  input  logic [3:0]  residue_a,
+  input  logic [3:0]  residue_a_low,
+  input  logic [3:0]  residue_b,
+  input  logic [3:0]  residue_b_low,
 
   // write stage
   input  logic        w_valid,
@@ -38,8 +42,10 @@ module exu_checker (
   input  logic        w_fail_b,
   input  logic [3:0]  w_wb_residue,
   input  logic [63:0] e2_result,
+  input  logic        write_init,
   output logic [3:0]  pipe_residue,
   output logic [3:0]  write_residue,
+  output logic [15:0] bank_residue,
   output logic [3:0]  address_residue,
 
   // injection
@@ -169,6 +175,7 @@ module exu_checker (
   logic        e2_sign_b_q;
   logic [1:0]  e2_amount_q;
   logic        e2_fill_q;
+  logic        e2_word_q;
 
   always_ff @(posedge clk) begin
     e2_out_group_q <= out_group;
@@ -177,10 +184,29 @@ module exu_checker (
     e2_sign_b_q <= b_used[63];
     e2_amount_q <= amount[1:0];
     e2_fill_q <= e1_alu && (e1_op == OP_SRA) && (e1_word ? a_used[31] : a_used[63]);
+    e2_word_q <= e1_word;
   end
+
+  // operation kinds in E2
+  logic e2_issue;
+  logic e2_alu;
+  logic e2_add;
+  logic e2_sub;
+  logic e2_compare;
+  logic e2_shift;
+  logic e2_right;
+
+  assign e2_issue = !e2_wb && !e2_illegal;
+  assign e2_alu = e2_issue && (e2_op[5:4] == GROUP_ALU);
+  assign e2_add = e2_alu && (e2_op == OP_ADD);
+  assign e2_sub = e2_alu && (e2_op == OP_SUB);
+  assign e2_compare = e2_alu && ((e2_op == OP_SLT) || (e2_op == OP_SLTU));
+  assign e2_shift = e2_alu && ((e2_op == OP_SLL) || (e2_op == OP_SRL) || (e2_op == OP_SRA) || (e2_op == OP_ROL) || (e2_op == OP_ROR));
+  assign e2_right = (e2_op == OP_SRL) || (e2_op == OP_SRA) || (e2_op == OP_ROR);
 
   logic [3:0]  out_residue;
   logic [15:0] e1_group;
+  logic [7:0]  e1_half;
   logic [3:0]  e1_parity;
   logic        less_predicted;
 
@@ -200,33 +226,98 @@ module exu_checker (
     assign e1_parity[group] = ^e1_result[16*group +: 16];
   end
 
+  // first level of the result's combine
+  assign e1_half[3:0] = add15(e1_group[3:0], e1_group[7:4]);
+  assign e1_half[7:4] = add15(e1_group[11:8], e1_group[15:12]);
+
   // set-less-than from the checked carry and the signs
   logic e2_signed;
 
   assign e2_signed = !e2_wb && !e2_illegal && (e2_op == OP_SLT);
   assign less_predicted = (e2_signed && (e2_sign_a_q != e2_sign_b_q)) ? e2_sign_a_q : !e1_carry;
 
+  // adder carry correction, added to |A| here so that W adds one term: 1 - co after a
+  // subtraction (A + not B + 1), -co after an addition
+  logic       e2_subtract;
+  logic [3:0] e2_adder_a;
+  logic [3:0] e2_adder_b;
+  logic       e2_adder_carry;
+  logic [3:0] e2_correction;
+  logic [3:0] corrected_a;
+
+  assign e2_subtract = e2_sub || e2_compare;
+  assign e2_adder_a = e2_word_q ? residue_a_low : residue_a;
+  assign e2_adder_b = e2_word_q ? residue_b_low : residue_b;
+  assign e2_adder_carry = e2_word_q ? e1_carry_low : e1_carry;
+
+  always_comb begin
+    if (e2_subtract) begin
+      e2_correction = e2_adder_carry ? 4'd0 : 4'd1;
+    end else begin
+      e2_correction = e2_adder_carry ? 4'd14 : 4'd0;
+    end
+  end
+
+  assign corrected_a = add15(e2_adder_a, e2_correction);
+
+  // shift term 2^k (-|S|) + |F|; a rotation by k is linear modulo 15, so W adds 2^k |A|
+  logic [1:0] scale;
+  logic [3:0] fill_residue;
+  logic [3:0] shift_term;
+
+  assign scale = e2_right ? (2'd0 - e2_amount_q) : e2_amount_q;
+
+  always_comb begin
+    case (scale)
+      2'd1: fill_residue = 4'd14;
+      2'd2: fill_residue = 4'd12;
+      2'd3: fill_residue = 4'd8;
+      default: fill_residue = 4'd0;
+    endcase
+    if (!e2_fill_q) begin
+      fill_residue = 4'd0;
+    end
+  end
+
+  assign shift_term = add15(rotate15(~out_residue, scale), fill_residue);
+
+  // the two terms of the residue to be written, for the register-file write copies
+  logic [3:0] write_a;
+  logic [3:0] write_b;
+
+  always_comb begin
+    if (e2_add || e2_sub) begin
+      write_a = corrected_a;
+      write_b = e2_sub ? ~e2_adder_b : e2_adder_b;
+    end else if (e2_shift) begin
+      write_a = rotate15(e2_adder_a, scale);
+      write_b = shift_term;
+    end else if (e2_compare) begin
+      write_a = {3'd0, less_predicted};
+      write_b = 4'd0;
+    end else begin
+      write_a = e1_half[3:0];
+      write_b = e1_half[7:4];
+    end
+  end
+
   // write stage
-  logic [3:0]  w_out_residue_q;
-  logic        w_other_parity_q;
-  logic [15:0] w_e1_group_q;
-  logic [3:0]  w_e1_parity_q;
-  logic        w_carry_q;
-  logic        w_carry_low_q;
-  logic        w_less_q;
-  logic [1:0]  w_amount_q;
-  logic        w_fill_q;
+  logic [3:0] w_corrected_a_q;
+  logic [3:0] w_shift_term_q;
+  logic [1:0] w_scale_q;
+  logic       w_less_q;
+  logic [7:0] w_e1_half_q;
+  logic       w_e1_parity_q;
+  logic       w_other_parity_q;
 
   always_ff @(posedge clk) begin
-    w_out_residue_q <= out_residue;
-    w_other_parity_q <= ^e2_other_parity_q;
-    w_e1_group_q <= e1_group;
-    w_e1_parity_q <= e1_parity;
-    w_carry_q <= e1_carry;
-    w_carry_low_q <= e1_carry_low;
+    w_corrected_a_q <= corrected_a;
+    w_shift_term_q <= shift_term;
+    w_scale_q <= scale;
     w_less_q <= less_predicted;
-    w_amount_q <= e2_amount_q;
-    w_fill_q <= e2_fill_q;
+    w_e1_half_q <= e1_half;
+    w_e1_parity_q <= ^e1_parity;
+    w_other_parity_q <= ^e2_other_parity_q;
   end
 
   // operation kinds
@@ -237,7 +328,6 @@ module exu_checker (
   logic w_sub;
   logic w_compare;
   logic w_shift;
-  logic w_right;
   logic w_logic;
   logic w_xor;
 
@@ -248,7 +338,6 @@ module exu_checker (
   assign w_sub = w_alu && (w_op == OP_SUB);
   assign w_compare = w_alu && ((w_op == OP_SLT) || (w_op == OP_SLTU));
   assign w_shift = w_alu && ((w_op == OP_SLL) || (w_op == OP_SRL) || (w_op == OP_SRA) || (w_op == OP_ROL) || (w_op == OP_ROR));
-  assign w_right = (w_op == OP_SRL) || (w_op == OP_SRA) || (w_op == OP_ROR);
   assign w_logic = w_alu && ((w_op == OP_XOR) || (w_op == OP_OR) || (w_op == OP_AND));
   assign w_xor = w_op == OP_XOR;
 
@@ -256,59 +345,26 @@ module exu_checker (
   logic [3:0] generated;
   logic       generated_parity;
 
-  exu_residue #(.WIDTH(16)) u_generated (
-    .data        (w_e1_group_q),
-    .residue     (generated),
-    .residue_raw ()
-  );
+  assign generated = normal15(add15(w_e1_half_q[3:0], w_e1_half_q[7:4]));
+  assign generated_parity = w_e1_parity_q;
 
-  assign generated_parity = ^w_e1_parity_q;
-
-  // adder prediction: |A| + |B| - co, or |A| - |B| + 1 - co
+  // adder prediction: the corrected |A| plus |B|, or plus not |B|
   logic       subtract;
   logic [3:0] adder_a;
   logic [3:0] adder_b;
-  logic       adder_carry;
   logic [3:0] adder_term;
-  logic [3:0] adder_correction;
   logic [3:0] adder_predicted;
 
   assign subtract = w_sub || w_compare;
   assign adder_a = w_word ? w_residue_a_low : w_residue_a;
   assign adder_b = w_mem ? w_residue_imm : (w_word ? w_residue_b_low : w_residue_b);
-  assign adder_carry = w_word ? w_carry_low_q : w_carry_q;
   assign adder_term = subtract ? ~adder_b : adder_b;
+  assign adder_predicted = normal15(add15(w_corrected_a_q, adder_term));
 
-  always_comb begin
-    if (subtract) begin
-      adder_correction = adder_carry ? 4'd0 : 4'd1;
-    end else begin
-      adder_correction = adder_carry ? 4'd14 : 4'd0;
-    end
-  end
-
-  assign adder_predicted = normal15(add15(add15(adder_a, adder_term), adder_correction));
-
-  // shift prediction: 2^k (|A| - |S|) + |F|
-  logic [1:0] scale;
-  logic [3:0] fill_residue;
+  // shift prediction: 2^k |A| plus the shift term
   logic [3:0] shift_predicted;
 
-  assign scale = w_right ? (2'd0 - w_amount_q) : w_amount_q;
-
-  always_comb begin
-    case (scale)
-      2'd1: fill_residue = 4'd14;
-      2'd2: fill_residue = 4'd12;
-      2'd3: fill_residue = 4'd8;
-      default: fill_residue = 4'd0;
-    endcase
-    if (!w_fill_q) begin
-      fill_residue = 4'd0;
-    end
-  end
-
-  assign shift_predicted = normal15(add15(rotate15(add15(adder_a, ~w_out_residue_q), scale), fill_residue));
+  assign shift_predicted = normal15(add15(rotate15(adder_a, w_scale_q), w_shift_term_q));
 
   // late prediction: shift residue or the set-less-than bit
   logic [3:0] late_predicted;
@@ -327,6 +383,7 @@ module exu_checker (
   logic [3:0] early_flip;
   logic [3:0] late_flip;
   logic [3:0] writeback_flip;
+  logic [3:0] store_flip;
 
   assign predicted_kind = w_add || w_sub || w_compare || w_shift || w_mem;
   assign inject_fire_predict = w_valid && inject_arm_predict && predicted_kind;
@@ -338,6 +395,7 @@ module exu_checker (
   assign early_flip = (inject_fire_predict && !(w_shift || w_compare)) ? inject_mask : 4'd0;
   assign late_flip = (inject_fire_predict && (w_shift || w_compare)) ? inject_mask : 4'd0;
   assign writeback_flip = inject_fire_writeback ? inject_mask : 4'd0;
+  assign store_flip = flip_store ? inject_mask : 4'd0;
 
   // residue written with the result; a multiply/divide result keeps the unit's residue
   logic       w_mdu_pass;
@@ -359,8 +417,25 @@ module exu_checker (
 
   // the stored copy is flipped once whatever fired
   assign pipe_residue = base_residue ^ (flip_pipe ? inject_mask : 4'd0);
-  assign write_residue = base_residue ^ (flip_store ? inject_mask : 4'd0);
+  assign write_residue = base_residue ^ store_flip;
   assign address_residue = adder_predicted ^ early_flip;
+
+  // register-file write copies, one for each bank of eight entries, named by the bank's middle
+  // entry and by the residue bits that they feed, so that the flow places them among the bank's
+  // entries. Only the add of the two terms lies between a copy and its entries.
+  for (genvar middle = 4; middle < 32; middle += 8) begin : g_bank
+    (* keep *) logic [67:64] term_a_q;
+    (* keep *) logic [67:64] term_b_q;
+    logic [3:0] bank_base;
+
+    always_ff @(posedge clk) begin
+      term_a_q <= write_a;
+      term_b_q <= write_b;
+    end
+
+    assign bank_base = w_mdu_pass ? w_wb_residue : normal15(add15(term_a_q, term_b_q));
+    assign bank_residue[4*(middle/8) +: 4] = write_init ? 4'd0 : (bank_base ^ store_flip);
+  end
 
   // group residues of the second result, which is the data written
   logic [15:0] e2_group;

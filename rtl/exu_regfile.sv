@@ -5,7 +5,7 @@ module exu_regfile (
   input  logic        write_enable,
   input  logic [4:0]  write_addr,
   input  logic [63:0] write_data,
-  input  logic [3:0]  write_residue,
+  input  logic [15:0] write_residue,
 
   input  logic [4:0]  read_addr_a,
   output logic [63:0] read_data_a,
@@ -16,7 +16,8 @@ module exu_regfile (
   output logic [3:0]  read_residue_b
 );
 
-  // entries 1 to 31; x0 is not stored
+  // entries 1 to 31; x0 is not stored. Each bank of eight entries takes its residue from its
+  // own write copy, bits 4b+3 to 4b for bank b
   logic [67:0] entry [1:31];
 
   for (genvar index = 1; index < 32; index++) begin : g_entry
@@ -35,7 +36,7 @@ module exu_regfile (
     logic [67:0] entry_q;
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= {write_residue, write_data};
+      entry_q <= {write_residue[4*(index/8) +: 4], write_data};
     end
 
     assign entry[index] = entry_q;
