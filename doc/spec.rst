@@ -20,6 +20,7 @@ unit             contents
 ``exu_dispatch`` operation register, ``iss_ready`` and ``lsu_rsp_ready``, dispatch select, dependent-operation
                  hold, register-file initialization, pending-register bits, LSU credits
 ``exu_regfile``  entries 1 to 31 of 68 flip-flops, one clock gate per entry, two read ports, one write port
+                 whose residue comes from one write copy per bank of eight entries
 ``exu_operand``  bypass network, operand and store-data flip-flops, operand residues and parities
 ``exu_alu``      adder, logic, shifter and rotator, comparator, 32-bit forms, address generation
 ``exu_mdu``      multiply/divide control, 128-bit accumulator, radix-2 divider, product and division checks
@@ -52,17 +53,17 @@ edge   stage  work in the cycle that ends at this edge
               register being written, immediate, pending-register check
 2      E1     bypass mux, adder, logic, first half of shifter and comparator, 16-bit group residues
               and parities of both operands as used, shifted-out bit masks
-3      E2     shift, rotate and set-less-than results; group residues of the E1 result; operand
-              residues combined
-4      W      register-file write of data and residue; predictions; E1 result residues combined;
-              group residues of E2 results; operand checks
+3      E2     shift, rotate and set-less-than results; group residues of the E1 result and their
+              first combine; operand residues combined; adder carry correction and shift term
+4      W      register-file write of data and residue; predictions and the E1 result's residue, each
+              with one end-around-carry add; group residues of E2 results; operand checks
 5      C      comparison of predicted and generated residues and parities; group residues of E2
               results combined and compared; status
 6             commit register: ``cmt_valid`` is high from edge 6 to edge 7
 ====== ====== ===================================================================================
 
 Residue trees take two cycles: 16-bit group residues are formed in the slices and registered, then
-combined in the control column. All ALU operations have the same latency, so their completions never meet
+combined in the control column. The residues written in W come from one more cycle (see Residue write). All ALU operations have the same latency, so their completions never meet
 at the commit port.
 
 Dispatch
@@ -306,6 +307,40 @@ the residue of the data it writes and compares the two in C, so a fault in the s
 extension of a W form or the pass itself is reported as MDU, and a later reader of the register also fails
 its operand check.
 
+Residue write
+^^^^^^^^^^^^^
+
+Every residue that W writes reaches it as two registered terms, and W adds them in one end-around-carry
+add before the normalization, the injection flip and the write. E2 forms the terms as below. The shift
+term uses the fact that a rotation by k is linear modulo 15, so 2^k (``|A|`` - ``|S|``) + ``|F|`` is
+2^k ``|A|`` plus a term that does not depend on A.
+
+=========================== ================================= ========================================
+residue                     first term (E2)                   second term (E2)
+=========================== ================================= ========================================
+ADD, address, W forms       ``|A|`` - co                      ``|B|``, for an address the immediate's
+SUB, set-less-than check    ``|A|`` + 1 - co                  not ``|B|``
+shift, rotate               2^k ``|A|``                       2^k (not ``|S|``) + ``|F|``
+set-less-than result        predicted bit                     zero
+logic result, load data     residue of bits 31:0              residue of bits 63:32
+multiply/divide write-back  the unit's residue, selected in W
+=========================== ================================= ========================================
+
+The address residue sent to the LSU and the predictions compared in C take the same forms, so they keep
+the stage and value of a single prediction in W. The adder's carry out, co (co32 for W forms), is
+registered at the end of E1 and is folded into the first term in E2.
+
+The register file's residue bits are written from four write copies, one per bank of eight entries
+(entries 1 to 7, 8 to 15, 16 to 23 and 24 to 31). Each copy holds both terms (``term_a_q`` and
+``term_b_q``, 8 flip-flops without enable) and drives only its bank's residue flip-flops through its
+own add, normalization, write-back select, flip and initialization zero. The registers behind that
+select, the flip and the zero (the unit's write-back residue, the injection mask and arm bits, the
+operation fields and the initialization flag) stay single, because they pass only a few gates of
+decode before the banks. A fifth form of the same sum, from the checker's own registers, gives the
+residue for the write-through in D, the bypass and the comparisons, so a fault in one write copy is
+caught at the next read of that bank. Every copy is given the same terms in E2 and takes the same flip,
+so each bank stores exactly the residue that the write-through in D passes on.
+
 Operand check
 ^^^^^^^^^^^^^
 
@@ -434,7 +469,8 @@ Every datapath register (register file, operand, result, store data, LSU data an
 the flow in its slice's band and in bit order, and fixed before global placement. The bypass and store
 selects, and the ALU's result controls (adder inversion, sum, logic, pass and rotate selects), have one
 copy for each 16-bit group, fixed in the execute band at the group's middle slice, so that no control of
-the E1 loop is broadcast over the whole length. The MDU's group copies are fixed in its band at the same
+the E1 loop is broadcast over the whole length. The register file's residue write copies are fixed in the
+residue columns among their bank's entries, beside the bank's middle entry. The MDU's group copies are fixed in its band at the same
 slices. Issue ports enter on the south edge and LSU ports on the north edge, each data bit over its slice,
 with control fields at the east end beside the control column; commit, error and ring ports are on the
 east edge, scan ports on the west.
