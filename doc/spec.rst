@@ -64,8 +64,8 @@ edge   stage  work in the cycle that ends at this edge
 
 Residue trees take two cycles: 16-bit group residues are formed in the slices and registered, then
 combined in the control column. The E1 result's group residues are combined over E2 and W, one level
-in E2, so that W adds once before it writes (see Residue write). All ALU operations have the same latency, so their completions never meet
-at the commit port.
+in E2, so that W adds once before it writes (see Residue write). All ALU operations have the same
+latency, so their completions never meet at the commit port.
 
 Dispatch
 ^^^^^^^^
