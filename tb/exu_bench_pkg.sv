@@ -30,6 +30,7 @@ package exu_bench_pkg;
     logic [63:0] load_data;
     bit expect_data_valid;
     logic [63:0] expect_data;
+    int expect_residue;
     int mark;
   } operation_t;
 
@@ -247,6 +248,7 @@ package exu_bench_pkg;
     result.load_data = 64'd0;
     result.expect_data_valid = 1'b0;
     result.expect_data = 64'd0;
+    result.expect_residue = -1;
     result.mark = 0;
     return result;
   endfunction

@@ -532,6 +532,11 @@ package exu_core_bench_pkg;
                        entry.entry.expect_data));
         return;
       end
+      if (entry.entry.expect_residue >= 0 && sample.lsu_req_data_res !== 4'(entry.entry.expect_residue)) begin
+        fail($sformatf("store of x%0d sends residue %0d, the case expects %0d", entry.entry.rs2, sample.lsu_req_data_res,
+                       entry.entry.expect_residue));
+        return;
+      end
       entry.requested = 1'b1;
       requests++;
       data = entry.entry.load_data_valid ? entry.entry.load_data : extend_load(entry.entry.op, random.next());
