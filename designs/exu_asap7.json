@@ -63,7 +63,8 @@
       "+test=inject +ring_period_ns=10",
       "+test=ring +ring_period_ns=10",
       "+test=reset_core +ring_period_ns=10",
-      "+test=reset_ring +ring_period_ns=10"
+      "+test=reset_ring +ring_period_ns=10",
+      "+test=datapath +ring_period_ns=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -63,7 +63,8 @@
       "+test=inject +ring_period_ns=50",
       "+test=ring +ring_period_ns=50",
       "+test=reset_core +ring_period_ns=50",
-      "+test=reset_ring +ring_period_ns=50"
+      "+test=reset_ring +ring_period_ns=50",
+      "+test=datapath +ring_period_ns=50"
     ]
   },
   "spec": "doc/spec.rst",

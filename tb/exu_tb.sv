@@ -7,6 +7,7 @@ module exu_tb;
   import exu_ring_master_pkg::*;
   import exu_run_pkg::*;
   import exu_runs_core_pkg::*;
+  import exu_runs_datapath_pkg::*;
   import exu_runs_error_pkg::*;
 
   exu_bench_if bus();
@@ -104,6 +105,7 @@ module exu_tb;
   logic [3:0] node;
   core_tests core_run;
   error_tests error_run;
+  datapath_tests datapath_run;
   bench_base bench;
 
   // options
@@ -254,6 +256,10 @@ module exu_tb;
         error_run = new(bus, period, ring_period, seed, node);
         bench = error_run;
       end
+      "datapath": begin
+        datapath_run = new(bus, period, ring_period, seed, node);
+        bench = datapath_run;
+      end
       default: begin
         $display("BENCH FAIL unknown test %s", test);
         $finish;
@@ -270,6 +276,7 @@ module exu_tb;
       "ring": error_run.ring_test();
       "reset_core": error_run.reset_core();
       "reset_ring": error_run.reset_ring();
+      "datapath": datapath_run.datapath();
       default: ;
     endcase
 

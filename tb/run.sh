@@ -43,6 +43,7 @@ inject +test=inject
 ring +test=ring
 reset_core +test=reset_core
 reset_ring +test=reset_ring
+datapath +test=datapath
 RUNS
 
 printf 'all runs %6.2f s\n' "$total"
