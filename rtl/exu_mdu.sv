@@ -226,6 +226,7 @@ module exu_mdu (
   logic [GROUPS-1:0]             done_divide_group;
   logic [GROUPS-1:0]             high_group;
   logic [GROUPS-1:0]             word_group;
+  logic [GROUPS-1:0]             dividend_zero_group;
 
   // a control of each bit's own group, bits from 64 up in the last
   function automatic logic [66:0] spread(input logic [GROUPS-1:0] control);
@@ -318,13 +319,27 @@ module exu_mdu (
   assign prep_negate_d = negate_d_group[GROUPS-1];
   assign prep_zero = (operand_b == 64'd0);
   assign prep_overflow = op_a_signed && (&operand_b) && (op_word ? (operand_a[31:0] == 32'h8000_0000) : (operand_a == {1'b1, 63'd0}));
-  exu_adder #(.WIDTH(64)) u_dividend (
-    .a         (operand_a ^ negate_n_bits[63:0]),
-    .b         (64'd0),
-    .carry_in  (prep_negate_n),
-    .sum       (div_dividend),
-    .carry_out ()
-  );
+
+  // dividend magnitude, a 16-bit increment in each group. A group takes the carry in only when
+  // every group below it is zero, which the zero flags registered with operand_a tell, so no carry
+  // runs across the slices at the preparation.
+  logic [GROUPS-1:0] lower_zero;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_dividend
+    if (group == 0) begin : g_first
+      assign lower_zero[group] = 1'b1;
+    end else begin : g_upper
+      assign lower_zero[group] = lower_zero[group-1] && dividend_zero_group[group-1];
+    end
+
+    exu_adder #(.WIDTH(16)) u_dividend (
+      .a         (operand_a[16*group +: 16] ^ negate_n_bits[16*group +: 16]),
+      .b         (16'd0),
+      .carry_in  (negate_n_group[group] && lower_zero[group]),
+      .sum       (div_dividend[16*group +: 16]),
+      .carry_out ()
+    );
+  end
 
   // the dividend's next bit, held at the remainder's low end
   always_ff @(posedge clk) begin
@@ -568,6 +583,21 @@ module exu_mdu (
     assign negate_q_group[group] = negate_q_copy_q;
     assign done_divide_group[group] = done_divide_copy_q;
     assign high_group[group] = high_copy_q;
+
+    // zero flag of the group as operand_a loads it, read by the dividend's upper groups alone
+    if (group < GROUPS - 1) begin : g_zero
+      (* keep *) logic dividend_zero_q;
+
+      always_ff @(posedge clk) begin
+        if (start_valid) begin
+          dividend_zero_q <= (load_a[16*group +: 16] == 16'd0);
+        end
+      end
+
+      assign dividend_zero_group[group] = dividend_zero_q;
+    end else begin : g_no_zero
+      assign dividend_zero_group[group] = 1'b0;
+    end
 
     // the word select is read by the upper half alone
     if (group >= GROUPS / 2) begin : g_word

@@ -532,6 +532,10 @@ module tb_mdu;
   initial begin
     int interval;
     int bad_interval;
+    int negation_errors;
+    int negation_checked;
+    logic [15:0] group_value [4];
+    logic [63:0] negation_divisor [4];
 
     cycle = 0;
     errors = 0;
@@ -566,6 +570,8 @@ module tb_mdu;
                64'h0000_0000_8000_0000, 64'h0000_0000_7fff_ffff, 64'h0000_0000_ffff_ffff,
                64'hffff_ffff_8000_0000, 64'hffff_ffff_0000_0000, 64'h0000_0001_0000_0000,
                64'h5555_5555_5555_5555, 64'haaaa_aaaa_aaaa_aaaa, 64'h0000_0001_ffff_ffff};
+    group_value = '{16'h0000, 16'h0001, 16'h8000, 16'hffff};
+    negation_divisor = '{64'd1, 64'hffff_ffff_ffff_ffff, 64'd3, 64'hffff_ffff_ffff_fff9};
     forms_func = '{MDU_MUL, MDU_MULH, MDU_MULHSU, MDU_MULHU, MDU_DIV, MDU_DIVU, MDU_REM, MDU_REMU,
                    MDU_MUL, MDU_DIV, MDU_DIVU, MDU_REM, MDU_REMU};
     forms_word = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0,
@@ -639,6 +645,28 @@ module tb_mdu;
     end
     wait_idle();
     $display("corner operands: %0d results checked", checked);
+
+    // dividend negation: every group of the dividend zero, one, most negative or all ones, so
+    // that each group's carry in is taken with every mix of zero and nonzero groups below it.
+    // A word form's dividend is its low word, under a random upper word.
+    negation_errors = errors;
+    negation_checked = checked;
+    for (int pattern = 0; pattern < 256; pattern++) begin
+      logic [63:0] dividend;
+      for (int group = 0; group < 4; group++) begin
+        dividend[16*group +: 16] = group_value[(pattern >> (2 * group)) % 4];
+      end
+      foreach (negation_divisor[index]) begin
+        for (int form = 4; form < 8; form++) begin
+          pending.push_back(make_operation(forms_func[form], 1'b0, dividend, negation_divisor[index]));
+          if (pattern < 16) begin
+            pending.push_back(make_operation(forms_func[form], 1'b1, {$urandom, dividend[31:0]}, negation_divisor[index]));
+          end
+        end
+      end
+    end
+    wait_idle();
+    $display("dividend negation corners: %0d results checked, %0d errors", checked - negation_checked, errors - negation_errors);
 
     // with prompt write-back no operation may exceed its latency limit
     foreach (mul_latency[index]) begin
