@@ -169,10 +169,17 @@ one beside it, updated in the first cycle of each step from the bit that the ste
 a negated quotient is its inverse. No negation follows an add. The
 final add adds its high 40 bits for both carries in and selects by the carry out of its low 40 bits.
 
+The dividend's negation has no carry across the slices. When ``operand_a`` loads at the start, a flag
+for each of the three low 16-bit groups records that the group is zero, taken from the value as loaded,
+after the extension of a 32-bit form. At the preparation each group of the inverted dividend takes a
+16-bit increment. Its carry in is set when the dividend is to be negated and every group below it is
+zero, since only then are the inverted lower groups all ones. The top group's flag would have no reader
+and is not kept.
+
 Every control that the unit reads across the slices has one registered copy for each 16-bit group, fixed
 at the group's middle slice: the Booth selects of each digit, the first-pass and multiplier-bit-0 flags,
 the divide flag, the operand signs of a division, the quotient's sign, and the result's half and word selects. The operand signs are taken at the start, since the operands hold until the
-preparation step. The copies hold through an operation, so the operand, accumulator and low-half registers
+preparation step. The dividend's zero flags sit at the same slices as their groups' copies. The copies hold through an operation, so the operand, accumulator and low-half registers
 select their data from them, and only the enables follow the stage's progress.
 
 A division step takes two cycles. The first adds the low 33 bits of the shifted remainder and the divisor
