@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by working co
 area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power
 plans, and the design's own hazards. A second reading of the plan added R14 to R19, R20 and R21 record
 later changes with the cases that called for them, and R22 a fault found in the frozen RTL. R23 to R28
-come from a reading of the multiplier change that followed release 1.1. Each row gives
+come from a reading of the multiplier change that followed release 1.1, and R29 to R33 from a reading of
+the change to the E1 loop and the paths across the die that followed release 1.2. Each row gives
 the failing case, its severity, the fix taken into the specification, and the test or run that covers it.
 Bench runs are named as the signoff bench names them (``test=corners`` and so on).
 
@@ -229,3 +230,57 @@ Bench runs are named as the signoff bench names them (``test=corners`` and so on
        freeze both outlines are derived at 58% and 60% of the netlist's cell area at the floorplan and
        fixed as dimensions. An outline may shrink, never grow past its goal.
      - the floorplan check (utilization within one point) and the die goals
+   * - R29
+     - The carry-last select gives wrong upper halves for 32-bit forms, and no check sees it. ADDW of
+       0x7FFF_FFFF and 1 must give 0xFFFF_FFFF_8000_0000: bits 63 to 32 copy sum bit 31, whose carry comes
+       from bits 0 to 27, while every block carry from bit 32 up is 0. ADDW of 0x7000_0000 and 0 has the
+       same block carries above bit 28 and must give 0 there. Sign extension adds a multiple of 15, so the
+       residue check passes.
+     - serious
+     - Bits 32 to 63 select with the word control between their own block carry and the carry into bit
+       28, and block 28 to 31 forms both word candidates. That carry's wire of about 0.9 mm on IHP is part
+       of the E1 budget.
+     - bench ``test=datapath`` cases ``word_carries`` (ADDW, SUBW and ADDIW with the carry into bit 31
+       from the low bits, both signs, six upper halves, read back through the E1 and E2 bypasses),
+       ``block_carries`` and ``compare_carries``; unit bench ``alu`` against its reference
+   * - R30
+     - Moving one combine level into E2 still leaves the shift residue write with two adds in W: r48's
+       nine endpoints from ``w_out_residue_q`` to bit 66 of entries 23 to 31 form
+       normal15(add15(rotate15(add15(\|A\|, ~\|S\|), k), \|F\|)) before the source multiplexer, the
+       injection and the write.
+     - serious
+     - Every residue source reaches W with at most one end-around-carry add. rot_k(~\|S\|) + \|F\| is
+       formed in E2, since rotation by 2^k is linear, and the add and subtract carry correction is folded
+       into \|A\| in E2.
+     - bench ``test=datapath`` cases ``shift_write_injection`` (every shift and rotate form with the
+       register-file write injection armed) and ``shift_residues``; the planted faults
+       ``add_carry_fold`` and ``right_shift_out``; placement and sign-off of the residue-write class
+   * - R31
+     - The plan's first option for the dividend negation is what the RTL already did. DIV of
+       0x8000_0000_0000_0000 and of 0x8000_0000_0000_0001 gives magnitude bit 63 of 1 and 0, so that bit
+       depends on bit 0, and the inverted input with carry-in was r48's -0.337 ns path.
+     - serious
+     - A zero flag for each lower 16-bit group of the dividend is registered as ``operand_a`` loads, and
+       the preparation holds a 16-bit increment in each group whose carry in is an AND of flags. The
+       division's latency does not change.
+     - bench ``test=datapath`` case ``dividend_negation`` (most negative dividend, -2^16, -2^32, -2^48,
+       dividends whose lowest non-zero group is each of the four, divisors -1, 1 and zero, word forms,
+       operands from the E1 bypass); unit bench ``mdu``; placement of the division class
+   * - R32
+     - The routing bar rested on 0.19 ns, a figure net of the ECO. r48 read -0.223 ns placed, -0.932 ns at
+       global routing, -0.937 ns routed and -0.409 ns after the ECO, and the ECO trials r49a and r49b on
+       the same routed layout ended 0.2 to 0.37 ns worse. A placed +0.20 ns leaves 6 ps if r48's ECO
+       repeats exactly.
+     - serious
+     - r48's loss is measured per endpoint and class. The bar for each class follows from it and is at
+       least +0.30 ns placed on IHP. Detailed routing starts only when the global-route estimate after its
+       repair is within 0.05 ns of met.
+     - the run record "r48: IHP setup slack from placement to sign-off", and the stage figures of each
+       routed run
+   * - R33
+     - Copies at 4-bit spacing throughout break the floorplan's one-point window: 216 added copies are
+       about 17,600 um2 on IHP (1.7 points, to about 61.4% against 59 to 61%) and 0.9 point on ASAP7.
+     - minor
+     - Copies per 8 bits (72 more, about 5,900 um2 on IHP), per 4 only where placement shows a buffer. The
+       sparse tree and the removed enable multiplexers give area back, and the outline stays fixed.
+     - the floorplan check of utilization at the floorplan on both kits
