@@ -226,7 +226,7 @@ module exu_mdu (
   logic [GROUPS-1:0]             done_divide_group;
   logic [GROUPS-1:0]             high_group;
   logic [GROUPS-1:0]             word_group;
-  logic [GROUPS-1:0]             dividend_zero_group;
+  logic [GROUPS-2:0]             dividend_zero_group;
 
   // a control of each bit's own group, bits from 64 up in the last
   function automatic logic [66:0] spread(input logic [GROUPS-1:0] control);
@@ -586,7 +586,7 @@ module exu_mdu (
 
     // zero flag of the group as operand_a loads it, read by the dividend's upper groups alone
     if (group < GROUPS - 1) begin : g_zero
-      (* keep *) logic dividend_zero_q;
+      logic dividend_zero_q;
 
       always_ff @(posedge clk) begin
         if (start_valid) begin
@@ -595,8 +595,6 @@ module exu_mdu (
       end
 
       assign dividend_zero_group[group] = dividend_zero_q;
-    end else begin : g_no_zero
-      assign dividend_zero_group[group] = 1'b0;
     end
 
     // the word select is read by the upper half alone
