@@ -157,8 +157,8 @@ module exu_alu (
   // bit i for a block carry of 0, and local_propagate[i] passes the block carry to bit i
   logic [63:0] local_generate;
   logic [63:0] local_propagate;
-  logic [15:0] block_generate;
-  logic [15:0] block_propagate;
+  (* keep *) logic [15:0] block_generate;
+  (* keep *) logic [15:0] block_propagate;
 
   always_comb begin
     for (int block = 0; block < 16; block++) begin
@@ -174,31 +174,58 @@ module exu_alu (
   end
 
   // sparse prefix tree, Kogge-Stone over the 16 blocks
-  // block_carry[k] enters bit 4k, so 8 and 16 are the carries out of bits 31 and 63
+  // block_carry[k] enters bit 4k, so 8 and 16 are the carries out of bits 31 and 63.
+  // The block terms, the second level and the carries are kept through synthesis: with its wireless
+  // delay model inside the period, the mapper otherwise folds the tree into a ripple over the blocks.
   logic        carry_in;
-  logic [15:0] tree_generate [5];
-  logic [15:0] tree_propagate [5];
-  logic [16:0] block_carry;
+  logic [15:0] low_generate [3];
+  logic [15:0] low_propagate [3];
+  logic [15:0] high_generate [3];
+  logic [15:0] high_propagate [3];
+  (* keep *) logic [15:0] half_generate;
+  (* keep *) logic [15:0] half_propagate;
+  (* keep *) logic [16:0] block_carry;
 
   assign carry_in = invert_bits[0];
 
+  // levels 1 and 2, spans of 2 and 4 blocks
   always_comb begin
-    tree_generate[0] = {block_generate[15:1], block_generate[0] | (block_propagate[0] & carry_in)};
-    tree_propagate[0] = block_propagate;
-    for (int level = 1; level < 5; level++) begin
+    low_generate[0] = {block_generate[15:1], block_generate[0] | (block_propagate[0] & carry_in)};
+    low_propagate[0] = block_propagate;
+    for (int level = 1; level < 3; level++) begin
       for (int block = 0; block < 16; block++) begin
         if (block >= (1 << (level - 1))) begin
-          tree_generate[level][block] = tree_generate[level-1][block] | (tree_propagate[level-1][block] & tree_generate[level-1][block - (1 << (level - 1))]);
-          tree_propagate[level][block] = tree_propagate[level-1][block] & tree_propagate[level-1][block - (1 << (level - 1))];
+          low_generate[level][block] = low_generate[level-1][block] | (low_propagate[level-1][block] & low_generate[level-1][block - (1 << (level - 1))]);
+          low_propagate[level][block] = low_propagate[level-1][block] & low_propagate[level-1][block - (1 << (level - 1))];
         end else begin
-          tree_generate[level][block] = tree_generate[level-1][block];
-          tree_propagate[level][block] = tree_propagate[level-1][block];
+          low_generate[level][block] = low_generate[level-1][block];
+          low_propagate[level][block] = low_propagate[level-1][block];
         end
       end
     end
   end
 
-  assign block_carry = {tree_generate[4], carry_in};
+  assign half_generate = low_generate[2];
+  assign half_propagate = low_propagate[2];
+
+  // levels 3 and 4, spans of 8 and 16 blocks
+  always_comb begin
+    high_generate[0] = half_generate;
+    high_propagate[0] = half_propagate;
+    for (int level = 1; level < 3; level++) begin
+      for (int block = 0; block < 16; block++) begin
+        if (block >= (4 << (level - 1))) begin
+          high_generate[level][block] = high_generate[level-1][block] | (high_propagate[level-1][block] & high_generate[level-1][block - (4 << (level - 1))]);
+          high_propagate[level][block] = high_propagate[level-1][block] & high_propagate[level-1][block - (4 << (level - 1))];
+        end else begin
+          high_generate[level][block] = high_generate[level-1][block];
+          high_propagate[level][block] = high_propagate[level-1][block];
+        end
+      end
+    end
+  end
+
+  assign block_carry = {high_generate[2], carry_in};
 
   // sums for both values of the block carry
   logic [63:0] sum_zero;
@@ -245,8 +272,8 @@ module exu_alu (
 
   // result candidates for both values of the block carry; a write-back pass puts its data here
   logic [63:0] other_result;
-  logic [63:0] candidate_zero;
-  logic [63:0] candidate_one;
+  (* keep *) logic [63:0] candidate_zero;
+  (* keep *) logic [63:0] candidate_one;
 
   assign other_result = logic_result | (rotate_bits & coarse) | (pass_bits & pass_data);
   assign candidate_zero[31:0] = (sum_bits[31:0] & sum_zero[31:0]) | other_result[31:0];

@@ -92,12 +92,6 @@ module exu_checker (
 
   import exu_pkg::*;
 
-  // end-around-carry addition modulo 15; 15 stands for zero
-  function automatic logic [3:0] add15(input logic [3:0] x, input logic [3:0] y);
-    logic [4:0] total;
-    total = {1'b0, x} + {1'b0, y};
-    return total[3:0] + {3'd0, total[4]};
-  endfunction
 
   // times 2^k: a left rotation of the four bits
   function automatic logic [3:0] rotate15(input logic [3:0] x, input logic [1:0] k);

@@ -87,7 +87,7 @@ module exu_mdu (
   logic        op_divide;
   logic [7:0]  last_count;
   logic        op_last;
-  logic        op_advance;
+  (* keep *) logic op_advance;
   logic        op_complete;
   logic        mul_pass;
   logic        div_prep;
@@ -100,7 +100,6 @@ module exu_mdu (
   assign op_last = (op_count == last_count);
 
   // the first cycle of an operation overwrites the accumulator
-  assign op_advance = op_busy && (!op_first || accumulator_free);
   assign op_complete = op_advance && op_last;
   assign mul_pass = op_advance && !op_divide;
   assign div_prep = op_advance && op_divide && op_first;
@@ -707,6 +706,15 @@ module exu_mdu (
   assign result_free = !result_valid || result_take;
   assign slot_leave = slot_valid && slot_last && result_free;
   assign slot_free = !slot_valid || slot_leave;
+
+  // the result take comes late from dispatch, so it joins the advance in one gate, kept through
+  // synthesis, and the early terms come from the stage registers alone
+  (* keep *) logic early_advance;
+  (* keep *) logic take_advance;
+
+  assign early_advance = op_busy && (!op_first || !done_valid || !slot_valid || (slot_last && !result_valid));
+  assign take_advance = op_busy && slot_last;
+  assign op_advance = early_advance || (take_advance && result_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -89,4 +89,23 @@ package exu_pkg;
     return legal && (has_word || !word);
   endfunction
 
+  // end-around-carry addition modulo 15, 15 standing for zero. The carry out of bit 3 is formed
+  // from the operands alone and enters bit 0 in the same prefix, so no second add follows the first.
+  function automatic logic [3:0] add15(input logic [3:0] x, input logic [3:0] y);
+    logic [3:0] bit_generate;
+    logic [3:0] bit_propagate;
+    logic       carry_out;
+    logic [3:0] carry;
+    bit_generate = x & y;
+    bit_propagate = x ^ y;
+    carry_out = bit_generate[3] | (bit_propagate[3] & bit_generate[2]) | (&bit_propagate[3:2] & bit_generate[1]) |
+                (&bit_propagate[3:1] & bit_generate[0]);
+    carry[0] = carry_out;
+    carry[1] = bit_generate[0] | (bit_propagate[0] & carry_out);
+    carry[2] = bit_generate[1] | (bit_propagate[1] & bit_generate[0]) | (&bit_propagate[1:0] & carry_out);
+    carry[3] = bit_generate[2] | (bit_propagate[2] & bit_generate[1]) | (&bit_propagate[2:1] & bit_generate[0]) |
+               (&bit_propagate[2:0] & carry_out);
+    return bit_propagate ^ carry;
+  endfunction
+
 endpackage

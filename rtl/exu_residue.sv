@@ -18,11 +18,23 @@ module exu_residue #(
     assign node[NIBBLES-1+leaf] = padded[4*leaf +: 4];
   end
 
-  // end-around-carry add: 15 stands for zero
+  // end-around-carry add, the carry out of bit 3 entering bit 0 in the same prefix; 15 stands for zero
   for (genvar inner = 0; inner < NIBBLES - 1; inner++) begin : g_inner
-    logic [4:0] sum;
-    assign sum = node[2*inner+1] + node[2*inner+2];
-    assign node[inner] = sum[3:0] + {3'b000, sum[4]};
+    logic [3:0] bit_generate;
+    logic [3:0] bit_propagate;
+    logic       carry_out;
+    logic [3:0] carry;
+
+    assign bit_generate = node[2*inner+1] & node[2*inner+2];
+    assign bit_propagate = node[2*inner+1] ^ node[2*inner+2];
+    assign carry_out = bit_generate[3] | (bit_propagate[3] & bit_generate[2]) | (&bit_propagate[3:2] & bit_generate[1]) |
+                       (&bit_propagate[3:1] & bit_generate[0]);
+    assign carry[0] = carry_out;
+    assign carry[1] = bit_generate[0] | (bit_propagate[0] & carry_out);
+    assign carry[2] = bit_generate[1] | (bit_propagate[1] & bit_generate[0]) | (&bit_propagate[1:0] & carry_out);
+    assign carry[3] = bit_generate[2] | (bit_propagate[2] & bit_generate[1]) | (&bit_propagate[2:1] & bit_generate[0]) |
+                      (&bit_propagate[2:0] & carry_out);
+    assign node[inner] = bit_propagate ^ carry;
   end
 
   assign residue_raw = node[0];
