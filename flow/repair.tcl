@@ -42,7 +42,11 @@ foreach bterm [$block getBTerms] {
 flow_repair_electrical
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup {*}$flow_repair_timing
+set place_setup_margin {}
+if {[info exists flow_place_setup_margin]} {
+  set place_setup_margin [list -setup_margin $flow_place_setup_margin]
+}
+repair_timing -setup {*}$place_setup_margin {*}$flow_repair_timing
 
 # repair can string long chains of single-fanout rebuffer cells on a side path and then give
 # up on it; the chains are removed, slew and load are repaired, and timing again by sizing
@@ -73,7 +77,7 @@ if {[llength $chained]} {
   estimate_parasitics -placement
   flow_repair_electrical
   estimate_parasitics -placement
-  repair_timing -setup -skip_buffering {*}$flow_repair_timing
+  repair_timing -setup -skip_buffering {*}$place_setup_margin {*}$flow_repair_timing
 }
 detailed_placement
 check_placement -verbose

@@ -626,46 +626,67 @@ module exu_mdu (
   logic [3:0]  expected;
   logic [3:0]  factor;
 
-  // the high half is added for both carries in and selected by the low half's carry out, since
-  // one carry across the 80 bits took more than a cycle on IHP
+  // four sections of 20 bits: each upper section is added for both carries in and selected by the
+  // carry into it, which passes the sections in three gates kept through synthesis, since one carry
+  // across the 80 bits took more than a cycle on IHP
   localparam int FINAL = 64 + PASS_WIDTH;
-  localparam int FINAL_LOW = FINAL / 2;
+  localparam int SECTIONS = 4;
+  localparam int SECTION = FINAL / SECTIONS;
 
-  logic [FINAL-1:0]         final_a;
-  logic [FINAL-1:0]         final_b;
-  logic [FINAL_LOW-1:0]     final_low;
-  logic                     final_carry;
-  logic [FINAL-FINAL_LOW:0] final_high_zero;
-  logic [FINAL-FINAL_LOW:0] final_high_one;
+  logic [FINAL-1:0]    final_a;
+  logic [FINAL-1:0]    final_b;
+  logic [FINAL-1:0]    final_sum;
+  (* keep *) logic [SECTIONS-1:0] section_carry;
 
   assign final_a = {accumulator_sum[63:0], pending_sum};
   assign final_b = {accumulator_carry[63:0], pending_carry};
+  assign section_carry[0] = chain;
 
-  exu_adder #(.WIDTH(FINAL_LOW)) u_final (
-    .a         (final_a[FINAL_LOW-1:0]),
-    .b         (final_b[FINAL_LOW-1:0]),
-    .carry_in  (chain),
-    .sum       (final_low),
-    .carry_out (final_carry)
-  );
+  for (genvar section = 0; section < SECTIONS; section++) begin : g_final
+    localparam int LOW = SECTION * section;
 
-  exu_adder #(.WIDTH(FINAL - FINAL_LOW)) u_final_high (
-    .a         (final_a[FINAL-1:FINAL_LOW]),
-    .b         (final_b[FINAL-1:FINAL_LOW]),
-    .carry_in  (1'b0),
-    .sum       (final_high_zero[FINAL-FINAL_LOW-1:0]),
-    .carry_out (final_high_zero[FINAL-FINAL_LOW])
-  );
+    logic [SECTION-1:0] sum_zero;
+    logic [SECTION-1:0] sum_one;
+    logic               carry_zero;
+    logic               carry_one;
 
-  exu_adder #(.WIDTH(FINAL - FINAL_LOW)) u_final_high_one (
-    .a         (final_a[FINAL-1:FINAL_LOW]),
-    .b         (final_b[FINAL-1:FINAL_LOW]),
-    .carry_in  (1'b1),
-    .sum       (final_high_one[FINAL-FINAL_LOW-1:0]),
-    .carry_out (final_high_one[FINAL-FINAL_LOW])
-  );
+    if (section == 0) begin : g_first
+      exu_adder #(.WIDTH(SECTION)) u_final (
+        .a         (final_a[LOW +: SECTION]),
+        .b         (final_b[LOW +: SECTION]),
+        .carry_in  (chain),
+        .sum       (sum_zero),
+        .carry_out (carry_zero)
+      );
 
-  assign {high_sum, low_top} = {final_carry ? final_high_one[FINAL-FINAL_LOW-1:0] : final_high_zero[FINAL-FINAL_LOW-1:0], final_low};
+      assign sum_one = sum_zero;
+      assign carry_one = carry_zero;
+    end else begin : g_upper
+      exu_adder #(.WIDTH(SECTION)) u_final_zero (
+        .a         (final_a[LOW +: SECTION]),
+        .b         (final_b[LOW +: SECTION]),
+        .carry_in  (1'b0),
+        .sum       (sum_zero),
+        .carry_out (carry_zero)
+      );
+
+      exu_adder #(.WIDTH(SECTION)) u_final_one (
+        .a         (final_a[LOW +: SECTION]),
+        .b         (final_b[LOW +: SECTION]),
+        .carry_in  (1'b1),
+        .sum       (sum_one),
+        .carry_out (carry_one)
+      );
+    end
+
+    if (section < SECTIONS - 1) begin : g_carry
+      assign section_carry[section+1] = carry_zero || (carry_one && section_carry[section]);
+    end
+
+    assign final_sum[LOW +: SECTION] = section_carry[section] ? sum_one : sum_zero;
+  end
+
+  assign {high_sum, low_top} = final_sum;
   assign low_product = {low_top, low[63:PASS_WIDTH]};
   assign low_result = (~quotient_minus & negate_q_bits[63:0]) | (low & ~negate_q_bits[63:0]);
 

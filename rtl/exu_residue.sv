@@ -34,7 +34,10 @@ module exu_residue #(
     assign carry[2] = bit_generate[1] | (bit_propagate[1] & bit_generate[0]) | (&bit_propagate[1:0] & carry_out);
     assign carry[3] = bit_generate[2] | (bit_propagate[2] & bit_generate[1]) | (&bit_propagate[2:1] & bit_generate[0]) |
                       (&bit_propagate[2:0] & carry_out);
-    assign node[inner] = bit_propagate ^ carry;
+    (* keep *) logic [3:0] sum;
+
+    assign sum = bit_propagate ^ carry;
+    assign node[inner] = sum;
   end
 
   assign residue_raw = node[0];

@@ -35,6 +35,10 @@ set flow_pin_length 1.0
 set flow_density_margin 0.10
 set flow_repair_timing {-max_passes 20 -repair_tns 100}
 
+# placement repair aims past met, since r48 lost 0.11 to 0.35 ns on each class's worst endpoint
+# between placement and sign-off (runs, r48 gap record)
+set flow_place_setup_margin 0.30
+
 # slew and load repaired with a margin, and long wires broken: the register-file clock
 # gates' enables ran 900 um unbuffered and ended at 3.13 ns against 2.507 (run r14)
 set flow_repair_design {-slew_margin 10 -cap_margin 10 -max_wire_length 600}
