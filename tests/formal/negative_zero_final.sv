@@ -6,36 +6,39 @@ module negative_zero_final (
 );
 
   // the final add of exu_mdu at 16-bit passes, built the same way so that the proofs compare
-  // like with like: the high 40 bits for both carries in, selected by the low 40 bits' carry out
-  logic [39:0] low;
-  logic        carry;
-  logic [39:0] high_zero;
-  logic [39:0] high_one;
+  // like with like: four sections of 20 bits, each upper one for both carries in, selected by the
+  // carry into it
+  logic [3:0] section_carry;
 
-  exu_adder #(.WIDTH(40)) u_low (
-    .a         (sum_in[39:0]),
-    .b         (carry_in[39:0]),
-    .carry_in  (chain),
-    .sum       (low),
-    .carry_out (carry)
-  );
+  assign section_carry[0] = chain;
 
-  exu_adder #(.WIDTH(40)) u_high_zero (
-    .a         (sum_in[79:40]),
-    .b         (carry_in[79:40]),
-    .carry_in  (1'b0),
-    .sum       (high_zero),
-    .carry_out ()
-  );
+  for (genvar section = 0; section < 4; section++) begin : g_section
+    logic [19:0] sum_zero;
+    logic [19:0] sum_one;
+    logic        carry_zero;
+    logic        carry_one;
 
-  exu_adder #(.WIDTH(40)) u_high_one (
-    .a         (sum_in[79:40]),
-    .b         (carry_in[79:40]),
-    .carry_in  (1'b1),
-    .sum       (high_one),
-    .carry_out ()
-  );
+    exu_adder #(.WIDTH(20)) u_zero (
+      .a         (sum_in[20*section +: 20]),
+      .b         (carry_in[20*section +: 20]),
+      .carry_in  (section == 0 ? chain : 1'b0),
+      .sum       (sum_zero),
+      .carry_out (carry_zero)
+    );
 
-  assign total = {carry ? high_one : high_zero, low};
+    exu_adder #(.WIDTH(20)) u_one (
+      .a         (sum_in[20*section +: 20]),
+      .b         (carry_in[20*section +: 20]),
+      .carry_in  (section == 0 ? chain : 1'b1),
+      .sum       (sum_one),
+      .carry_out (carry_one)
+    );
+
+    if (section < 3) begin : g_carry
+      assign section_carry[section+1] = carry_zero || (carry_one && section_carry[section]);
+    end
+
+    assign total[20*section +: 20] = section_carry[section] ? sum_one : sum_zero;
+  end
 
 endmodule
