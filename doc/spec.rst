@@ -199,8 +199,9 @@ dividend at the preparation step, the remainder in the final add (inverted in th
 with a zero carry-save partner). The quotient is negated without a carry: the unit keeps the quotient less
 one beside it, updated in the first cycle of each step from the bit that the step before shifted in, and
 a negated quotient is its inverse. No negation follows an add. The
-final add works in four sections of 20 bits. Each upper section is added for both carries in and
-selected by the carry into it, and that carry passes from section to section in one gate each.
+final add works in four sections of 20 bits. Each section is added for both carries in and selected by
+the carry into it, which passes from section to section in one gate each, so the chain bit enters at the
+first select.
 
 The dividend's negation has no carry across the slices. When ``operand_a`` loads at the start, a flag
 for each of the three low 16-bit groups records that the group is zero, taken from the value as loaded,

@@ -199,7 +199,6 @@ module exu_checker (
   assign e2_right = (e2_op == OP_SRL) || (e2_op == OP_SRA) || (e2_op == OP_ROR);
 
   logic [3:0]  out_residue;
-  logic [15:0] e1_group;
   logic [7:0]  e1_half;
   logic [3:0]  e1_parity;
   logic        less_predicted;
@@ -210,19 +209,18 @@ module exu_checker (
     .residue_raw ()
   );
 
-  for (genvar group = 0; group < 4; group++) begin : g_e2_group
-    exu_residue #(.WIDTH(16)) u_result (
-      .data        (e1_result[16*group +: 16]),
+  // residues of the result's two words, each in one carry-save tree
+  for (genvar half = 0; half < 2; half++) begin : g_e2_half
+    exu_residue #(.WIDTH(32)) u_result (
+      .data        (e1_result[32*half +: 32]),
       .residue     (),
-      .residue_raw (e1_group[4*group +: 4])
+      .residue_raw (e1_half[4*half +: 4])
     );
-
-    assign e1_parity[group] = ^e1_result[16*group +: 16];
   end
 
-  // first level of the result's combine
-  assign e1_half[3:0] = add15(e1_group[3:0], e1_group[7:4]);
-  assign e1_half[7:4] = add15(e1_group[11:8], e1_group[15:12]);
+  for (genvar group = 0; group < 4; group++) begin : g_e2_group
+    assign e1_parity[group] = ^e1_result[16*group +: 16];
+  end
 
   // set-less-than from the checked carry and the signs
   logic e2_signed;

@@ -626,9 +626,9 @@ module exu_mdu (
   logic [3:0]  expected;
   logic [3:0]  factor;
 
-  // four sections of 20 bits: each upper section is added for both carries in and selected by the
-  // carry into it, which passes the sections in three gates kept through synthesis, since one carry
-  // across the 80 bits took more than a cycle on IHP
+  // four sections of 20 bits, each added for both carries in and selected by the carry into it.
+  // The chain enters at the first section's select, and the carry passes the sections in three
+  // gates kept through synthesis, since one carry across the 80 bits took more than a cycle on IHP.
   localparam int FINAL = 64 + PASS_WIDTH;
   localparam int SECTIONS = 4;
   localparam int SECTION = FINAL / SECTIONS;
@@ -650,34 +650,21 @@ module exu_mdu (
     logic               carry_zero;
     logic               carry_one;
 
-    if (section == 0) begin : g_first
-      exu_adder #(.WIDTH(SECTION)) u_final (
-        .a         (final_a[LOW +: SECTION]),
-        .b         (final_b[LOW +: SECTION]),
-        .carry_in  (chain),
-        .sum       (sum_zero),
-        .carry_out (carry_zero)
-      );
+    exu_adder #(.WIDTH(SECTION)) u_final_zero (
+      .a         (final_a[LOW +: SECTION]),
+      .b         (final_b[LOW +: SECTION]),
+      .carry_in  (1'b0),
+      .sum       (sum_zero),
+      .carry_out (carry_zero)
+    );
 
-      assign sum_one = sum_zero;
-      assign carry_one = carry_zero;
-    end else begin : g_upper
-      exu_adder #(.WIDTH(SECTION)) u_final_zero (
-        .a         (final_a[LOW +: SECTION]),
-        .b         (final_b[LOW +: SECTION]),
-        .carry_in  (1'b0),
-        .sum       (sum_zero),
-        .carry_out (carry_zero)
-      );
-
-      exu_adder #(.WIDTH(SECTION)) u_final_one (
-        .a         (final_a[LOW +: SECTION]),
-        .b         (final_b[LOW +: SECTION]),
-        .carry_in  (1'b1),
-        .sum       (sum_one),
-        .carry_out (carry_one)
-      );
-    end
+    exu_adder #(.WIDTH(SECTION)) u_final_one (
+      .a         (final_a[LOW +: SECTION]),
+      .b         (final_b[LOW +: SECTION]),
+      .carry_in  (1'b1),
+      .sum       (sum_one),
+      .carry_out (carry_one)
+    );
 
     if (section < SECTIONS - 1) begin : g_carry
       assign section_carry[section+1] = carry_zero || (carry_one && section_carry[section]);

@@ -9,10 +9,7 @@ export SYNTH_CANONICALIZE_TCL = $(EXU_ROOT)/flow/synth_names.tcl
 
 # synthesis at the slow corner
 export LIB_FILES = $(SLOW_LIB_FILES)
-# the mapper's delay model has no wires, so it is given the period less the wire share that r48's
-# worst path took (about 1.5 ns); at the full period it had folded the ALU's prefix tree into a
-# ripple over the blocks and deepened the multiply/divide unit's advance
-export ABC_CLOCK_PERIOD_IN_PS = 4500
+export ABC_CLOCK_PERIOD_IN_PS = 5998
 
 # the area script maps for delay here and gave faster logic than the default
 export ABC_AREA = 1

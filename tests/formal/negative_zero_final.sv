@@ -6,8 +6,7 @@ module negative_zero_final (
 );
 
   // the final add of exu_mdu at 16-bit passes, built the same way so that the proofs compare
-  // like with like: four sections of 20 bits, each upper one for both carries in, selected by the
-  // carry into it
+  // like with like: four sections of 20 bits, each for both carries in, selected by the carry into it
   logic [3:0] section_carry;
 
   assign section_carry[0] = chain;
@@ -21,7 +20,7 @@ module negative_zero_final (
     exu_adder #(.WIDTH(20)) u_zero (
       .a         (sum_in[20*section +: 20]),
       .b         (carry_in[20*section +: 20]),
-      .carry_in  (section == 0 ? chain : 1'b0),
+      .carry_in  (1'b0),
       .sum       (sum_zero),
       .carry_out (carry_zero)
     );
@@ -29,7 +28,7 @@ module negative_zero_final (
     exu_adder #(.WIDTH(20)) u_one (
       .a         (sum_in[20*section +: 20]),
       .b         (carry_in[20*section +: 20]),
-      .carry_in  (section == 0 ? chain : 1'b1),
+      .carry_in  (1'b1),
       .sum       (sum_one),
       .carry_out (carry_one)
     );
