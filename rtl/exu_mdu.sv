@@ -239,6 +239,8 @@ module exu_mdu (
   // multiplier pass
   logic [ACC-1:0]        accumulator_sum;
   logic [ACC-1:0]        accumulator_carry;
+  logic [ACC-1:0]        accumulator_sum_next;
+  logic [ACC-1:0]        accumulator_carry_next;
   logic [PASS_WIDTH-1:0] pending_sum;
   logic [PASS_WIDTH-1:0] pending_carry;
   logic                  chain;
@@ -409,11 +411,44 @@ module exu_mdu (
 
   assign divide_bits = spread(divide_group);
 
-  always_ff @(posedge clk) begin
-    if (start_valid) begin
-      operand_a <= load_a;
-    end else if (div_prep || div_step) begin
-      operand_a <= (div_dividend & first_bits[63:0]) | ({operand_a[62:0], 1'b0} & ~first_bits[63:0]);
+  // the enables of the widest registers are formed once in each group from its own copies, so that
+  // only the advance, which comes late from dispatch, runs along the slices
+  logic [63:0] operand_a_next;
+  logic        step_early;
+
+  assign operand_a_next = (div_dividend & first_bits[63:0]) | ({operand_a[62:0], 1'b0} & ~first_bits[63:0]);
+  assign step_early = !op_last && !op_count[0];
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_enable
+    localparam int LOW = 16 * group;
+    localparam int SUM_WIDTH = (group == GROUPS - 1) ? ACC - LOW : 16;
+
+    (* keep *) logic operand_a_enable;
+    (* keep *) logic sum_enable;
+    (* keep *) logic carry_enable;
+
+    assign operand_a_enable = op_advance && divide_group[group] && (first_group[group] || step_early);
+    assign sum_enable = op_advance && (!divide_group[group] || first_group[group] || op_last || !op_count[0]);
+    assign carry_enable = op_advance && (!divide_group[group] || first_group[group] || !op_last);
+
+    always_ff @(posedge clk) begin
+      if (start_valid) begin
+        operand_a[LOW +: 16] <= load_a[LOW +: 16];
+      end else if (operand_a_enable) begin
+        operand_a[LOW +: 16] <= operand_a_next[LOW +: 16];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (sum_enable) begin
+        accumulator_sum[LOW +: SUM_WIDTH] <= accumulator_sum_next[LOW +: SUM_WIDTH];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (carry_enable) begin
+        accumulator_carry[LOW +: SUM_WIDTH] <= accumulator_carry_next[LOW +: SUM_WIDTH];
+      end
     end
   end
 
@@ -438,17 +473,8 @@ module exu_mdu (
   assign div_sum_next = op_count[0] ? accumulator_sum[63:0] ^ negate_n_bits[63:0] : div_remainder;
   assign div_carry_next = op_count[0] ? trial_low[32:0] : 33'd0;
 
-  always_ff @(posedge clk) begin
-    if (mul_pass || div_prep || div_step || div_last) begin
-      accumulator_sum <= ({3'b000, div_sum_next} & divide_bits & ~first_bits) | (mul_sum[SPAN-1:PASS_WIDTH] & ~divide_bits);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (mul_pass || div_prep || div_low || div_step) begin
-      accumulator_carry <= ({34'd0, div_carry_next} & divide_bits & ~first_bits) | (mul_carry[SPAN-1:PASS_WIDTH] & ~divide_bits);
-    end
-  end
+  assign accumulator_sum_next = ({3'b000, div_sum_next} & divide_bits & ~first_bits) | (mul_sum[SPAN-1:PASS_WIDTH] & ~divide_bits);
+  assign accumulator_carry_next = ({34'd0, div_carry_next} & divide_bits & ~first_bits) | (mul_carry[SPAN-1:PASS_WIDTH] & ~divide_bits);
 
   // a divide leaves ones and a carry here when its remainder is negated, so that the final add
   // forms the two's complement
@@ -647,8 +673,8 @@ module exu_mdu (
 
     logic [SECTION-1:0] sum_zero;
     logic [SECTION-1:0] sum_one;
-    logic               carry_zero;
-    logic               carry_one;
+    (* keep *) logic    carry_zero;
+    (* keep *) logic    carry_one;
 
     exu_adder #(.WIDTH(SECTION)) u_final_zero (
       .a         (final_a[LOW +: SECTION]),
