@@ -510,8 +510,9 @@ the flow in its slice's band and in bit order, and fixed before global placement
 selects, and the ALU's result controls (adder inversion, sum, logic, pass, rotate and word selects), have
 one copy for each 8-bit group, fixed in the execute band at the group's two middle slices (selects in
 slice 8g+4, controls in slice 8g+3), so that no control of the E1 loop runs past its own eight bits. The
-register file's residue write copies are fixed in the residue columns among their bank's entries, beside
-the bank's middle entry. The MDU's copies, one for each 16-bit group, are fixed in its band at the middle
+register file's residue write copies are fixed in the register-file band at slices 56 to 59, one bank to
+a slice, between the result's words and the residue columns, since E2 has less time left for the wire
+than W. The MDU's copies, one for each 16-bit group, are fixed in its band at the middle
 slices of those groups. Issue ports enter on the south edge and LSU ports on the north edge, each data bit
 over its slice, with control fields at the east end beside the control column; commit, error and ring
 ports are on the east edge, scan ports on the west.

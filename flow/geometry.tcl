@@ -21,6 +21,7 @@ set flow_control_share 0.17
 # and with west 1 in the slice west of it, the other middle slice of an even group.
 # With index I, the [*] at position I (from 0) gives the bit or group instead of the last.
 # With fold N, bit N + k sits in slice k beside bit k.
+# With slice N, the registers sit in slice N plus the first [*] divided by 8, in the order of the last.
 set flow_registers {
   {u_dispatch.op_imm_q[*]           mdu      south}
   {u_mdu.accumulator_sum[*]         mdu      spread}
@@ -39,7 +40,7 @@ set flow_registers {
   {u_alu.e2_result_q[*]             execute  spread}
   {u_operand.store_data_q[*]        execute  spread}
   {u_regfile.g_entry[*].entry_q[*]  regfile  spread}
-  {{u_checker.g_bank[*].term_a_q[*] u_checker.g_bank[*].term_b_q[*]}  regfile  spread}
+  {{u_checker.g_bank[*].term_a_q[*] u_checker.g_bank[*].term_b_q[*]}  regfile  spread  slice 56}
   {{u_lsu.req_addr_q[*] lsu_req_addr[*]}  lsu  north}
   {{u_lsu.req_data_q[*] lsu_req_data[*]}  lsu  north}
   {u_lsu.rsp_data_q[*]              lsu      north}
@@ -116,6 +117,10 @@ proc register_slice {entry name} {
   if {[dict exists $options fold]} {
     set order [expr {$bit / [dict get $options fold]}]
     set bit [expr {$bit % [dict get $options fold]}]
+  }
+  if {[dict exists $options slice]} {
+    set order $bit
+    set bit [expr {[dict get $options slice] + [lindex $indices 0] / 8}]
   }
   if {[dict exists $options group]} {
     set width [dict get $options group]

@@ -37,8 +37,9 @@ module exu_alu (
   assign d_shift = d_alu && ((d_op == OP_SLL) || (d_op == OP_SRL) || (d_op == OP_SRA) || (d_op == OP_ROL) || (d_op == OP_ROR));
   assign d_sum = d_add || d_sub || d_compare || (!d_wb && (d_op[5:4] == GROUP_MEM));
 
-  logic rotate_q;
-  logic word_q;
+  // kept apart from the equal group copies
+  (* keep *) logic rotate_q;
+  (* keep *) logic word_q;
   logic right_q;
   logic arith_q;
   logic mask_left_q;

@@ -453,11 +453,19 @@ module exu_dispatch (
     end
   end
 
+  // kept apart from the equal select and control copies, which sit at their bits, so that the
+  // stage's own readers are not driven from one end of the slices
+  (* keep *) logic e1_word_q;
+  (* keep *) logic e1_wb_q;
+
+  assign e1_word = e1_word_q;
+  assign e1_wb = e1_wb_q;
+
   always_ff @(posedge clk) begin
     if (d_valid) begin
       e1_op <= d_op;
-      e1_word <= d_word;
-      e1_wb <= d_wb;
+      e1_word_q <= d_word;
+      e1_wb_q <= d_wb;
       e1_wb_mdu_q <= d_wb_mdu;
       e1_store_q <= d_store;
       e1_rd <= d_rd;

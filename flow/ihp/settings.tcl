@@ -9,10 +9,9 @@ set flow_libs(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set flow_dff_lib [lindex $flow_libs(slow) 0]
 set flow_rc_script $platform/setRC.tcl
 
-# the sign-off corners take the extraction rules about 11% from nominal: slow with maximum,
-# fast with minimum wires; the flow scales its estimates and extractions alike (with 1.11,
-# the routed layout of run r14 read -0.775 ns against sign-off's -0.797)
-set flow_rc_factors {slow 1.11 fast 0.90}
+# the sign-off corners take the extraction rules 12% from nominal: slow with maximum, fast with
+# minimum wires; the flow scales its estimates, extractions and the hand-off's parasitics alike
+set flow_rc_factors {slow 1.12 fast 0.88}
 set flow_tracks_script flow/ihp/tracks.tcl
 
 # floorplan
@@ -71,7 +70,9 @@ set flow_scan_output_pin Q
 # clock tree: the liberty fanout limit of 8 holds on clock nets too; a register-file
 # entry has one flip-flop in each slice, so a cluster of 8 must span 250 um
 set flow_clock_wire_layer {}
-set flow_cts_args {-sink_clustering_size 8 -sink_clustering_max_diameter 250 -distance_between_buffers 200 -buf_list {sg13g2_buf_4 sg13g2_buf_8}}
+# strength 8 and 16 only: on r54's placement the tree's insertion fell from 1.58 to 1.50 ns and the
+# worst path's launch-capture skew from 0.17 to 0.14 ns against a tree of strength 4 and 8
+set flow_cts_args {-sink_clustering_size 8 -sink_clustering_max_diameter 250 -distance_between_buffers 200 -buf_list {sg13g2_buf_8 sg13g2_buf_16}}
 set flow_hold_margin 0.03
 
 # the tree builder left the ring tree's root with 16 loads (run r14): nets over the limit
