@@ -26,7 +26,7 @@ unit             contents
 ``exu_mdu``      multiply/divide control, 128-bit accumulator, radix-2 divider, product and division checks
 ``exu_mdu_mul``  one pass of the 64 x ``MUL_PASS_WIDTH`` multiplier, radix-4 recoded rows in carry-save form
 ``exu_adder``    parallel-prefix adder of any width, for the MDU's carry-propagate adds
-``exu_residue``  mod-15 generator with an end-around-carry adder tree, any width
+``exu_residue``  mod-15 generator, a carry-save tree with one end-around-carry add, any width
 ``exu_checker``  residue and parity prediction, comparison, status encoding
 ``exu_lsu``      request and return registers, outstanding-load table
 ``exu_errcap``   syndrome, counters, injection control, alarm
@@ -214,7 +214,9 @@ Every control that the unit reads across the slices has one registered copy for 
 at the group's middle slice: the Booth selects of each digit, the first-pass and multiplier-bit-0 flags,
 the divide flag, the operand signs of a division, the quotient's sign, and the result's half and word selects. The operand signs are taken at the start, since the operands hold until the
 preparation step. The dividend's zero flags sit at the same slices as their groups' copies. The copies hold through an operation, so the operand, accumulator and low-half registers
-select their data from them, and only the enables follow the stage's progress.
+select their data from them, and only the enables follow the stage's progress. The enables of
+``operand_a`` and the accumulator pair are formed in each group from its own copies, and the advance,
+which depends on the result being taken at the same edge, joins them in one gate.
 
 A division step takes two cycles. The first adds the low 33 bits of the shifted remainder and the divisor
 and keeps the sum in the accumulator's carry, and its carry out in a flip-flop of its own. The second adds
@@ -276,9 +278,10 @@ Residues
 ^^^^^^^^
 
 All values are handled as 64-bit patterns. ``|X|`` is the residue of pattern X modulo 15, in canonical form
-0 to 14. Because 15 = 2^4 - 1, ``|X|`` is the mod-15 sum of the 16 nibbles of X (Lim, section IV), formed
-by a tree of 4-bit end-around-carry adders that may give 15 for zero; results are normalized before they are
-stored or compared. Three facts adapt the equations to two's complement:
+0 to 14. Because 15 = 2^4 - 1, ``|X|`` is the mod-15 sum of the 16 nibbles of X (Lim, section IV). It is
+formed by a carry-save tree of nibbles, in which a carry of weight 2 re-enters as a left rotation, and one
+4-bit end-around-carry add of the last two terms. The sum is 0 only for X = 0 and 15 for any other multiple
+of 15, so results are normalized before they are stored or compared. Three facts adapt the equations to two's complement:
 
 - 2^64 and 2^32 are both 1 modulo 15, so a carry out of bit 63 (or bit 31) counts as 1, and a negative
   pattern equals its signed value plus 1 modulo 15 (value = ``|X|`` - s, with s the sign bit)
