@@ -33,9 +33,9 @@ file                        content
 ``exu_<kit>_slow.lib``,     timing views of mode ``func``, each written with only its corner
 ``exu_<kit>_fast.lib``      loaded and without a driving cell on the ports
 ``exu_<kit>.v``             netlist, without fill and tap cells
-``exu_<kit>_slow.spef``,    extracted parasitics; on IHP the nominal extraction scaled by 1.11
-``exu_<kit>_fast.spef``     (slow) and 0.90 (fast), while sign-off of run r48 took 1.12 and 0.88
-                            of it as maximum and minimum RC
+``exu_<kit>_slow.spef``,    extracted parasitics; on IHP the nominal extraction scaled by 1.12
+``exu_<kit>_fast.spef``     (slow) and 0.88 (fast), the factors that sign-off takes as maximum and
+                            minimum RC
 ``exu_<kit>.func.sdc``,     the block's constraints of each mode in plain SDC: clocks, case
 ``exu_<kit>.shift.sdc``     analysis, port budgets and exceptions with their reasons
 ``manifest.txt``            commit and state of the working tree, the run that made the layout,
