@@ -200,7 +200,8 @@ with a zero carry-save partner). The quotient is negated without a carry: the un
 one beside it, updated in the first cycle of each step from the bit that the step before shifted in, and
 a negated quotient is its inverse. No negation follows an add. The
 final add works in four sections of 20 bits. Each section is added for both carries in and selected by
-the carry into it, which is formed from the carry pairs of all the sections below it and the chain bit.
+the carry into it, which passes from section to section in one gate each, so the chain bit enters at the
+first select.
 
 The dividend's negation has no carry across the slices. When ``operand_a`` loads at the start, a flag
 for each of the three low 16-bit groups records that the group is zero, taken from the value as loaded,
@@ -512,9 +513,9 @@ the flow in its slice's band and in bit order, and fixed before global placement
 selects, and the ALU's result controls (adder inversion, sum, logic, pass, rotate and word selects), have
 one copy for each 8-bit group, fixed in the execute band at the group's two middle slices (selects in
 slice 8g+4, controls in slice 8g+3), so that no control of the E1 loop runs past its own eight bits. The
-register file's residue write copies are fixed in the execute band at slices 56 to 59, one bank to a
-slice, beside the E1 result that they are formed from and on the same branch of the clock tree, since E2
-has less time left for the wire to the residue columns than W. The MDU's copies, one for each 16-bit group, are fixed in its band at the middle
+register file's residue write copies are fixed in the register-file band at slices 56 to 59, one bank to
+a slice, between the result's words and the residue columns, since E2 has less time left for the wire
+than W. The MDU's copies, one for each 16-bit group, are fixed in its band at the middle
 slices of those groups. Issue ports enter on the south edge and LSU ports on the north edge, each data bit
 over its slice, with control fields at the east end beside the control column; commit, error and ring
 ports are on the east edge, scan ports on the west.

@@ -652,9 +652,9 @@ module exu_mdu (
   logic [3:0]  expected;
   logic [3:0]  factor;
 
-  // four sections of 20 bits, each added for both carries in and selected by the carry into it,
-  // since one carry across the 80 bits took more than a cycle on IHP. The carries into the sections
-  // are kept through synthesis, each formed from the pairs below it and the chain.
+  // four sections of 20 bits, each added for both carries in and selected by the carry into it.
+  // The chain enters at the first section's select, and the carry passes the sections in three
+  // gates kept through synthesis, since one carry across the 80 bits took more than a cycle on IHP.
   localparam int FINAL = 64 + PASS_WIDTH;
   localparam int SECTIONS = 4;
   localparam int SECTION = FINAL / SECTIONS;
@@ -663,11 +663,10 @@ module exu_mdu (
   logic [FINAL-1:0]    final_b;
   logic [FINAL-1:0]    final_sum;
   (* keep *) logic [SECTIONS-1:0] section_carry;
-  logic [SECTIONS-1:0] final_carry_zero;
-  logic [SECTIONS-1:0] final_carry_one;
 
   assign final_a = {accumulator_sum[63:0], pending_sum};
   assign final_b = {accumulator_carry[63:0], pending_carry};
+  assign section_carry[0] = chain;
 
   for (genvar section = 0; section < SECTIONS; section++) begin : g_final
     localparam int LOW = SECTION * section;
@@ -693,24 +692,11 @@ module exu_mdu (
       .carry_out (carry_one)
     );
 
-    assign final_carry_zero[section] = carry_zero;
-    assign final_carry_one[section] = carry_one;
+    if (section < SECTIONS - 1) begin : g_carry
+      assign section_carry[section+1] = carry_zero || (carry_one && section_carry[section]);
+    end
 
     assign final_sum[LOW +: SECTION] = section_carry[section] ? sum_one : sum_zero;
-  end
-
-  // the carry into each section straight from the pairs of the sections below it and the chain
-  logic carry_below;
-
-  always_comb begin
-    section_carry[0] = chain;
-    for (int section = 1; section < SECTIONS; section++) begin
-      carry_below = chain;
-      for (int lower = 0; lower < section; lower++) begin
-        carry_below = final_carry_zero[lower] || (final_carry_one[lower] && carry_below);
-      end
-      section_carry[section] = carry_below;
-    end
   end
 
   assign {high_sum, low_top} = final_sum;

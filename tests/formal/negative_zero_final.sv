@@ -8,20 +8,8 @@ module negative_zero_final (
   // the final add of exu_mdu at 16-bit passes, built the same way so that the proofs compare
   // like with like: four sections of 20 bits, each for both carries in, selected by the carry into it
   logic [3:0] section_carry;
-  logic [3:0] pair_zero;
-  logic [3:0] pair_one;
-  logic       carry_below;
 
-  always_comb begin
-    section_carry[0] = chain;
-    for (int section = 1; section < 4; section++) begin
-      carry_below = chain;
-      for (int lower = 0; lower < section; lower++) begin
-        carry_below = pair_zero[lower] || (pair_one[lower] && carry_below);
-      end
-      section_carry[section] = carry_below;
-    end
-  end
+  assign section_carry[0] = chain;
 
   for (genvar section = 0; section < 4; section++) begin : g_section
     logic [19:0] sum_zero;
@@ -45,8 +33,9 @@ module negative_zero_final (
       .carry_out (carry_one)
     );
 
-    assign pair_zero[section] = carry_zero;
-    assign pair_one[section] = carry_one;
+    if (section < 3) begin : g_carry
+      assign section_carry[section+1] = carry_zero || (carry_one && section_carry[section]);
+    end
 
     assign total[20*section +: 20] = section_carry[section] ? sum_one : sum_zero;
   end
