@@ -240,3 +240,37 @@ patch                    fault                                                  
 
 The clean copy passed all 14 bench items in the same run. The IHP configuration carries the same entries
 and was not run.
+
+After the change to the paths across the die
+--------------------------------------------
+
+``make function`` on commit 4af1f77 passes the ``mutants`` check on both levels with five survivors, three
+in the draw of 30 over all modules and two in the 20 of control logic:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 242 s
+           note: survivor 24 (all): rtl/exu_adder.sv:27: u_mdu.u_range.propagate_level[381] stuck at 0
+           note: survivor 27 (all): rtl/exu_mdu.sv:835: 'slot_valid && slot_divide' stuck at 1 in
+                 'slot_valid && slot_divide && slot_phase == 2'd2', in the logic of u_mdu.group_residue
+           note: survivor 28 (all): rtl/exu_mdu.sv:204: u_mdu.g_digit[0].middle stuck at 0 in
+                 'middle && low_bit', in the logic of u_mdu.window_negative
+           note: survivor 97 (control): rtl/exu_alu.sv:86: u_alu.d_valid stuck at 1 as the condition of
+                 'if (d_valid) begin', in the logic of u_alu.g_control[1].rotate_copy_q
+           note: survivor 108 (control): rtl/exu_mdu.sv:131: u_mdu.op_advance stuck at 1 in
+                 'op_advance && !op_last', in the logic of u_mdu.op_count
+
+Survivors 24, 27, 28 and 108 are the four above. ``make mutant-proofs`` on 4af1f77's ``exu_mdu`` proves
+the digit-0 and ``u_range`` cases again (lemma 175 s, form 343 s, ``range_propagate`` 11 s,
+``digit_negative_zero`` 98 s), with ``negative_zero_final`` rewritten to the final add's four sections.
+
+Survivor 97 is new. Since ``e1_result_q`` loads at every edge, a group copy that also loads in an empty
+slot changes the E1 result only in a cycle after which E2 is empty, and the next dispatch loads the copy
+again. No reader takes such a result (specification, First result), so no test can see the mutant.
+``tests/formal/copy_enable_miter.sv`` compares the ALU with the mutant copy of
+``tests/cases/mutants/copy_enable.toml`` at its ports, the E1 result and its carries only while E2 holds
+an operation and the E2 result always, with the stage valids as dispatch keeps them. ``make
+mutant-proofs`` proves it by induction from a start of zeros in 5 s (``copy_enable  equivalent where
+read``). With the E1 result compared in every cycle the same script finds a counterexample in its base
+case, which is the failing input the check was seen on. That the slice reads the ALU's ports only where
+the miter compares them is the specification's table of readers, not a tool's proof.

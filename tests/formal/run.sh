@@ -86,4 +86,31 @@ for case in $cases; do
   fi
 done
 
+# the ALU's copy-enable mutant: its ports compared only where the slice reads them, by induction
+# from a start of zeros
+case=copy_enable
+mkdir -p "$out/$case"
+python3 - "$out/$case/exu_alu_mutant.sv" <<'PYTHON' || status=1
+import sys
+import tomllib
+case = tomllib.load(open("tests/cases/mutants/copy_enable.toml", "rb"))
+text = open("rtl/exu_alu.sv").read()
+for edit in case["edit"]:
+    if text.count(edit["old"]) != 1:
+        sys.exit("copy_enable: edit text not found once in rtl/exu_alu.sv")
+    text = text.replace(edit["old"], edit["new"])
+open(sys.argv[1], "w").write(text.replace("module exu_alu (", "module exu_alu_mutant (", 1))
+PYTHON
+begin=$(date +%s)
+timeout 900 yosys -q -l "$out/$case/yosys.log" -p "read_slang -j 1 --top copy_enable_miter rtl/exu_pkg.sv rtl/exu_alu.sv \
+    $out/$case/exu_alu_mutant.sv tests/formal/copy_enable_miter.sv; prep -top copy_enable_miter; flatten; opt_clean; \
+    async2sync; dffunmap; sat -tempinduct -prove-asserts -set-init-zero -maxsteps 8" > /dev/null 2>&1
+seconds=$(($(date +%s) - begin))
+if grep -q "Induction step proven: SUCCESS" "$out/$case/yosys.log" && ! grep -q "FAIL" "$out/$case/yosys.log"; then
+  printf '%-23s equivalent where read, proved in %s s\n' "$case" "$seconds"
+else
+  printf '%-23s NOT PROVED after %s s (see %s)\n' "$case" "$seconds" "$out/$case/yosys.log"
+  status=1
+fi
+
 exit $status

@@ -1,0 +1,121 @@
+Paths across the die: r51 to r58
+================================
+
+Release 1.2 (run r48, commit ba15044) left ``exu_ihp`` at -0.417 ns setup in four classes: the E1 loop,
+the register file's residue write, the dividend's negation and the multiply/divide final add. The change
+that followed is the specification's "Change after release 1.2" with R29 to R33 of the review table. This
+record covers its placement judgments r51 to r57 and the closure run r58. r48's loss from placement to
+sign-off, measured per endpoint and class, is in the record "r48: IHP setup slack from placement to
+sign-off".
+
+RTL change
+----------
+
+Merged at d4bc1c7 and refined up to 4af1f77:
+
+- Bypass selects and ALU result controls have one copy for every 8 bits (item 1). An empty dispatch slot
+  registers the selects of the operand flip-flops, so the E1 result, which now loads at every edge,
+  stays still while the slice is idle.
+- The ALU's carry is formed every 4 bits in a sparse prefix tree, and each block's carry selects between
+  its bits' two result candidates in the last gate before ``e1_result_q``; 32-bit forms select by the
+  carry into bit 28 (items 2 and 3, R29).
+- The dividend's negation is a 16-bit increment in each group, its carry in an AND of zero flags
+  registered with ``operand_a`` (item 4, R31). The division's latency is unchanged.
+- Every residue that W writes reaches it as two registered terms with one end-around-carry add, and each
+  bank of eight register-file entries takes them from its own copy (item 5, R30).
+- The final add works in four sections of 20 bits, each for both carries in (item 6). The enables of
+  ``operand_a`` and the accumulator pair are formed in each group, and the advance, which depends on the
+  result being taken at the same edge, joins them in one gate.
+- Residue trees are carry-save trees modulo 15 with one end-around-carry add at the root.
+- The prefix tree's block terms, its second level and carries, the two result candidates, the final
+  add's section carries and the MDU's advance are kept through synthesis.
+- The stage registers ``e1_wb`` and ``e1_word`` and the ALU's rotate and word controls are kept apart from
+  the group copies. Synthesis had merged each of them into one copy at one end of the slices, so that
+  the checker's shift decode in E1 was driven from slice 3 (r54's worst path after the clock tree).
+- The IHP clock tree is built from strength 8 and 16 buffers (item 7), and the flow scales its wires by
+  sign-off's factors, 1.12 and 0.88.
+
+Area and cells
+--------------
+
+At the first synthesis and floorplan (``reports/synth_stat.txt``, ``reports/floorplan.txt``). Logic
+cells here count buffers, as the synthesis report does.
+
+====== ===== ========== ================ ================================
+run    kit   cells      cell area (um2)  utilization at the floorplan
+====== ===== ========== ================ ================================
+r48    IHP   45,225     611,164          60.01%
+r51    IHP   45,322     618,747          60.76%
+r56    IHP   45,135     614,759          60.37%
+r48    ASAP7 35,443     4,827.6          57.30%
+r51    ASAP7 36,417     4,970.7          59.00%
+r56    ASAP7 35,412     4,871.0          57.82%
+====== ===== ========== ================ ================================
+
+The 72 added copies were estimated at 5,900 um2 on IHP (0.56 point of the core) before the spacing was
+chosen (R33). r51 came out 7,583 um2 above r48, and the carry-save residue trees and the sparse tree gave
+most of it back by r56. Both kits stay within one point of their targets on the fixed outlines.
+
+Placement judgments
+-------------------
+
+Each run is judged on its placed database as the flow's timing stage reads it (slow corner, maximum RC,
+estimated wires, ideal clocks), sorted into r48's classes by ``runs/judge/placed.sh``. Worst slack in ns;
+the tables of every run with each class's worst path are in ``runs/r51_r57/classes.txt``.
+
+====== ========= ========== ========== ========== ========== ========== ==========
+run    commit    E1 loop    residue    dividend   final add  IHP worst  ASAP7
+                            write      negation   and other             worst
+====== ========= ========== ========== ========== ========== ========== ==========
+r48    ba15044   -0.223     -0.001     +0.015     -0.145     -0.223     +19.7 ps
+r51    d4bc1c7   -0.214     -0.434     see **     -0.970     -0.970     +29.8 ps
+r52a   \*        -0.011     -0.557     +0.489     -0.060     -0.557     not run
+r52c   d82067b   -0.016     -0.401     +0.059     -0.680     -0.680     not run
+r53    d8980ed   +0.287     -0.387     +0.305     -1.061     -1.061     +77 ps
+r54    6796e09   +0.046     +0.073     +0.343     -0.141     -0.141     +90 ps
+r55    29968cc   +0.015     -0.299     +0.024     +0.101     -0.299     not run
+r56    4af1f77   +0.322     +0.144     +0.312     -0.449     -0.449     +54 ps
+r57    9a682dd   +0.300     -0.461     +0.344     -0.493     -0.493     +19 ps
+====== ========= ========== ========== ========== ========== ========== ==========
+
+\* r52a and r52b are d4bc1c7 with the mapper's target at 4.5 and 4.0 ns in place of the period. Both gave
+the same netlist, so the target does not bind, and it went back to the period in r54.
+\*\* In r51 the negation's endpoints were reached first from dispatch and fall in the last class.
+
+From r53 on, placement repair aims 0.30 ns past met on IHP, the plan's smallest bar, so a class that
+repair can close reads about +0.30.
+
+Causes found
+------------
+
+- r51: the mapper, whose delay model has no wires, folded the sparse tree into a ripple over the blocks
+  (six block carries in series from slice 7 to slice 24 on the E1 path). Keeping the block terms, the
+  second level and the carries holds the tree (r52c, r53).
+- r51: ``u_dispatch.e1_rd`` to ``u_mdu.operand_a[63]``, -0.970 ns. The result take, decided in dispatch,
+  frees the accumulator in the same cycle, and the advance that follows fanned out from the middle of the
+  die. The advance now joins early terms in one kept gate, and the enables are formed in each group
+  (r55: the class at +0.101).
+- r53: the residue write's E2 path, three end-around-carry adds in series with the bank copies 1.2 mm
+  away. The carry-save trees took it from -0.387 to +0.073 ns (r54).
+- r54, after the clock tree: the worst path started at ``u_alu.g_control[0].pass_copy_q``, into which
+  synthesis had merged ``u_dispatch.e1_wb``. Keeping the stage registers apart removed it (r56).
+- The final add varies by 0.6 ns between runs of nearly the same RTL (r54 -0.141, r55 +0.101, r56 -0.449):
+  the gates of the section carries land away from their sections, and the path doubles back over 300 um.
+- r57 moved the residue write copies into the execute band; the class fell to -0.461 ns and the change
+  was reverted (a753fa0).
+
+Clock tree
+----------
+
+On r54's placement, a tree of strength 8 and 16 buffers in place of 4 and 8 cut the insertion from 1.58
+to 1.50 ns and the worst path's skew from 0.17 to 0.14 ns, and the stage's worst slack from -0.879 to
+-0.802 ns (``runs/r51_r57/tree.txt``). It is kept. r56's tree stage read -0.625 ns, on the residue write,
+whose copies are clocked 0.21 ns before ``e1_result_q``.
+
+Bar for routing
+---------------
+
+r48's loss gives bars of +0.70, +0.70, +0.75 and +0.60 ns placed for the four classes, with room for the
+ECO's spread, and the plan asks at least +0.30 ns. No run met them: r56, the best, placed the E1 loop and
+the negation at the plan's +0.30 but the residue write at +0.144 and the final add at -0.449 ns. r56's
+RTL and flow were routed anyway as r58, so that release 1.3 rests on a measured sign-off.
