@@ -112,6 +112,21 @@ r49a  IHP    ba15044 * ECO              -0.624 ns  -10.5 ns    +0.037   not run 
 r49b  IHP    ba15044 * ECO              -0.777 ns  -10.9 ns    +0.036   not run  0        not read     multiplier_w16.rst
 r50c  ASAP7  ea341c9   placement (CI)   0 (+20 ps) 0           not run  not run  not run  4,860 um2    this table
 r50c  IHP    ea341c9   placement (CI)   -0.223 ns  -2.32 ns    not run  not run  not run  690,368 um2  this table
+r51   ASAP7  d4bc1c7   placement        0 (+30 ps) 0           not run  not run  not run  4,997 um2    paths_across_die.rst
+r51   IHP    d4bc1c7   placement        -0.970 ns  -232.2 ns   not run  not run  not run  705,185 um2  paths_across_die.rst
+r52a  IHP    d4bc1c7 * placement        -0.557 ns  -4.68 ns    not run  not run  not run  694,440 um2  paths_across_die.rst
+r52c  IHP    d82067b   placement        -0.680 ns  -9.10 ns    not run  not run  not run  not kept     paths_across_die.rst
+r53   ASAP7  d8980ed   placement        0 (+77 ps) 0           not run  not run  not run  4,885 um2    paths_across_die.rst
+r53   IHP    d8980ed   placement        -1.061 ns  -38.1 ns    not run  not run  not run  700,974 um2  paths_across_die.rst
+r54   ASAP7  6796e09   placement        0 (+90 ps) 0           not run  not run  not run  4,881 um2    paths_across_die.rst
+r54   IHP    6796e09   placement        -0.141 ns  -0.97 ns    not run  not run  not run  694,616 um2  paths_across_die.rst
+r54t  IHP    6796e09   clock tree       -0.879 ns  -7.09 ns    +0.029   not run  not run  not measured paths_across_die.rst
+r54u  IHP    6796e09 * clock tree       -0.802 ns  -5.55 ns    +0.019   not run  not run  not measured paths_across_die.rst
+r55   IHP    29968cc   placement        -0.299 ns  -1.51 ns    not run  not run  not run  not kept     paths_across_die.rst
+r56   ASAP7  4af1f77   placement        0 (+54 ps) 0           not run  not run  not run  4,887 um2    paths_across_die.rst
+r56   IHP    4af1f77   clock tree       -0.625 ns  -5.63 ns    +0.024   not run  not run  not measured paths_across_die.rst
+r57   ASAP7  9a682dd   placement        0 (+19 ps) 0           not run  not run  not run  4,844 um2    paths_across_die.rst
+r57   IHP    9a682dd   placement        -0.493 ns  -4.18 ns    not run  not run  not run  697,769 um2  paths_across_die.rst
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
 
 \* The RTL of the working copy ahead of that commit, without all of its changes; the record says which.
@@ -211,3 +226,8 @@ r50c is ``.ci/run`` on a clean checkout of commit ea341c9, which adds the width-
 ``make mutant-proofs`` to ef7c1b9's design, with an empty ``HOME``: ``CI PASS`` after 10 minutes, with
 r48's placement figures. ``make mutant-proofs`` on the same commit proved all four cases in 11 minutes
 (``runs/mutant_proofs.rst``).
+
+r51 to r57 judge the change after release 1.2 at placement, by class of r48's failing paths. r52a is
+d4bc1c7 with the mapper's target at 4.5 ns, and r54u r54's placement with a tree of strength 8 and 16
+buffers; both changes were trials of the working tree. r56's placed IHP slack is -0.449 ns
+(``runs/r51_r57/classes.txt``).
