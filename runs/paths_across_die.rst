@@ -119,3 +119,61 @@ r48's loss gives bars of +0.70, +0.70, +0.75 and +0.60 ns placed for the four cl
 ECO's spread, and the plan asks at least +0.30 ns. No run met them: r56, the best, placed the E1 loop and
 the negation at the plan's +0.30 but the residue write at +0.144 and the final add at -0.449 ns. r56's
 RTL and flow were routed anyway as r58, so that release 1.3 rests on a measured sign-off.
+
+Closure run r58
+---------------
+
+r58 is ``make signoff`` on a clean checkout of commit a753fa0, whose RTL, flow and constraints are
+r56's, uninterrupted (08:20 to 09:32 UTC, ``runs/r58/``). ``exu_asap7`` gives ``SIGNOFF PASS`` with
++25.4 ps setup at SS and +9.8 ps hold at FF. ``exu_ihp`` gives ``SIGNOFF OPEN`` on setup alone, -0.664 ns
+on 67 of 9,875 endpoints (TNS -13.04 ns), with every other check passed. The own checks pass, with
+3,568 of 3,568 datapath registers and copies in their bands and slices after routing, and the hand-off of
+r58 reads back on both kits.
+
+IHP stage by stage, in the flow's own reports (slow and fast corners, worst setup in ns). r58's placed
+figure is r56's judgment of the same RTL and flow; its tree stage read the same -0.625 ns as r56's.
+
+==================== ========== ==========
+stage                r48        r58
+==================== ========== ==========
+placed               -0.223     -0.449
+clock tree           not kept   -0.625
+global route         -0.932     -0.944
+routed               -0.937     -0.669
+after the ECO        -0.409     -0.669 *
+sign-off             -0.417     -0.664
+==================== ========== ==========
+
+\* The ECO's repair ended at -0.694 ns, worse than the routed layout, and was dropped by the stage.
+
+Sign-off's misses by kind of path (``runs/r58/ihp_setup_classes.txt``):
+
+================================= ========== ========== ==========================================
+path                              endpoints  worst (ns) r48
+================================= ========== ========== ==========================================
+check stage status                7          -0.664     met
+dispatch into the ALU's copies    23         -0.550     met
+division overflow at preparation  1          -0.550     met
+E1 loop                           7          -0.495     18 endpoints, -0.417
+final add and division step       9          -0.375     7 endpoints, -0.128
+residue write                     8          -0.222     38 endpoints, -0.158
+E2 shift result                   5          -0.156     met
+operand read in D                 7          -0.116     met
+dividend negation                 0          met        4 endpoints, -0.337
+================================= ========== ========== ==========================================
+
+The dividend's negation closes, and the residue write's misses fall from 38 to 8. The E1 loop placed at
++0.322 ns in r56 and ends at -0.495 ns: it lost 0.82 ns to routing and sign-off, where r48's lost 0.32 ns
+at most, so its placed figure, with the tree's nodes kept, misled by more than r48's loss allowed for.
+Three kinds of path that r48 met now miss. The check stage's path from ``c_e2_group_q`` through the
+residue of the written data to the status registers carries 25 gates, with an ``xor2_1`` driving 51 fF
+at a 0.68 ns slew, and its capture flip-flop is clocked 0.19 ns before its launch. The slot valid, which
+depends on the multiply/divide unit's ready prediction, now reaches 136 control copies across the
+slices. The overflow compare of the divisor at preparation spans the die, as the dividend's negation did.
+
+The tree of strength 8 and 16 buffers holds 52,946 um2 after routing against r48's 28,370 um2, and
+IHP's power at the workload rose from 36.4 to 43.7 mW; the tree's share of that rise was not measured.
+
+Not tried in this release: the check stage's residue combined one level earlier in W, registered
+flags for the overflow compare as for the dividend, and a slot valid that does not depend on the unit's
+prediction in the same cycle. Each is a path that r58 showed, and none was judged at placement.
