@@ -56,15 +56,16 @@ edge   stage  work in the cycle that ends at this edge
 3      E2     shift, rotate and set-less-than results; group residues of the E1 result and their
               first combine; operand residues combined; adder carry correction and shift term
 4      W      register-file write of data and residue; predictions and the E1 result's residue, each
-              with one end-around-carry add; group residues of E2 results; operand checks
-5      C      comparison of predicted and generated residues and parities; group residues of E2
-              results combined and compared; status
+              with one end-around-carry add; word residues of E2 results; operand checks
+5      C      comparison of predicted and generated residues and parities; word residues of E2
+              results combined in one add and compared; status
 6             commit register: ``cmt_valid`` is high from edge 6 to edge 7
 ====== ====== ===================================================================================
 
-Residue trees take two cycles: 16-bit group residues are formed in the slices and registered, then
-combined in the control column. The E1 result's group residues are combined over E2 and W, one level
-in E2, so that W adds once before it writes (see Residue write). All ALU operations have the same
+Residue trees take two cycles: 16-bit group residues, or 32-bit word residues in one carry-save tree, are
+formed and registered, then combined in the control column. The E1 result's word residues are combined in
+W, so that W adds once before it writes (see Residue write). The E2 result's word residues are formed in
+W and registered, so that C adds once before it compares. All ALU operations have the same
 latency, so their completions never meet at the commit port.
 
 Dispatch
@@ -126,6 +127,15 @@ carries out of bits 31 and 63, which the residue prediction, set-less-than and t
 come exactly from the same tree.
 
 The E1 result register has no enable and loads at every edge, so that no gate follows the carry select.
+
+The ALU's function copies (invert, sum, logic, rotate and the high word's word sum) take their selects
+from the operation register, gated by the register's dispatch conditions of D alone (valid, no hold, a
+memory credit and a load-table entry free), and load at every edge. For an ALU or memory operation these
+conditions are its dispatch, since only a multiply/divide operation also waits for the unit's ready, and a
+write-back pass or a multiply/divide operation gives zero selects, as the slot does. So in every cycle that
+dispatches an operation they equal the slot's selects, and the unit's ready prediction does not reach the
+copies across the slices. In a cycle that leaves E1 empty they may take another operation's selects; no
+reader takes E1's result after such a cycle. The pass select and the word copies are taken from the slot.
 While E1 is empty it loads a value that no reader takes:
 
 ============================== ==========================================================================
@@ -208,12 +218,15 @@ for each of the three low 16-bit groups records that the group is zero, taken fr
 after the extension of a 32-bit form. At the preparation each group of the inverted dividend takes a
 16-bit increment. Its carry in is set when the dividend is to be negated and every group below it is
 zero, since only then are the inverted lower groups all ones. The top group's flag would have no reader
-and is not kept.
+and is not kept. In the same way each group records, as the operands load, that its divisor bits are all
+zeros and that they are all ones, and groups 1 and 3 that their dividend bits are 0x8000. The preparation's
+division-by-zero and overflow tests take these flags, four to six of them, instead of a compare of 64 bits
+across the slices; a division leaves both operands as loaded until its preparation.
 
 Every control that the unit reads across the slices has one registered copy for each 16-bit group, fixed
 at the group's middle slice: the Booth selects of each digit, the first-pass and multiplier-bit-0 flags,
 the divide flag, the operand signs of a division, the quotient's sign, and the result's half and word selects. The operand signs are taken at the start, since the operands hold until the
-preparation step. The dividend's zero flags sit at the same slices as their groups' copies. The copies hold through an operation, so the operand, accumulator and low-half registers
+preparation step. The dividend's and divisor's flags sit at the same slices as their groups' copies. The copies hold through an operation, so the operand, accumulator and low-half registers
 select their data from them, and only the enables follow the stage's progress. The enables of
 ``operand_a`` and the accumulator pair are formed in each group from its own copies, and the advance,
 which depends on the result being taken at the same edge, joins them in one gate.

@@ -57,7 +57,8 @@ set flow_registers {
   {{u_mdu.g_control[*].first_copy_q u_mdu.g_control[*].multiplier_low_copy_q u_mdu.g_control[*].divide_copy_q
     u_mdu.g_control[*].negate_n_copy_q u_mdu.g_control[*].negate_d_copy_q u_mdu.g_control[*].negate_q_copy_q
     u_mdu.g_control[*].done_divide_copy_q u_mdu.g_control[*].high_copy_q
-    u_mdu.g_control[*].g_word.word_copy_q u_mdu.g_control[*].g_zero.dividend_zero_q}
+    u_mdu.g_control[*].g_word.word_copy_q u_mdu.g_control[*].g_zero.dividend_zero_q
+    u_mdu.g_control[*].divisor_zero_q u_mdu.g_control[*].divisor_ones_q u_mdu.g_control[*].g_minimum.dividend_minimum_q}
     mdu  spread  group 16  west 1}
 }
 

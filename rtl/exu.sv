@@ -139,6 +139,9 @@ module exu (
   logic        d_wb_mdu;
   logic [5:0]  d_op;
   logic        d_word;
+  logic        d_free;
+  logic [5:0]  d_free_op;
+  logic        d_free_word;
   logic [31:0] d_imm;
   logic        d_b_imm;
   logic        d_store;
@@ -309,6 +312,9 @@ module exu (
     .d_b_e2             (d_b_e2),
     .d_rd               (d_rd),
     .d_tag              (d_tag),
+    .d_free             (d_free),
+    .d_free_op          (d_free_op),
+    .d_free_word        (d_free_word),
     .e1_valid           (),
     .e1_op              (e1_op),
     .e1_word            (e1_word),
@@ -419,6 +425,9 @@ module exu (
     .d_wb         (d_wb),
     .d_op         (d_op),
     .d_word       (d_word),
+    .d_free       (d_free),
+    .d_free_op    (d_free_op),
+    .d_free_word  (d_free_word),
     .a_used       (a_used),
     .b_used       (b_used),
     .pass_data    (pass_data),

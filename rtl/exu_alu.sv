@@ -6,6 +6,9 @@ module exu_alu (
   input  logic        d_wb,
   input  logic [5:0]  d_op,
   input  logic        d_word,
+  input  logic        d_free,
+  input  logic [5:0]  d_free_op,
+  input  logic        d_free_word,
 
   // first execute stage
   input  logic [63:0] a_used,
@@ -22,20 +25,14 @@ module exu_alu (
 
   import exu_pkg::*;
 
-  // function selects, decoded before dispatch
+  // the second-stage controls' selects, from the slot
   logic d_alu;
-  logic d_add;
-  logic d_sub;
   logic d_compare;
   logic d_shift;
-  logic d_sum;
 
   assign d_alu = !d_wb && (d_op[5:4] == GROUP_ALU);
-  assign d_add = d_alu && (d_op == OP_ADD);
-  assign d_sub = d_alu && (d_op == OP_SUB);
   assign d_compare = d_alu && ((d_op == OP_SLT) || (d_op == OP_SLTU));
   assign d_shift = d_alu && ((d_op == OP_SLL) || (d_op == OP_SRL) || (d_op == OP_SRA) || (d_op == OP_ROL) || (d_op == OP_ROR));
-  assign d_sum = d_add || d_sub || d_compare || (!d_wb && (d_op[5:4] == GROUP_MEM));
 
   // kept apart from the equal group copies
   (* keep *) logic rotate_q;
@@ -60,6 +57,25 @@ module exu_alu (
     end
   end
 
+  // the function copies' selects from the operation register. For an ALU or memory operation
+  // d_free is its dispatch, since only a multiply/divide operation waits for the unit's ready, so
+  // they equal the slot's selects in every cycle that dispatches one; a write-back pass or a
+  // multiply/divide operation gives zeros, as from the slot. In a cycle that leaves E1 empty they
+  // may differ, and no reader takes E1's result after such a cycle. They load in every cycle, so
+  // that neither the unit's ready nor the slot's enable runs to the copies across the die.
+  logic f_alu;
+  logic f_sub;
+  logic f_compare;
+  logic f_shift;
+  logic f_sum;
+
+  assign f_alu = d_free && (d_free_op[5:4] == GROUP_ALU);
+  assign f_sub = f_alu && (d_free_op == OP_SUB);
+  assign f_compare = f_alu && ((d_free_op == OP_SLT) || (d_free_op == OP_SLTU));
+  assign f_shift = f_alu && ((d_free_op == OP_SLL) || (d_free_op == OP_SRL) || (d_free_op == OP_SRA) || (d_free_op == OP_ROL) ||
+                             (d_free_op == OP_ROR));
+  assign f_sum = (f_alu && (d_free_op == OP_ADD)) || f_sub || f_compare || (d_free && (d_free_op[5:4] == GROUP_MEM));
+
   // one copy of each result control for every 8-bit group, kept apart through synthesis,
   // so that no control of the adder or the result multiplexer runs past its group
   logic [7:0] invert_group_q;
@@ -83,14 +99,18 @@ module exu_alu (
 
     // the low word takes the sum in both widths, the high word only in the full width
     always_ff @(posedge clk) begin
+      invert_copy_q <= f_sub || f_compare;
+      sum_copy_q <= f_sum && (group < 4 || !d_free_word);
+      xor_copy_q <= f_alu && (d_free_op == OP_XOR);
+      or_copy_q <= f_alu && (d_free_op == OP_OR);
+      and_copy_q <= f_alu && (d_free_op == OP_AND);
+      rotate_copy_q <= f_shift;
+    end
+
+    // the pass select, from the slot itself: a load return's pass depends on the dispatch
+    always_ff @(posedge clk) begin
       if (d_valid) begin
-        invert_copy_q <= d_sub || d_compare;
-        sum_copy_q <= d_sum && (group < 4 || !d_word);
-        xor_copy_q <= d_alu && (d_op == OP_XOR);
-        or_copy_q <= d_alu && (d_op == OP_OR);
-        and_copy_q <= d_alu && (d_op == OP_AND);
         pass_copy_q <= d_wb;
-        rotate_copy_q <= d_shift;
       end
     end
 
@@ -109,8 +129,11 @@ module exu_alu (
     (* keep *) logic word_copy_q;
 
     always_ff @(posedge clk) begin
+      word_sum_copy_q <= f_sum && d_free_word;
+    end
+
+    always_ff @(posedge clk) begin
       if (d_valid) begin
-        word_sum_copy_q <= d_sum && d_word;
         word_copy_q <= d_word;
       end
     end

@@ -429,14 +429,15 @@ module exu_checker (
     assign bank_residue[4*(middle/8) +: 4] = write_init ? 4'd0 : (bank_base ^ store_flip);
   end
 
-  // group residues of the second result, which is the data written
-  logic [15:0] e2_group;
+  // word residues of the second result, which is the data written, each in one carry-save tree
+  // with one end-around-carry add, so that the check stage adds once before it compares
+  logic [7:0] e2_half;
 
-  for (genvar group = 0; group < 4; group++) begin : g_w_group
-    exu_residue #(.WIDTH(16)) u_result (
-      .data        (e2_result[16*group +: 16]),
+  for (genvar half = 0; half < 2; half++) begin : g_w_half
+    exu_residue #(.WIDTH(32)) u_result (
+      .data        (e2_result[32*half +: 32]),
       .residue     (),
-      .residue_raw (e2_group[4*group +: 4])
+      .residue_raw (e2_half[4*half +: 4])
     );
   end
 
@@ -451,7 +452,7 @@ module exu_checker (
   logic        c_check_parity_q;
   logic        c_fail_a_q;
   logic        c_fail_b_q;
-  logic [15:0] c_e2_group_q;
+  logic [7:0]  c_e2_half_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -477,16 +478,12 @@ module exu_checker (
     c_late_q <= w_mdu_pass ? (w_wb_residue ^ writeback_flip) : (late_predicted ^ late_flip);
     c_parity_predicted_q <= parity_predicted;
     c_parity_generated_q <= generated_parity;
-    c_e2_group_q <= e2_group;
+    c_e2_half_q <= e2_half;
   end
 
   logic [3:0] late_generated;
 
-  exu_residue #(.WIDTH(16)) u_late_generated (
-    .data        (c_e2_group_q),
-    .residue     (late_generated),
-    .residue_raw ()
-  );
+  assign late_generated = normal15(add15(c_e2_half_q[3:0], c_e2_half_q[7:4]));
 
   logic late_mismatch;
   logic result_fail;

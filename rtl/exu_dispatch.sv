@@ -66,6 +66,9 @@ module exu_dispatch (
   output logic        d_b_e2,
   output logic [4:0]  d_rd,
   output logic [5:0]  d_tag,
+  output logic        d_free,
+  output logic [5:0]  d_free_op,
+  output logic        d_free_word,
 
   // first execute stage
   output logic        e1_valid,
@@ -407,6 +410,12 @@ module exu_dispatch (
   // operation fields come from the operation when one is dispatched; destination and tag,
   // which the write and the completion use, from the pass when one is dispatched
   assign d_valid = dispatch_op || dispatch_wb;
+
+  // the operation register as the ALU's function copies take it: op_free alone, without the
+  // multiply/divide unit's ready, is the dispatch of every operation that the ALU computes
+  assign d_free = op_free;
+  assign d_free_op = op_code_q;
+  assign d_free_word = op_word_q;
   assign d_wb = dispatch_wb;
   assign d_wb_mdu = mdu_result_take;
   assign d_op = dispatch_op ? op_code_q : (mdu_result_take ? {GROUP_MDU, 4'd0} : return_op);

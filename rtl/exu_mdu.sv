@@ -226,6 +226,9 @@ module exu_mdu (
   logic [GROUPS-1:0]             high_group;
   logic [GROUPS-1:0]             word_group;
   logic [GROUPS-2:0]             dividend_zero_group;
+  logic [GROUPS-1:0]             divisor_zero_group;
+  logic [GROUPS-1:0]             divisor_ones_group;
+  logic [GROUPS-1:0]             dividend_minimum_group;
 
   // a control of each bit's own group, bits from 64 up in the last
   function automatic logic [66:0] spread(input logic [GROUPS-1:0] control);
@@ -318,8 +321,9 @@ module exu_mdu (
   assign negate_d_bits = spread(negate_d_group);
   assign prep_negate_n = negate_n_group[0];
   assign prep_negate_d = negate_d_group[GROUPS-1];
-  assign prep_zero = (operand_b == 64'd0);
-  assign prep_overflow = op_a_signed && (&operand_b) && (op_word ? (operand_a[31:0] == 32'h8000_0000) : (operand_a == {1'b1, 63'd0}));
+  assign prep_zero = &divisor_zero_group;
+  assign prep_overflow = op_a_signed && (&divisor_ones_group) && dividend_zero_group[0] &&
+                         (op_word ? dividend_minimum_group[1] : (dividend_zero_group[1] && dividend_zero_group[2] && dividend_minimum_group[3]));
 
   // dividend magnitude, a 16-bit increment in each group. A group takes the carry in only when
   // every group below it is zero, which the zero flags registered with operand_a tell, so no carry
@@ -620,6 +624,37 @@ module exu_mdu (
       end
 
       assign dividend_zero_group[group] = dividend_zero_q;
+    end
+
+    // the divisor's zero and all-ones flags, and the dividend's most negative pattern in the
+    // groups that end a word, as the operands load, so that the preparation's zero and overflow
+    // tests take four flags instead of a compare across the slices. A division leaves both
+    // operands as loaded until its preparation.
+    logic divisor_zero_q;
+    logic divisor_ones_q;
+
+    always_ff @(posedge clk) begin
+      if (start_valid) begin
+        divisor_zero_q <= (load_b[16*group +: 16] == 16'd0);
+        divisor_ones_q <= (&load_b[16*group +: 16]);
+      end
+    end
+
+    assign divisor_zero_group[group] = divisor_zero_q;
+    assign divisor_ones_group[group] = divisor_ones_q;
+
+    if (group % 2 == 1) begin : g_minimum
+      logic dividend_minimum_q;
+
+      always_ff @(posedge clk) begin
+        if (start_valid) begin
+          dividend_minimum_q <= (load_a[16*group +: 16] == 16'h8000);
+        end
+      end
+
+      assign dividend_minimum_group[group] = dividend_minimum_q;
+    end else begin : g_no_minimum
+      assign dividend_minimum_group[group] = 1'b0;
     end
 
     // the word select is read by the upper half alone

@@ -11,6 +11,9 @@ module alu_tb;
   logic        d_wb = 1'b0;
   logic [5:0]  d_op = 6'd0;
   logic        d_word = 1'b0;
+  logic        d_free = 1'b0;
+  logic [5:0]  d_free_op = 6'd0;
+  logic        d_free_word = 1'b0;
   logic [63:0] a_used = 64'd0;
   logic [63:0] b_used = 64'd0;
   logic [63:0] pass_data = 64'd0;
@@ -26,6 +29,9 @@ module alu_tb;
     .d_wb         (d_wb),
     .d_op         (d_op),
     .d_word       (d_word),
+    .d_free       (d_free),
+    .d_free_op    (d_free_op),
+    .d_free_word  (d_free_word),
     .a_used       (a_used),
     .b_used       (b_used),
     .pass_data    (pass_data),
@@ -258,6 +264,23 @@ module alu_tb;
       d_wb = in_d.wb;
       d_op = in_d.op;
       d_word = in_d.word;
+      // the operation register as dispatch shows it: an ALU or memory operation in the slot is the
+      // register's, free; beside a write-back pass the register holds a multiply/divide operation
+      // (free, waiting for the unit or dispatched with the pass) or nothing free; an empty slot
+      // leaves any operation there
+      if (d_full && !in_d.wb) begin
+        d_free = 1'b1;
+        d_free_op = in_d.op;
+        d_free_word = in_d.word;
+      end else if (d_full) begin
+        d_free = $urandom_range(1);
+        d_free_op = {GROUP_MDU, 4'($urandom_range(15))};
+        d_free_word = $urandom_range(1);
+      end else begin
+        d_free = $urandom_range(1);
+        d_free_op = 6'($urandom_range(63));
+        d_free_word = $urandom_range(1);
+      end
       a_used = in_e1.a;
       b_used = in_e1.b;
       pass_data = in_e1.pass;
