@@ -690,6 +690,9 @@ module exu_mdu (
   // four sections of 20 bits, each added for both carries in and selected by the carry into it.
   // The chain enters at the first section's select, and the carry passes the sections in three
   // gates kept through synthesis, since one carry across the 80 bits took more than a cycle on IHP.
+  // Both sums of each section are kept too, so that the carry into a section selects last, right
+  // before the flip-flops: without them the mapper folded the select into each bit's sum gate, and
+  // the carry ran through the sum's exclusive-or.
   localparam int FINAL = 64 + PASS_WIDTH;
   localparam int SECTIONS = 4;
   localparam int SECTION = FINAL / SECTIONS;
@@ -706,8 +709,8 @@ module exu_mdu (
   for (genvar section = 0; section < SECTIONS; section++) begin : g_final
     localparam int LOW = SECTION * section;
 
-    logic [SECTION-1:0] sum_zero;
-    logic [SECTION-1:0] sum_one;
+    (* keep *) logic [SECTION-1:0] sum_zero;
+    (* keep *) logic [SECTION-1:0] sum_one;
     (* keep *) logic    carry_zero;
     (* keep *) logic    carry_one;
 
