@@ -1,4 +1,4 @@
-Paths across the die: r51 to r58
+Paths across the die: r51 to r61
 ================================
 
 Release 1.2 (run r48, commit ba15044) left ``exu_ihp`` at -0.417 ns setup in four classes: the E1 loop,
@@ -177,3 +177,61 @@ IHP's power at the workload rose from 36.4 to 43.7 mW; the tree's share of that 
 Not tried in this release: the check stage's residue combined one level earlier in W, registered
 flags for the overflow compare as for the dividend, and a slot valid that does not depend on the unit's
 prediction in the same cycle. Each is a path that r58 showed, and none was judged at placement.
+
+After r58: two attempts at the remaining causes, r59 to r61
+-----------------------------------------------------------
+
+r58's three new kinds of miss were each a path across the slices that the change had made long or
+exposed; the record above names them as not tried. The first attempt (commit 49935cb) makes all three:
+
+- The check stage's residue of the written data: W forms the E2 result's two 32-bit word residues, each in
+  one carry-save tree with one end-around-carry add, and registers them (``c_e2_half_q``, 8 flip-flops in
+  place of the 16 of ``c_e2_group_q``). C adds the two once and compares, so the 25 gates of r58's worst
+  path lose the group residues' carry-save level and one end-around-carry add.
+- The slot valid into the ALU's copies: the function copies (invert, sum, logic, rotate, word sum) load at
+  every edge from the operation register, gated by ``op_free``, which holds D's own conditions (valid, no
+  hold, a memory credit and a load-table entry). Only a multiply/divide operation also waits for the
+  unit's ready, so for every operation that the ALU computes ``op_free`` is its dispatch; a write-back
+  pass or a multiply/divide operation gives zero selects, as the slot did. The pass select and the word
+  copies stay on the slot. The ALU unit bench drives the operation register as dispatch shows it,
+  including an MDU operation beside a write-back pass and any operation beside an empty slot.
+- The division's overflow and zero tests: each 16-bit group registers, as the operands load, that its
+  divisor bits are all zeros and all ones, and groups 1 and 3 that their dividend bits are 0x8000; the
+  preparation reads four to six flags in place of compares of 64 bits.
+
+Placement judgment r59 (``runs/r59/ihp_placed_classes.txt``), on this machine, with a753fa0's RTL and flow
+(r58's) built again beside it as r59a:
+
+================================= ================== ==================
+kind of path                      a753fa0 (r59a)     49935cb (r59)
+================================= ================== ==================
+ALU control copies                -0.369 (5 of 64)   +0.438 (0 of 64)
+check stage status                +0.313 (0 of 7)    +0.327 (0 of 7)
+division zero and overflow        +0.409 (0 of 2)    +1.127 (0 of 2)
+word residues in W (new)          none               +0.322 (0 of 8)
+E1 loop                           +0.305 (0 of 201)  +0.286 (0 of 208)
+residue write                     +0.126 (0 of 312)  +0.241 (0 of 312)
+final add to the product          -0.472 (8 of 128)  -0.183 (7 of 128)
+all                               -0.472 (13)        -0.183 (7)
+================================= ================== ==================
+
+ASAP7 placed +78.4 and +80.0 ps. Utilization at the floorplan 60.49% (IHP) and 57.40% (ASAP7), with
+45,197 and 35,192 cells at the first synthesis. The check-stage status gains only 0.014 ns at
+placement, where r58 lost about 1 ns after it; the gates left out of its path are measured after routing.
+
+The first attempt went on as r60 (``make signoff`` of a clean checkout of 49935cb). IHP reached the
+clock tree at -0.257 ns (r58: -0.625) and global routing at -0.399 ns after repair (r58: -0.944), with no
+overflow, hold +0.036 ns. Every worst path there is the residue write, from ``e1_result_q`` to the
+bank copies' terms. ASAP7 reached global routing at +8.2 ps. r60 was stopped during detailed routing,
+so that the second attempt could be signed off within the session; its figures after global routing were
+not measured.
+
+The second attempt (commit 6ed719a) is r59's worst path, the final add. Its path ran from
+``accumulator_carry[23]`` through the section's carry out and the next section's carry into the
+exclusive-or of each sum bit (an ``xnor2_1`` at 5.27 ns) and the product register's input gate: the
+mapper had folded the section select into the sums. Both sums of each section are now kept through
+synthesis, so the carry into a section selects in one multiplexer in front of the flip-flops. At
+placement (r61a) IHP meets, +0.043 ns worst with no failing endpoint; the final add reads +0.297 ns and
+the residue write +0.043 ns, its worst class. Utilization 60.88% (IHP) and 57.88% (ASAP7), with 45,831
+and 35,513 cells at synthesis; ASAP7 placed +106.8 ps. The bars set from r48's loss (+0.60 to +0.75 ns)
+and the issue's +0.30 ns are not met by any class; it was routed as the release's run, r61.

@@ -127,6 +127,16 @@ r56   ASAP7  4af1f77   placement        0 (+54 ps) 0           not run  not run 
 r56   IHP    4af1f77   clock tree       -0.625 ns  -5.63 ns    +0.024   not run  not run  not measured paths_across_die.rst
 r57   ASAP7  9a682dd   placement        0 (+19 ps) 0           not run  not run  not run  4,844 um2    paths_across_die.rst
 r57   IHP    9a682dd   placement        -0.493 ns  -4.18 ns    not run  not run  not run  697,769 um2  paths_across_die.rst
+r58   ASAP7  a753fa0   sign-off         +25.4 ps   0           +9.8 ps  0        0        5,279 um2    paths_across_die.rst
+r58   IHP    a753fa0   sign-off         -0.664 ns  -13.04 ns   +0.031   0        0        747,448 um2  paths_across_die.rst
+r59a  ASAP7  a753fa0   placement        0 (+78 ps) 0           not run  not run  not run  4,890 um2    paths_across_die.rst
+r59a  IHP    a753fa0   placement        -0.472 ns  -2.22 ns    not run  not run  not run  689,220 um2  paths_across_die.rst
+r59   ASAP7  49935cb   placement        0 (+80 ps) 0           not run  not run  not run  4,861 um2    paths_across_die.rst
+r59   IHP    49935cb   placement        -0.183 ns  -0.79 ns    not run  not run  not run  688,897 um2  paths_across_die.rst
+r60   ASAP7  49935cb   global route     +8.2 ps    0           +12.9 ps 0        not run  not measured paths_across_die.rst
+r60   IHP    49935cb   global route     -0.399 ns  -13.06 ns   +0.036   0        not run  not measured paths_across_die.rst
+r61a  ASAP7  6ed719a   placement        +106.8 ps  0           not run  not run  not run  4,892 um2    paths_across_die.rst
+r61a  IHP    6ed719a   placement        +0.043 ns  0           not run  not run  not run  689,650 um2  paths_across_die.rst
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
 
 \* The RTL of the working copy ahead of that commit, without all of its changes; the record says which.
