@@ -274,3 +274,16 @@ mutant-proofs`` proves it by induction from a start of zeros in 5 s (``copy_enab
 read``). With the E1 result compared in every cycle the same script finds a counterexample in its base
 case, which is the failing input the check was seen on. That the slice reads the ALU's ports only where
 the miter compares them is the specification's table of readers, not a tool's proof.
+
+After r58 the ALU's function copies load at every edge from the operation register, gated by
+``op_free`` (commit 49935cb, specification, First result), so survivor 97's line no longer exists. The
+case is kept for the change itself: ``tests/cases/mutants/copy_enable.toml`` now turns the RTL back into
+the slot form under ``d_valid``, and the miter drives the operation register as dispatch relates it to
+the slot (an operation in the slot without a write-back pass is the register's and free; beside a pass
+the register holds a multiply/divide operation or nothing free), as assumptions. ``make mutant-proofs``
+proves the two forms equal where read in 12 s. With the second assumption left out the same script
+finds a counterexample in its base case (an ALU operation free in the register beside a write-back
+pass), which is the failing input the check was seen on. That dispatch keeps both assumptions rests on
+``exu_dispatch`` (``op_free`` is ``dispatch_op`` unless the register holds a multiply/divide operation,
+and ``mdu_result_take`` needs the slot not closed by a free operation of another kind) and on the
+top-level bench, not on a proof.

@@ -4,10 +4,25 @@ module copy_enable_miter (
   input  logic        d_wb,
   input  logic [5:0]  d_op,
   input  logic        d_word,
+  input  logic        d_free,
+  input  logic [5:0]  d_free_op,
+  input  logic        d_free_word,
   input  logic [63:0] a_used,
   input  logic [63:0] b_used,
   input  logic [63:0] pass_data
 );
+
+  // the operation register as dispatch relates it to the slot: an operation in the slot without a
+  // write-back pass is the register's, free; beside a pass the register holds a multiply/divide
+  // operation or nothing free
+  always_comb begin
+    if (d_valid && !d_wb) begin
+      assume (d_free && (d_free_op == d_op) && (d_free_word == d_word));
+    end
+    if (d_valid && d_wb) begin
+      assume (!d_free || (d_free_op[5:4] == exu_pkg::GROUP_MDU));
+    end
+  end
 
   // stage valids as dispatch keeps them: E1 holds what D held at the edge before, E2 what E1 held
   logic e1_valid;
@@ -28,13 +43,13 @@ module copy_enable_miter (
   logic [63:0] gate_e2_result;
 
   exu_alu gold (
-    .clk, .d_valid, .d_wb, .d_op, .d_word, .a_used, .b_used, .pass_data,
+    .clk, .d_valid, .d_wb, .d_op, .d_word, .d_free, .d_free_op, .d_free_word, .a_used, .b_used, .pass_data,
     .e1_result (gold_e1_result), .e1_carry (gold_e1_carry), .e1_carry_low (gold_e1_carry_low),
     .e2_valid, .e2_result (gold_e2_result)
   );
 
   exu_alu_mutant gate (
-    .clk, .d_valid, .d_wb, .d_op, .d_word, .a_used, .b_used, .pass_data,
+    .clk, .d_valid, .d_wb, .d_op, .d_word, .d_free, .d_free_op, .d_free_word, .a_used, .b_used, .pass_data,
     .e1_result (gate_e1_result), .e1_carry (gate_e1_carry), .e1_carry_low (gate_e1_carry_low),
     .e2_valid, .e2_result (gate_e2_result)
   );

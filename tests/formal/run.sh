@@ -104,7 +104,7 @@ PYTHON
 begin=$(date +%s)
 timeout 900 yosys -q -l "$out/$case/yosys.log" -p "read_slang -j 1 --top copy_enable_miter rtl/exu_pkg.sv rtl/exu_alu.sv \
     $out/$case/exu_alu_mutant.sv tests/formal/copy_enable_miter.sv; prep -top copy_enable_miter; flatten; opt_clean; \
-    async2sync; dffunmap; sat -tempinduct -prove-asserts -set-init-zero -maxsteps 8" > /dev/null 2>&1
+    async2sync; dffunmap; sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps 8" > /dev/null 2>&1
 seconds=$(($(date +%s) - begin))
 if grep -q "Induction step proven: SUCCESS" "$out/$case/yosys.log" && ! grep -q "FAIL" "$out/$case/yosys.log"; then
   printf '%-23s equivalent where read, proved in %s s\n' "$case" "$seconds"
