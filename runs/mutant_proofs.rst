@@ -287,3 +287,10 @@ pass), which is the failing input the check was seen on. That dispatch keeps bot
 ``exu_dispatch`` (``op_free`` is ``dispatch_op`` unless the register holds a multiply/divide operation,
 and ``mdu_result_take`` needs the slot not closed by a free operation of another kind) and on the
 top-level bench, not on a proof.
+
+At commit 6ed719a the division's zero test reads the divisor's group flags, registered as the operands
+load. The ``u_range`` case's induction then came back undecided (``range_propagate NOT PROVED after 18 s``
+in a run of ``make mutant-proofs`` on that RTL), since in an arbitrary starting state the flags need not
+agree with ``operand_b``. ``tests/formal/range_propagate.sv`` now also asserts that they agree while
+``op_first`` is set, which the preparation clears as it changes ``operand_b``; with it the case is proved
+in 18 s.

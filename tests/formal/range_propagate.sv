@@ -7,3 +7,10 @@
       assert (!gold.range_difference[64]);
     end
   end
+  // the divisor's zero flags, registered as the operands load, agree with the divisor until the
+  // preparation, which clears op_first as it changes operand_b
+  always_comb begin
+    if (gold.op_first) begin
+      assert (gold.prep_zero == (gold.operand_b == 64'd0));
+    end
+  end
