@@ -6,6 +6,25 @@ source flow/open.tcl
 source flow/detail.tcl
 source flow/fanout.tcl
 source flow/weak.tcl
+
+# The timer's report names a register that drives a port by the port's name, while the database
+# keeps that name's brackets escaped (cmt_status\[2\]$_SDFFE_PN0P_ in run r61's routed IHP layout,
+# where the report's lookup stopped the stage). Such names are escaped before the report is read.
+rename flow_fanout_violators flow_fanout_violators_as_named
+proc flow_fanout_violators {text} {
+  global block
+  set lines {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)/\S+\s} $line -> name] && [$block findInst $name] eq "NULL"} {
+      set escaped [string map {[ \\[ ] \\]} $name]
+      if {[$block findInst $escaped] ne "NULL"} {
+        set line [string map [list $name $escaped] $line]
+      }
+    }
+    lappend lines $line
+  }
+  return [flow_fanout_violators_as_named [join $lines "\n"]]
+}
 set flow_eco_weak_drivers {}
 source flow/$::env(FLOW_KIT)/eco.tcl
 set ::clock_tree_built 1
