@@ -14,9 +14,10 @@ unit's operation stage (the specification, Pipeline). The unit's datapath regist
 placed in their bit slices, and both outlines were derived again at RTL freeze and fixed, so no layout
 figure of release 1.1 applies to the current macros.
 
-Figures that depend on the layout are read back from the hand-off files of run r48 and are marked with
-it. Run r48 is ``make signoff`` on a clean checkout of commit ba15044, and its hand-off was read back on
-both kits without a fault. ``exu_ihp`` is not signed off (see What sign-off left open).
+Figures that depend on the layout are read back from the hand-off files of run r61 and are marked with
+it. Run r61 is ``make signoff`` on a clean checkout of commit 6ed719a (release 1.3; IHP's ECO and final
+stages with the script of commit b5ca750, see the README), and its hand-off was read back on both kits
+without a fault. ``exu_ihp`` is not signed off (see What sign-off left open).
 
 Hand-off files
 --------------
@@ -49,23 +50,23 @@ The macro is a rectangle four times as long east-west as it is high, with its or
 corner. The outline was derived at RTL freeze from the cell area at the utilization target (58% on ASAP7,
 60% on IHP) and is fixed in the flow's settings (the specification, Floorplan), so the LEF's ``SIZE`` is
 the figure to use. The LEF does not carry the slices. Their pitch and the control column below are read
-from the flow's floorplan report of run r48, in which 64 slices of 45 sites (ASAP7) or 55 sites (IHP)
+from the flow's floorplan report of run r61, in which 64 slices of 45 sites (ASAP7) or 55 sites (IHP)
 start at the core's west edge and the control column takes the rest of the core's width.
 
 =============================== ========================== ==========================
 figure                          ASAP7                      IHP
 =============================== ========================== ==========================
-outline (r48)                   189.000 x 47.250 um        2,056.320 x 514.080 um
-die area (r48)                  8,930.3 um2                1,057,113 um2
-core margins, x and y (r48)     1.080 and 1.080 um         7.680 and 7.560 um
-slice pitch (r48)               2.430 um                   26.400 um
-control column (r48)            31.320 um at the east end  351.360 um at the east end
+outline (r61)                   189.000 x 47.250 um        2,056.320 x 514.080 um
+die area (r61)                  8,930.2 um2                1,057,113 um2
+core margins, x and y (r61)     1.080 and 1.080 um         7.680 and 7.560 um
+slice pitch (r61)               2.430 um                   26.400 um
+control column (r61)            31.320 um at the east end  351.360 um at the east end
 =============================== ========================== ==========================
 
 The macro is placed unrotated (R0), with the issue block to its south and the load-store unit to its
 north. Bit i of every data bus lies over slice i, counted from the west, so the neighbours' bit slices
 should have the same pitch. Every datapath register, the multiply/divide unit's included, is placed in
-its slice, and the routed layouts of run r48 passed the flow's check of that placement. Only the
+its slice, and the routed layouts of run r61 passed the flow's check of that placement. Only the
 unrotated placement was read back.
 
 Pins
@@ -86,7 +87,7 @@ east    M4         Metal3     ``cmt_*``, ``err_alarm`` and ``ring_*``, spread ov
 west    M4         Metal3     ``scan_*``, spread over the core's height
 ======= ========== ========== ================================================================================
 
-The read-back (r48) found 424 signal pins on both kits: 71 south, 220 north, 115 east and 18 west, with 22
+The read-back (r61) found 424 signal pins on both kits: 71 south, 220 north, 115 east and 18 west, with 22
 buses in bit order and every slice bus bit inside its slice. Pins are 0.192 um (ASAP7) and 1.0 um (IHP)
 deep. The abstract carries no antenna figures for its pins.
 
@@ -100,9 +101,9 @@ across the whole core, so the chip's grid can join every strap anywhere along it
 figure                          ASAP7                            IHP
 =============================== ================================ ================================
 pin layer                       M9                               TopMetal1
-straps (r48)                    9 ``VDD``, 9 ``VSS``             27 ``VDD``, 27 ``VSS``
-width, pitch of one net (r48)   1.6 um, 21.6 um                  2.2 um, 75.6 um
-first strap (r48)               ``VSS`` at x 4.28 um,            ``VSS`` at x 20.18 um,
+straps (r61)                    9 ``VDD``, 9 ``VSS``             27 ``VDD``, 27 ``VSS``
+width, pitch of one net (r61)   1.6 um, 21.6 um                  2.2 um, 75.6 um
+first strap (r61)               ``VSS`` at x 4.28 um,            ``VSS`` at x 20.18 um,
                                 ``VDD`` at x 7.48 um             ``VDD`` at x 57.98 um
 layer left to the chip          Pad                              TopMetal2
 =============================== ================================ ================================
@@ -114,9 +115,9 @@ which the block leaves free: TopMetal2 on IHP, Pad through V9 on ASAP7.
 
 The static IR-drop limit is 2% of the supply per rail on ASAP7 and 3% on IHP, shared between the block
 and the chip, since their drops add. Sign-off fed the block at its strap pins, at the workload's power,
-and in run r48 read a worst drop of 0.31% (on ``VDD``) at 7.42 mW on ASAP7 and 0.13% (on ``VSS``) at
-36.4 mW on IHP. The block therefore uses about 15% of the ASAP7 limit and 4% of the IHP limit, and the
-chip's grid may drop 1.69% and 2.87% on the way to the straps.
+and in run r61 read a worst drop of 0.40% (on ``VSS``) at 7.76 mW on ASAP7 and 0.15% (on ``VSS``) at
+43.6 mW on IHP. The block therefore uses about 20% of the ASAP7 limit and 5% of the IHP limit, and the
+chip's grid may drop 1.60% and 2.85% on the way to the straps.
 
 Clocks
 ------
@@ -141,10 +142,10 @@ mean arrival is measured from the clock pin without a driving cell and stands in
 corner. The timing views also give the earliest and latest register as the clock tree path.
 
 =============================== ========================== ==========================
-arrival from the pin            ASAP7 (r48) slow / fast    IHP (r48) slow / fast
+arrival from the pin            ASAP7 (r61) slow / fast    IHP (r61) slow / fast
 =============================== ========================== ==========================
-``clk``, mean                   0.1650 / 0.1050 ns         1.2595 / 0.5124 ns
-``ring_clk``, mean              0.0486 / 0.0309 ns         0.4114 / 0.1730 ns
+``clk``, mean                   0.1611 / 0.1012 ns         1.2314 / 0.5358 ns
+``ring_clk``, mean              0.0502 / 0.0322 ns         0.4475 / 0.1941 ns
 =============================== ========================== ==========================
 
 Port budgets
@@ -168,16 +169,16 @@ Minimum delays are zero. Inputs are assumed driven by ``BUFx4_ASAP7_75t_L`` or `
 outputs to load 5 fF (ASAP7) or 20 fF (IHP). ``rst_n``, ``ring_rst_n`` and ``ring_node_id`` have no budget:
 each only has to arrive within one period of the clock it enters, and has no hold requirement.
 
-Under these budgets the read-back of run r48 timed every port of the views with positive slack, at both
+Under these budgets the read-back of run r61 timed every port of the views with positive slack, at both
 corners. The smallest figures were:
 
 =================================== ================================= =================================
-slack                               ASAP7 (r48)                       IHP (r48)
+slack                               ASAP7 (r61)                       IHP (r61)
 =================================== ================================= =================================
-input setup, slow                   +95.6 ps, ``iss_op[3]``           +0.5495 ns, ``lsu_rsp_tag[4]``
-output setup, slow                  +240.1 ps, ``cmt_valid``          +1.5875 ns, ``cmt_valid``
-input hold, fast                    +17.9 ps, ``ring_in_frame[14]``   +0.0969 ns, ``scan_in[5]``
-output hold, fast                   +45.4 ps, ``lsu_req_addr[30]``    +0.1633 ns, ``lsu_req_data[60]``
+input setup, slow                   +104.1 ps, ``iss_op[3]``          +0.6905 ns, ``iss_op[4]``
+output setup, slow                  +236.9 ps, ``cmt_valid``          +1.5914 ns, ``iss_wake_valid``
+input hold, fast                    +19.5 ps, ``ring_in_frame[14]``   +0.0983 ns, ``scan_in[1]``
+output hold, fast                   +44.7 ps, ``lsu_req_addr[21]``    +0.1519 ns, ``lsu_req_data[51]``
 =================================== ================================= =================================
 
 Resets
@@ -236,8 +237,8 @@ capture             1, 0                                  one edge of the chain'
 =================== ===================================== =========================================
 
 In ``scan_mode`` the reset synchronizers pass the reset pins straight through. ``scan_en`` is also the
-test enable of every clock gate. Chain lengths (r48) are 657 flip-flops on chains 0, 1, 3 and 5, 658 on
-chains 2, 4 and 6 and 98 on chain 7, 4,700 in all, on both kits. Sign-off timed ``func`` and ``shift``;
+test enable of every clock gate. Chain lengths (r61) are 672 flip-flops on chains 0, 1, 2, 4 and 5, 673 on
+chains 3 and 6 and 98 on chain 7, 4,804 in all, on both kits. Sign-off timed ``func`` and ``shift``;
 capture was not timed.
 
 Timing views
@@ -279,22 +280,21 @@ load and the manifest's mean arrival, and fails on a port without a check or wit
 What sign-off left open
 -----------------------
 
-``exu_asap7`` passed sign-off in run r48, with setup met by +13.1 ps at SS and hold by +7.9 ps at FF.
-``exu_ihp`` did not, and its miss stands in ``signoff/pending``. In run r48 setup fails by 0.417 ns at
-the slow corner with maximum RC, on 67 of 9,444 internal endpoints with a total of -6.07 ns (release 1.1,
-run r33: -1.240 ns on 304). Of the 67, 38 end on residue bits of the register file and start in the
-checker's residue registers, 18 are the E1 loop (from the group copies of the bypass selects through the
-64-bit adder to 15 upper E1 result bits and 3 of the checker's group residues), 10 lie in the
-multiply/divide unit and one ends on an operand register. The ports meet their budgets (Port
-budgets), so the miss is inside the block. At 166.7 MHz the IHP macro does not close, and an integrator
-who takes it must run ``clk`` slower until a later release closes it. At the slow corner its internal
-paths need 6.42 ns, and the typical corner meets 5.998 ns by +1.488 ns. Hold at the fast corner is met
-by +42.9 ps. Every other check of sign-off passed on both kits, but these were left unchecked:
+``exu_asap7`` passed sign-off in run r61, with setup met by +49.5 ps at SS and hold by +11.1 ps at FF.
+``exu_ihp`` did not, and its miss stands in ``signoff/pending``. In run r61 setup fails by 0.254 ns at
+the slow corner with maximum RC, on 19 of 9,652 internal endpoints with a total of -2.53 ns (release 1.2,
+run r48: -0.417 ns on 67). Of the 19, 16 end on the residue bits of the four register-file write copies
+and start at ``u_alu.e1_result_q[52]``, two are the multiply/divide unit's operand loads and one is an
+E2 shift result. The E1 loop meets. The ports meet their budgets (Port budgets), so the miss is inside
+the block. At 166.7 MHz the IHP macro does not close, and an integrator who takes it must run ``clk``
+slower until a later release closes it: at the slow corner its internal paths need about 6.26 ns, and
+the typical corner meets 5.998 ns (its worst setup, +1.592 ns, is an input port's). Hold at the fast corner
+is met by +41.3 ps. Every other check of sign-off passed on both kits, but these were left unchecked:
 
 - IHP density: the kit's density rules were not run, and the flow inserts no metal fill, so the chip's
   fill must cover the block and its density be checked at the chip.
-- ASAP7 DRC ran the flow's deck on 36 of the die's 95 windows in run r48, and passed beyond the kit's
-  stock markers (25,115 markers in 15 rules that stock blocks also break).
+- ASAP7 DRC ran the flow's deck on 36 of the die's 95 windows in run r61, and passed beyond the kit's
+  stock markers (24,812 markers in 16 rules that stock blocks also break).
 - ASAP7 LVS traced metal and vias to the cells' pins. The kit has no LVS deck, so no device was extracted.
 - Antennas on nets that cross the block's edge: the abstract has no antenna figures, so the chip's own
   check cannot see them. ASAP7 has no antenna rules.

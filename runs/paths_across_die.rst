@@ -235,3 +235,61 @@ placement (r61a) IHP meets, +0.043 ns worst with no failing endpoint; the final 
 the residue write +0.043 ns, its worst class. Utilization 60.88% (IHP) and 57.88% (ASAP7), with 45,831
 and 35,513 cells at synthesis; ASAP7 placed +106.8 ps. The bars set from r48's loss (+0.60 to +0.75 ns)
 and the issue's +0.30 ns are not met by any class; it was routed as the release's run, r61.
+
+Closure run r61
+---------------
+
+r61 is ``make signoff`` on a clean checkout of 6ed719a, from 13:02 UTC. IHP's ECO stage stopped: the
+routed layout's fanout report named ``cmt_status[2]$_SDFFE_PN0P_``, a register that drives a port and keeps
+the port's name, whose brackets the database holds escaped, and the report's lookup found no instance.
+Commit b5ca750 escapes such names in the ECO stage's script before the report is read. The checkout was
+moved to b5ca750, and ``make ihp-final ihp-views``, IHP's sign-off with ``--record`` and ``make
+signoff-own`` ran again by hand. Since each stage's stamp holds its inputs' content, everything up to
+routing stayed 6ed719a's build; ASAP7's ECO (repair off) and final stages ran again and gave the same
+final database (sha256 equal to the one ASAP7's sign-off read). Excerpts, misses, manifests, read-backs
+and pictures are in ``runs/r61/``.
+
+- ``exu_asap7``: ``SIGNOFF PASS``, setup +49.5 ps at SS, hold +11.1 ps at FF, 7.76 mW, every check passed.
+- ``exu_ihp``: ``SIGNOFF OPEN`` on setup alone, -0.254 ns on 19 of 9,652 endpoints (TNS -2.53 ns), hold
+  +0.041 ns, 43.6 mW; every other check passed, DRC and LVS included.
+- Own checks: four-state reset run, shift through eight chains (4,804 flip-flops), capture test, and the
+  floorplan check of both routed layouts with 3,578 datapath registers and copies in their bands and slices.
+- ``make handoff HANDOFF_RUN=r61`` and ``make handoff-check``: ``HANDOFF CHECK PASS`` on both kits.
+
+IHP stage by stage, in the flow's own reports (worst setup in ns):
+
+==================== ========== ========== ==========
+stage                r48        r58        r61
+==================== ========== ========== ==========
+placed               -0.223     -0.449     +0.043
+clock tree           not kept   -0.625     -0.074
+global route         -0.932     -0.944     -0.363
+routed               -0.937     -0.669     -0.453
+after the ECO        -0.409     -0.669 *   -0.258
+sign-off             -0.417     -0.664     -0.254
+==================== ========== ========== ==========
+
+\* dropped by the stage, as its repair ended worse.
+
+Sign-off's misses (``runs/r61/ihp_setup_misses.txt``), read with sign-off's layout and parasitics by
+``runs/r48_gap/endpoints.tcl``, which gives sign-off's worst and TNS exactly:
+
+====================================== ========== ========== ====================
+path                                   endpoints  worst (ns) r58
+====================================== ========== ========== ====================
+residue write, E2 term b into the      16         -0.254     8, -0.222
+bank copies' bits 64 to 67
+operand_b load from the E1 compare     1          -0.051     met
+E2 shift result                        1          -0.007     5, -0.156
+operand_a load in the MDU              1          -0.003     met
+E1 loop                                0          +0.095     7, -0.495
+check-stage status                     0          +0.358     7, -0.664
+ALU control copies                     0          +0.333     23, -0.550
+division overflow                      0          +0.485     1, -0.550
+====================================== ========== ========== ====================
+
+The E1 loop, the requirements' named risk, now meets in one cycle across the die. Every miss but three
+is the residue write: ``e1_result_q[52]`` in the execute band at slice 52 feeds the E2 word residue of the
+upper half, whose term b goes to the four bank copies in the register-file band at slices 56 to 59, and
+that path lost 0.30 ns from placement (+0.043) to sign-off. Not tried: bank copies nearer the upper word's
+residue tree, or the tree's end-around-carry add moved into W with the copies taking its two terms.

@@ -137,6 +137,8 @@ r60   ASAP7  49935cb   global route     +8.2 ps    0           +12.9 ps 0       
 r60   IHP    49935cb   global route     -0.399 ns  -13.06 ns   +0.036   0        not run  not measured paths_across_die.rst
 r61a  ASAP7  6ed719a   placement        +106.8 ps  0           not run  not run  not run  4,892 um2    paths_across_die.rst
 r61a  IHP    6ed719a   placement        +0.043 ns  0           not run  not run  not run  689,650 um2  paths_across_die.rst
+r61   ASAP7  6ed719a   sign-off         +49.5 ps   0           +11.1 ps 0        0        5,280 um2    paths_across_die.rst
+r61   IHP    6ed719a * sign-off         -0.254 ns  -2.53 ns    +0.041   0        0        747,598 um2  paths_across_die.rst
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
 
 \* The RTL of the working copy ahead of that commit, without all of its changes; the record says which.
@@ -241,3 +243,15 @@ r51 to r57 judge the change after release 1.2 at placement, by class of r48's fa
 d4bc1c7 with the mapper's target at 4.5 ns, and r54u r54's placement with a tree of strength 8 and 16
 buffers; both changes were trials of the working tree. r56's placed IHP slack is -0.449 ns
 (``runs/r51_r57/classes.txt``).
+
+r58 is ``make signoff`` on a clean checkout of a753fa0 (``runs/r58/``). r59a and r59 are ``make <kit>-timing``
+of a753fa0's RTL and of 49935cb on a new machine, r60 ``make signoff`` of a clean checkout of 49935cb,
+stopped in detailed routing, and r61a ``make <kit>-timing`` of 6ed719a. r61 is ``make signoff`` on a clean
+checkout of 6ed719a, 13:02 UTC on. IHP's ECO stage stopped on a name lookup (``runs/paths_across_die.rst``);
+the checkout was moved to b5ca750, which changes only the ECO stage's script and records, and ``make
+ihp-final ihp-views``, IHP's sign-off with ``--record`` (the command of ``make signoff-ihp``) and ``make
+signoff-own`` ran again by hand. Each stage's stamp holds its inputs' content, so the stages up to routing
+stayed those of 6ed719a, and the ECO and final stages ran from the routed database; ASAP7's ECO stage,
+whose repair is off, ran again with the same final database (same sha256 as signed off). The star marks
+this. Hand-off and read-back followed on both kits (``runs/r61/``).
+
