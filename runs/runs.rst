@@ -139,6 +139,8 @@ r61a  ASAP7  6ed719a   placement        +106.8 ps  0           not run  not run 
 r61a  IHP    6ed719a   placement        +0.043 ns  0           not run  not run  not run  689,650 um2  paths_across_die.rst
 r61   ASAP7  6ed719a   sign-off         +49.5 ps   0           +11.1 ps 0        0        5,280 um2    paths_across_die.rst
 r61   IHP    6ed719a * sign-off         -0.254 ns  -2.53 ns    +0.041   0        0        747,598 um2  paths_across_die.rst
+r61c  ASAP7  ff01861   placement (CI)   +106.8 ps  0           not run  not run  not run  4,892 um2    this table
+r61c  IHP    ff01861   placement (CI)   +0.043 ns  0           not run  not run  not run  689,650 um2  this table
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
 
 \* The RTL of the working copy ahead of that commit, without all of its changes; the record says which.
@@ -254,4 +256,8 @@ signoff-own`` ran again by hand. Each stage's stamp holds its inputs' content, s
 stayed those of 6ed719a, and the ECO and final stages ran from the routed database; ASAP7's ECO stage,
 whose repair is off, ran again with the same final database (same sha256 as signed off). The star marks
 this. Hand-off and read-back followed on both kits (``runs/r61/``).
+r61 was followed by ``signoff run --release`` on ff01861, the commit with its record, for both levels with
+their own ``--out`` (``runs/r61/release_exu_<kit>.txt``): ``exu_asap7`` passes and ``exu_ihp`` fails on
+its open setup item alone. r61c is ``.ci/run`` on a clean checkout of ff01861 with an empty ``HOME``,
+beside the release runs: ``CI PASS`` after 31 minutes, with r61a's placement figures.
 
