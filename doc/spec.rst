@@ -82,6 +82,11 @@ advance while:
 - it is a multiply/divide operation and the multiply/divide unit cannot start it
 - it is a load or store and no credit is left, or a load and the outstanding-load table is full.
 
+The compares of the operation's sources with E1's destination, which the hold and the E1 bypass
+selects take, are registered. Each is formed in the cycle before from the values that the operation
+register and E1's destination will hold after the edge, so that the hold, and through it the take of a
+multiply/divide result that every register of the unit waits for, starts from flip-flops.
+
 ``iss_ready`` is registered. The value loaded at edge n is computed in the cycle before it from the issue
 inputs and the state of the slice. It is high when the operation register will be empty after edge n. When
 the register will hold an operation, it is high only if that operation can advance at edge n+1 and no
