@@ -304,7 +304,9 @@ module exu_checker (
   logic [3:0] w_shift_term_q;
   logic [1:0] w_scale_q;
   logic       w_less_q;
-  logic [7:0] w_e1_half_q;
+  // kept apart from the write copies, which load the same word residues, so that the checks and
+  // the write-through never share a flip-flop with one bank
+  (* keep *) logic [7:0] w_e1_half_q;
   logic       w_e1_parity_q;
   logic       w_other_parity_q;
 
