@@ -1,7 +1,7 @@
 #!/bin/sh
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${MUTANT_PROOFS_OUT:-$root/build/mutant-proofs}
-cases=${MUTANT_CASES:-range_propagate digit_negative_zero}
+cases=${MUTANT_CASES:-range_propagate digit_negative_zero copy_enable pass_enable}
 cd "$root" || exit 1
 mkdir -p "$out"
 
@@ -13,11 +13,35 @@ for tool in yosys yosys-abc python3; do
 done
 
 status=0
-lemma_proved=no
+proved=""
+
+# the lemmas that the selected cases rest on, each run once
+if ! needed=$(python3 - $cases <<'PYTHON'
+import sys
+import tomllib
+names = []
+for case in sys.argv[1:]:
+    for name in tomllib.load(open(f"tests/cases/mutants/{case}.toml", "rb")).get("lemma", []):
+        if name not in names:
+            names.append(name)
+print(" ".join(names))
+PYTHON
+); then
+  echo "mutant proofs: a case of '$cases' cannot be read"
+  exit 1
+fi
+
+needs() {
+  [ "${MUTANT_LEMMA:-yes}" = yes ] || return 1
+  case " $needed " in
+    *" $1 "*) return 0 ;;
+  esac
+  return 1
+}
 
 # the pass of the mutant in u_mdu.g_digit[0]: a negative zero digit leaves the output total
 # unchanged, and the output total follows from the input total whatever its form. Both are needed.
-if [ "${MUTANT_LEMMA:-yes}" = yes ]; then
+if needs negative_zero_lemma; then
   lemma="$out/negative_zero_lemma"
   mkdir -p "$lemma"
   begin=$(date +%s)
@@ -26,16 +50,17 @@ if [ "${MUTANT_LEMMA:-yes}" = yes ]; then
       opt -fast; techmap; opt -fast; aigmap; write_aiger -zinit $lemma/lemma.aig" > /dev/null 2>&1
   timeout 900 yosys-abc -c "read_aiger $lemma/lemma.aig; strash; iprove" > "$lemma/abc.log" 2>&1
   seconds=$(($(date +%s) - begin))
-  negative_zero_proved=no
   if grep -q "^UNSATISFIABLE" "$lemma/abc.log"; then
     echo "negative_zero_lemma     proved in $seconds s"
-    negative_zero_proved=yes
+    proved="$proved negative_zero_lemma"
   else
     echo "negative_zero_lemma     NOT PROVED after $seconds s (see $lemma/abc.log)"
     status=1
   fi
+fi
 
-  # the pass on any input form against the pass on the canonical form of the same total
+# the pass on any input form against the pass on the canonical form of the same total
+if needs negative_zero_form; then
   form="$out/negative_zero_form"
   mkdir -p "$form"
   begin=$(date +%s)
@@ -52,17 +77,57 @@ if [ "${MUTANT_LEMMA:-yes}" = yes ]; then
   seconds=$(($(date +%s) - begin))
   if grep -q "^Networks are equivalent" "$form/abc.log"; then
     echo "negative_zero_form      equivalent, proved in $seconds s"
-    [ $negative_zero_proved = yes ] && lemma_proved=yes
+    proved="$proved negative_zero_form"
   else
     echo "negative_zero_form      NOT PROVED after $seconds s (see $form/abc.log)"
     status=1
   fi
 fi
 
-# each mutated exu_mdu against the original from a start of zeros: signal correspondence, then
-# bounded check of the first frames and induction over the given number of frames. A case with cut
-# multiplier passes assumes a lemma about them, so it is proved only together with that lemma.
 for case in $cases; do
+  if ! module=$(python3 -c "import sys, tomllib; print(tomllib.load(open(sys.argv[1], 'rb')).get('module', 'exu_mdu'))" \
+      "tests/cases/mutants/$case.toml"); then
+    status=1
+    continue
+  fi
+
+  # an ALU case: its ports compared only where the slice reads them, by induction from a start of
+  # zeros, with the miter that the case names
+  if [ "$module" = exu_alu ]; then
+    mkdir -p "$out/$case"
+    if ! miter=$(python3 - "$case" "$out/$case/exu_alu_mutant.sv" <<'PYTHON'
+import sys
+import tomllib
+case = tomllib.load(open(f"tests/cases/mutants/{sys.argv[1]}.toml", "rb"))
+text = open("rtl/exu_alu.sv").read()
+for edit in case["edit"]:
+    if text.count(edit["old"]) != 1:
+        sys.exit(f"{sys.argv[1]}: edit text not found once in rtl/exu_alu.sv")
+    text = text.replace(edit["old"], edit["new"])
+open(sys.argv[2], "w").write(text.replace("module exu_alu (", "module exu_alu_mutant (", 1))
+print(case["miter"])
+PYTHON
+    ); then
+      status=1
+      continue
+    fi
+    top=${miter%.sv}
+    begin=$(date +%s)
+    timeout 900 yosys -q -l "$out/$case/yosys.log" -p "read_slang -j 1 --top $top rtl/exu_pkg.sv rtl/exu_alu.sv \
+        $out/$case/exu_alu_mutant.sv tests/formal/$miter; prep -top $top; flatten; opt_clean; \
+        async2sync; dffunmap; sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps 8" > /dev/null 2>&1
+    seconds=$(($(date +%s) - begin))
+    if grep -q "Induction step proven: SUCCESS" "$out/$case/yosys.log" && ! grep -q "FAIL" "$out/$case/yosys.log"; then
+      printf '%-23s equivalent where read, proved in %s s\n' "$case" "$seconds"
+    else
+      printf '%-23s NOT PROVED after %s s (see %s)\n' "$case" "$seconds" "$out/$case/yosys.log"
+      status=1
+    fi
+    continue
+  fi
+
+  # a mutated exu_mdu against the original from a start of zeros: signal correspondence, then
+  # bounded check of the first frames and induction over the given number of frames
   python3 tests/formal/mutant.py miter "$case" "$out/$case" || { status=1; continue; }
   frames=$(cat "$out/$case/frames")
   begin=$(date +%s)
@@ -70,12 +135,22 @@ for case in $cases; do
   (cd "$out/$case" && yosys -q -l yosys.log miter.ys > /dev/null 2>&1)
   timeout 900 yosys-abc -c "read_aiger $out/$case/miter.aig; fold; strash; orpos; &get; &scorr; &put; \
       bmc3 -F 4; ind -F $frames" > "$out/$case/abc.log" 2>&1
+  held=no
+  grep -q "^No output asserted in 4 frames" "$out/$case/abc.log" && \
+    grep -q "^Networks are equivalent" "$out/$case/abc.log" && held=yes
   seconds=$(($(date +%s) - begin))
-  lemma=$(cat "$out/$case/lemma")
-  if grep -q "^No output asserted in 4 frames" "$out/$case/abc.log" && \
-     grep -q "^Networks are equivalent" "$out/$case/abc.log"; then
-    if [ -n "$lemma" ] && [ $lemma_proved = no ]; then
-      printf '%-23s NOT PROVED, the step holds but rests on %s, not proved in this run\n' "$case" "$lemma"
+
+  # a case that assumes lemmas is proved only together with them
+  missing=""
+  for name in $(cat "$out/$case/lemma"); do
+    case " $proved " in
+      *" $name "*) ;;
+      *) missing="${missing:+$missing and }$name" ;;
+    esac
+  done
+  if [ $held = yes ]; then
+    if [ -n "$missing" ]; then
+      printf '%-23s NOT PROVED, the step holds but rests on %s, not proved in this run\n' "$case" "$missing"
       status=1
     else
       printf '%-23s equivalent, proved in %s s\n' "$case" "$seconds"
@@ -85,32 +160,5 @@ for case in $cases; do
     status=1
   fi
 done
-
-# the ALU's copy-enable mutant: its ports compared only where the slice reads them, by induction
-# from a start of zeros
-case=copy_enable
-mkdir -p "$out/$case"
-python3 - "$out/$case/exu_alu_mutant.sv" <<'PYTHON' || status=1
-import sys
-import tomllib
-case = tomllib.load(open("tests/cases/mutants/copy_enable.toml", "rb"))
-text = open("rtl/exu_alu.sv").read()
-for edit in case["edit"]:
-    if text.count(edit["old"]) != 1:
-        sys.exit("copy_enable: edit text not found once in rtl/exu_alu.sv")
-    text = text.replace(edit["old"], edit["new"])
-open(sys.argv[1], "w").write(text.replace("module exu_alu (", "module exu_alu_mutant (", 1))
-PYTHON
-begin=$(date +%s)
-timeout 900 yosys -q -l "$out/$case/yosys.log" -p "read_slang -j 1 --top copy_enable_miter rtl/exu_pkg.sv rtl/exu_alu.sv \
-    $out/$case/exu_alu_mutant.sv tests/formal/copy_enable_miter.sv; prep -top copy_enable_miter; flatten; opt_clean; \
-    async2sync; dffunmap; sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps 8" > /dev/null 2>&1
-seconds=$(($(date +%s) - begin))
-if grep -q "Induction step proven: SUCCESS" "$out/$case/yosys.log" && ! grep -q "FAIL" "$out/$case/yosys.log"; then
-  printf '%-23s equivalent where read, proved in %s s\n' "$case" "$seconds"
-else
-  printf '%-23s NOT PROVED after %s s (see %s)\n' "$case" "$seconds" "$out/$case/yosys.log"
-  status=1
-fi
 
 exit $status
