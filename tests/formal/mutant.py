@@ -163,6 +163,7 @@ def miter(case, case_name, out_dir):
     (out_dir / "miter.ys").write_text("\n".join(script) + "\n")
     (out_dir / "frames").write_text(f"{case.get('frames', 2)}\n")
     (out_dir / "lemma").write_text(" ".join(case.get("lemma", [])) + "\n")
+    (out_dir / "method").write_text(f"{case.get('method', 'induction')}\n")
 
 
 def main():

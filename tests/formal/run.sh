@@ -1,7 +1,7 @@
 #!/bin/sh
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${MUTANT_PROOFS_OUT:-$root/build/mutant-proofs}
-cases=${MUTANT_CASES:-range_propagate digit_negative_zero copy_enable pass_enable}
+cases=${MUTANT_CASES:-range_propagate digit_negative_zero count_advance copy_enable pass_enable}
 cd "$root" || exit 1
 mkdir -p "$out"
 
@@ -84,6 +84,30 @@ if needs negative_zero_form; then
   fi
 fi
 
+# the slice never holds the multiply/divide unit's first pass: the whole slice in functional mode,
+# every input free, from any state after a core reset, by property-directed reachability. Only the
+# property's cone is kept, so the keep attributes are dropped before the clean-up.
+if needs count_advance_hold; then
+  hold="$out/count_advance_hold"
+  mkdir -p "$hold"
+  begin=$(date +%s)
+  rm -f "$hold/hold.aig"
+  sources="rtl/exu_pkg.sv $(ls rtl/*.sv | grep -v '/exu_pkg\.sv$' | tr '\n' ' ')"
+  yosys -q -l "$hold/yosys.log" -p "read_slang -j 1 --top count_advance_hold $sources tests/formal/count_advance_hold.sv; \
+      prep -top count_advance_hold; memory_map; opt -fast; flatten; setattr -unset keep; setattr -mod -unset keep; \
+      opt_clean; setundef -anyseq; chformal -lower; async2sync; techmap; opt -fast; dffunmap; aigmap; opt_clean; \
+      write_aiger -zinit $hold/hold.aig" > /dev/null 2>&1
+  timeout 900 yosys-abc -c "read_aiger $hold/hold.aig; fold; strash; orpos; pdr" > "$hold/abc.log" 2>&1
+  seconds=$(($(date +%s) - begin))
+  if grep -q "^Property proved" "$hold/abc.log"; then
+    echo "count_advance_hold      proved in $seconds s"
+    proved="$proved count_advance_hold"
+  else
+    echo "count_advance_hold      NOT PROVED after $seconds s (see $hold/abc.log)"
+    status=1
+  fi
+fi
+
 for case in $cases; do
   if ! module=$(python3 -c "import sys, tomllib; print(tomllib.load(open(sys.argv[1], 'rb')).get('module', 'exu_mdu'))" \
       "tests/cases/mutants/$case.toml"); then
@@ -127,17 +151,28 @@ PYTHON
   fi
 
   # a mutated exu_mdu against the original from a start of zeros: signal correspondence, then
-  # bounded check of the first frames and induction over the given number of frames
+  # bounded check of the first frames and induction over the given number of frames. A case whose
+  # assumptions are needed to match the copies' registers takes them into the correspondence
+  # itself, and the rest is proved by a sequence of reductions ending in SAT.
   python3 tests/formal/mutant.py miter "$case" "$out/$case" || { status=1; continue; }
   frames=$(cat "$out/$case/frames")
+  method=$(cat "$out/$case/method")
   begin=$(date +%s)
   rm -f "$out/$case/miter.aig"
   (cd "$out/$case" && yosys -q -l yosys.log miter.ys > /dev/null 2>&1)
-  timeout 900 yosys-abc -c "read_aiger $out/$case/miter.aig; fold; strash; orpos; &get; &scorr; &put; \
-      bmc3 -F 4; ind -F $frames" > "$out/$case/abc.log" 2>&1
-  held=no
-  grep -q "^No output asserted in 4 frames" "$out/$case/abc.log" && \
-    grep -q "^Networks are equivalent" "$out/$case/abc.log" && held=yes
+  if [ "$method" = constrained ]; then
+    timeout 900 yosys-abc -c "read_aiger $out/$case/miter.aig; strash; scorr -c; fold; orpos; dprove" \
+        > "$out/$case/abc.log" 2>&1
+    held=no
+    grep -Eq "^UNSATISFIABLE|^Networks are equivalent" "$out/$case/abc.log" && \
+      ! grep -Eq "was asserted|failed|^SATISFIABLE" "$out/$case/abc.log" && held=yes
+  else
+    timeout 900 yosys-abc -c "read_aiger $out/$case/miter.aig; fold; strash; orpos; &get; &scorr; &put; \
+        bmc3 -F 4; ind -F $frames" > "$out/$case/abc.log" 2>&1
+    held=no
+    grep -q "^No output asserted in 4 frames" "$out/$case/abc.log" && \
+      grep -q "^Networks are equivalent" "$out/$case/abc.log" && held=yes
+  fi
   seconds=$(($(date +%s) - begin))
 
   # a case that assumes lemmas is proved only together with them
