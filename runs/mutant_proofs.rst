@@ -294,3 +294,114 @@ in a run of ``make mutant-proofs`` on that RTL), since in an arbitrary starting 
 agree with ``operand_b``. ``tests/formal/range_propagate.sv`` now also asserts that they agree while
 ``op_first`` is set, which the preparation clears as it changes ``operand_b``; with it the case is proved
 in 18 s.
+
+Survivors 106 and 109
+---------------------
+
+At commit f3768ff two mutants of sign-off's mutant check survive the top-level bench, both in the
+control of a unit:
+
+.. code-block:: text
+
+   106 (control): rtl/exu_mdu.sv:131: u_mdu.op_advance stuck at 1 in 'op_advance && !op_last', in the
+                  logic of u_mdu.op_count
+   109 (control): rtl/exu_alu.sv:113: u_alu.d_valid stuck at 1 as the condition of 'pass_copy_q <= d_wb;',
+                  in the logic of u_alu.g_control[6].pass_copy_q
+
+Neither can change a port of ``exu``, so no test can catch them, and ``make mutant-proofs`` now proves
+both. Each mutant was also built in a copy of the RTL from its case file (``mutant.py rtl``) and passed all
+12 bench runs, as in sign-off.
+
+Survivor 109 lets the pass select of group 6 load in a cycle with an empty dispatch slot, where the RTL
+holds it. It differs from the RTL only in the E1 result after such a cycle, which no reader takes
+(specification, First result). ``tests/formal/pass_enable_miter.sv`` compares the ALU with the mutant
+copy of ``tests/cases/mutants/pass_enable.toml`` as the ``copy_enable`` miter does, but without its
+assumptions on the operation register, since the copies part only while ``d_valid`` is low. It is proved
+by induction from a start of zeros in 22 s. With the E1 result and its carries compared in every cycle,
+the same script finds a model in its base case.
+
+Survivor 106 lets the operation count and ``op_first`` step in a cycle in which the operation stage does
+not advance. While the unit is idle this only moves a count that the next start loads again. During an
+operation the stage stops only in a first pass held behind a done stage that cannot move on
+(specification, Multiply and divide), and the mutant would then skip that pass: a product loses its first
+pass and a division its preparation. The MDU unit bench, whose write-back takes results late at random,
+sees this (``result fffffffffffffffe error 1, expected fffffffffffffffc`` for a MULHSU, then a time
+limit). In the slice a hold needs a result to wait in the result register for six edges without its pass
+(five behind a division) while two more operations follow it, and dispatch lowers ``iss_ready`` for a
+waiting result, so its pass follows within a few edges. A copy of ``exu_mdu`` that counted held first
+passes and the longest wait printed no hold in any of the 12 runs, over 2,372 results and 1,156 first
+passes that found the done stage full, and a longest wait of three edges (sustained run).
+
+The proof is in two parts:
+
+- ``count_advance_hold`` takes the whole slice in functional mode (``scan_en`` and ``scan_mode`` low) with
+  every other input free, asserts that ``u_mdu`` never holds a first pass, and proves it with ABC's
+  ``pdr``. The flip-flops start at any value, and ``rst_n`` is held low for the first four edges, after
+  which the property is checked. Only the property's cone is kept (195 flip-flops of dispatch, the load
+  table and return register, and the unit's control), and the keep attributes are dropped first so that
+  the clean-up can remove the rest. ``ring_clk`` is tied to ``clk``. Nothing on the ring side is in the
+  cone, since the error capture unit reaches the multiply/divide unit only through the injection arm
+  bits, which feed the check residue and not the control.
+- ``count_advance`` is the miter of ``exu_mdu`` against the mutant. It assumes the lemma's property of the
+  original copy, holds every output and register equal, and holds the count and ``op_first`` equal while
+  the unit is busy. No register of the two copies matches without the assumption, so it is taken into
+  the signal correspondence itself (``scorr -c``), after which the miter reduces to a constant and
+  ``dprove`` reports ``UNSATISFIABLE``. The step is accepted only when the lemma is proved in the same run.
+
+The step's only assumption is the lemma's property, proved in the same run. The lemma assumes the
+functional mode and a core reset after power-up, which the specification requires before any operation. A
+power-up without it is outside the specification, and without the reset the lemma is asserted in frame 4.
+
+Each part was seen to fail on a bad input:
+
+.. code-block:: text
+
+   lemma, result take of u_mdu cut to a free input:   Output 0 of miter "cut" was asserted in frame 60.
+   step, count stepping by two (a wrong mutant):     Output 0 of miter ".../miter" was asserted in frame 2.
+   step, MUTANT_LEMMA=no:                            count_advance NOT PROVED, the step holds but rests on
+                                                     count_advance_hold, not proved in this run
+
+The first is the unit bench's environment, where the hold is reachable. Without its assumption the step
+came to no verdict (``dprove`` for 600 s, and ``bmc3`` did not finish frame 3 in 600 s), which the target
+reports as not proved.
+
+``tests/formal/run.sh`` now takes every case from ``MUTANT_CASES``, the ALU's included, and treats a case
+by the module that its case file names. It runs a lemma only when a chosen case rests on it, and
+``MUTANT_LEMMA=no`` leaves out every lemma. The default list holds the five equivalent cases. On commit
+98e3288, whose RTL is that of f3768ff, the new cases alone
+(``MUTANT_CASES="count_advance pass_enable copy_enable"``) gave:
+
+.. code-block:: text
+
+   count_advance_hold      proved in 12 s
+   count_advance           equivalent, proved in 42 s
+   pass_enable             equivalent where read, proved in 22 s
+   copy_enable             equivalent where read, proved in 17 s
+
+The whole target, ``make mutant-proofs`` with the default list on the same commit, passes in 27 minutes
+on a machine shared with a sign-off run (the input-form lemma took 860 s of its 900 s limit, against 403 s
+before):
+
+.. code-block:: text
+
+   negative_zero_lemma     proved in 376 s
+   negative_zero_form      equivalent, proved in 860 s
+   count_advance_hold      proved in 9 s
+   range_propagate         equivalent, proved in 19 s
+   digit_negative_zero     equivalent, proved in 271 s
+   count_advance           equivalent, proved in 49 s
+   copy_enable             equivalent where read, proved in 14 s
+   pass_enable             equivalent where read, proved in 23 s
+
+======================== ============= ================================================ ==========
+mutant                   module        result                                           time
+======================== ============= ================================================ ==========
+106, ``op_count``        ``exu_mdu``   proved equivalent at the slice's ports (lemma     12 + 42 s
+                                       on ``exu``, step on ``exu_mdu``)
+109, ``pass_copy_q``     ``exu_alu``   proved equivalent where the slice reads the ALU   22 s
+======================== ============= ================================================ ==========
+
+Two links are not checked by a tool. The slice reads the ALU only where the ``pass_enable`` miter
+compares it, which rests on the specification's table of readers, as for ``copy_enable``. The two parts
+of survivor 106 join because the unit's inputs in the slice stay the same in both copies for as long as
+its outputs do, so the lemma's property of the original holds in the mutated slice too.
