@@ -293,3 +293,92 @@ is the residue write: ``e1_result_q[52]`` in the execute band at slice 52 feeds 
 upper half, whose term b goes to the four bank copies in the register-file band at slices 56 to 59, and
 that path lost 0.30 ns from placement (+0.043) to sign-off. Not tried: bank copies nearer the upper word's
 residue tree, or the tree's end-around-carry add moved into W with the copies taking its two terms.
+
+After r61: the residue write's select and the hold's compares
+-------------------------------------------------------------
+
+r61's worst path (``runs/r61/ihp_setup_misses.txt``) ran from ``e1_result_q[52]`` through the upper word's
+residue tree (its last exclusive-or at 6.04 ns) and then through the two-level select of term b among the
+predicted and generated kinds, a buffer and a ``buf_8`` into the four bank copies (7.12 ns). Commit
+f3768ff gives each bank copy the two word residues straight from their trees (``low_q``, ``high_q``) and a
+registered select (``generated_q``), so that W chooses between the two sums and nothing follows the trees
+in E2. The testbench fails with that select held at 0 or at 1.
+
+r62 is ``make signoff`` of f3768ff, stopped in detailed routing. At placement the residue write read
++0.266 ns, and a new worst class appeared: 27 endpoints of the multiply/divide unit at -0.126 ns
+(``runs/r62/ihp_placed_classes.txt``), every one from ``op_rs1_q``, ``op_rs2_q`` or ``e1_rd``. Those
+compares feed the hold, the hold feeds the take of a multiply/divide result in D, and the take joins the
+unit's advance, which every register of the unit waits for. Commit 6ad037c registers the two compares,
+formed an edge ahead from both registers' next contents; the bench fails when E1's next destination is
+taken as its present one. r62's netlist also showed that synthesis had merged ``w_e1_half_q`` into one
+bank's new copy, since both load the same residues; e2ee512 keeps it apart, so the checks and the
+write-through do not share flip-flops with bank 0. r62's global routing read -0.319 ns, on the
+immediate's residue and on the upper word's tree into ``high_q`` (``runs/r62/ihp_global_route.txt``).
+
+r63 is ``make signoff`` of a clean checkout of e2ee512. IHP placed at +0.232 ns with no failing endpoint,
+the best placement so far, with every class at +0.23 ns or more and the residue write at +0.301 ns
+(``runs/r63/ihp_placed_classes.txt``). The tree cost 0.41 ns to the clock tree (-0.176 ns) and global
+routing read -0.443 ns, the low word's tree into ``low_q`` and ``w_e1_half_q``: its root sat near slice
+26, 870 um from the copies. After detailed routing the residue write was down to -0.048 ns, while the E1
+loop (-0.448 ns) and the unit's accumulator after a first pass (-0.449 ns) had lost most, 67 endpoints in
+all (``runs/r63/ihp_routed_classes.txt``). The ECO took the layout to -0.240 ns.
+A second ECO round, run by hand on the ECO's layout outside the flow, changed 4 cells and ended at
+-0.260 ns, so its repair was dropped.
+
+Closure run r63
+---------------
+
+r63 is ``make signoff`` on a clean checkout of e2ee512, from 18:33 UTC, uninterrupted, with no stage run
+by hand. Excerpts, misses and pictures are in ``runs/r63/``.
+
+- ``exu_asap7``: ``SIGNOFF PASS``, setup +18.7 ps at SS, hold +6.8 ps at FF, 7.79 mW, every check passed.
+- ``exu_ihp``: ``SIGNOFF OPEN`` on setup alone, -0.2385 ns on 6 of 9,728 endpoints (TNS -0.62 ns), hold
+  +0.050 ns, 44.5 mW; every other check passed, DRC and LVS included.
+- Own checks: the four-state reset run, the shift through every chain and the capture test pass on both
+  kits, and the floorplan check passes on ASAP7 (3,614 datapath registers and copies in place, utilization
+  58.06% at the floorplan). On IHP it fails: the 3,614 registers are in place, but utilization at the
+  floorplan is 61.20%, outside one point of 60%. The 40 flip-flops that the change adds (the write copies'
+  word residues and selects, the checks' own word residues kept apart, and the hold's compares) took it
+  from r61's 60.88%.
+
+IHP stage by stage, in the flow's own reports (worst setup in ns; r63's placed figure from
+``runs/judge/placed.sh``, ideal clocks):
+
+==================== ========== ========== ==========
+stage                r58        r61        r63
+==================== ========== ========== ==========
+placed               -0.449     +0.043     +0.232
+clock tree           -0.625     -0.074     -0.176
+global route         -0.944     -0.363     -0.443
+routed               -0.669     -0.453     -0.450
+after the ECO        -0.669 *   -0.258     -0.240
+sign-off             -0.664     -0.254     -0.2385
+==================== ========== ========== ==========
+
+\* dropped by the stage, as its repair ended worse.
+
+Sign-off's misses (``runs/r63/ihp_setup_misses.txt``), read with sign-off's layout and parasitics:
+
+================================================ ========== =====================================
+endpoint                                         slack, ns  startpoint
+================================================ ========== =====================================
+``u_operand.opb_q[59]``                          -0.238     ``u_dispatch.op_rs2_q[0]``
+``u_operand.store_data_q[59]``                   -0.234     ``u_dispatch.op_rs2_q[0]``
+``u_mdu.operand_a[63]``                          -0.061     ``u_mdu.g_control[0].g_zero.dividend_zero_q``
+``u_alu.e1_result_q[63]``                        -0.053     ``u_alu.e2_result_q[21]``
+``u_mdu.dividend_next``                          -0.034     ``u_mdu.g_control[0].g_zero.dividend_zero_q``
+``u_mdu.product[126]``                           -0.002     ``u_mdu.accumulator_sum[21]``
+================================================ ========== =====================================
+
+The residue write meets (+0.040 ns). The two worst misses are the register-file read in D: the read
+address ``op_rs2_q[0]`` reaches the read multiplexers of bit 59 through a chain of ten buffers, the last
+seven of strength 1 to 4 and driving seven or eight loads each (1.82 to 4.77 ns). The flow's fanout repair
+built it under the kit's limit of eight loads, and the ECO, which sizes and swaps pins only, cannot
+rebuild it.
+Not tried: copies of the read address for each group of bits, as the bypass selects have; the write
+copies at slices 40 to 43, nearer both residue trees; buffering in the ECO stage.
+
+Since r63 fails the floorplan check on IHP, its RTL is not the release's. The RTL, floorplan and
+specification of the working tree went back to those of 6ed719a, so that the release's layouts of r61,
+its own checks and continuous integration stay consistent, and e2ee512 holds the change for a later
+area recovery. It needs about 2,000 um2 (0.2 points) back on IHP before its closure can stand.

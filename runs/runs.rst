@@ -141,6 +141,10 @@ r61   ASAP7  6ed719a   sign-off         +49.5 ps   0           +11.1 ps 0       
 r61   IHP    6ed719a * sign-off         -0.254 ns  -2.53 ns    +0.041   0        0        747,598 um2  paths_across_die.rst
 r61c  ASAP7  ff01861   placement (CI)   +106.8 ps  0           not run  not run  not run  4,892 um2    this table
 r61c  IHP    ff01861   placement (CI)   +0.043 ns  0           not run  not run  not run  689,650 um2  this table
+r62   ASAP7  f3768ff   global route     +5.5 ps    0           +15.0 ps 0        not run  4,911 um2    paths_across_die.rst
+r62   IHP    f3768ff   global route     -0.319 ns  -7.62 ns    +0.036   0        not run  700,478 um2  paths_across_die.rst
+r63   ASAP7  e2ee512   sign-off         +18.7 ps   0           +6.8 ps  0        0        5,305 um2    paths_across_die.rst
+r63   IHP    e2ee512   sign-off         -0.2385 ns -0.62 ns    +0.050   0        0        753,364 um2  paths_across_die.rst
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
 
 \* The RTL of the working copy ahead of that commit, without all of its changes; the record says which.
@@ -260,4 +264,10 @@ r61 was followed by ``signoff run --release`` on ff01861, the commit with its re
 their own ``--out`` (``runs/r61/release_exu_<kit>.txt``): ``exu_asap7`` passes and ``exu_ihp`` fails on
 its open setup item alone. r61c is ``.ci/run`` on a clean checkout of ff01861 with an empty ``HOME``,
 beside the release runs: ``CI PASS`` after 31 minutes, with r61a's placement figures.
+r62 is ``make signoff`` on a clean checkout of f3768ff, stopped in detailed routing once its placement
+had shown the next cause; its areas are placed areas. r63 is ``make signoff`` on a clean checkout of
+e2ee512, 18:33 UTC on, uninterrupted: both levels were signed off with ``--record``, and the own checks
+failed on IHP's utilization at the floorplan (61.20%), so r63 is not a release and the working tree's RTL
+went back to 6ed719a's (``runs/r63/``, ``runs/paths_across_die.rst``). Its IHP placed figure is +0.232 ns
+(``runs/judge/placed.sh``).
 
