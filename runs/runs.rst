@@ -145,6 +145,8 @@ r62   ASAP7  f3768ff   global route     +5.5 ps    0           +15.0 ps 0       
 r62   IHP    f3768ff   global route     -0.319 ns  -7.62 ns    +0.036   0        not run  700,478 um2  paths_across_die.rst
 r63   ASAP7  e2ee512   sign-off         +18.7 ps   0           +6.8 ps  0        0        5,305 um2    paths_across_die.rst
 r63   IHP    e2ee512   sign-off         -0.2385 ns -0.62 ns    +0.050   0        0        753,364 um2  paths_across_die.rst
+r64c  ASAP7  69c2b57   placement (CI)   +96.9 ps   0           not run  not run  not run  4,894 um2    this table
+r64c  IHP    69c2b57   placement (CI)   +0.043 ns  0           not run  not run  not run  689,650 um2  this table
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
 
 \* The RTL of the working copy ahead of that commit, without all of its changes; the record says which.
@@ -269,5 +271,8 @@ had shown the next cause; its areas are placed areas. r63 is ``make signoff`` on
 e2ee512, 18:33 UTC on, uninterrupted: both levels were signed off with ``--record``, and the own checks
 failed on IHP's utilization at the floorplan (61.20%), so r63 is not a release and the working tree's RTL
 went back to 6ed719a's (``runs/r63/``, ``runs/paths_across_die.rst``). Its IHP placed figure is +0.232 ns
-(``runs/judge/placed.sh``).
+(``runs/judge/placed.sh``). r64c is ``.ci/run`` on a clean checkout of 69c2b57, whose RTL is 6ed719a's,
+with an empty ``HOME``: ``CI PASS`` after 25 minutes, with r61a's utilization and register counts. IHP
+placed as in r61c; ASAP7 read +96.9 ps on 35,924 cells against r61c's +106.8 ps on 35,920, with the same
+RTL, flow and four threads.
 

@@ -73,7 +73,8 @@ if needs negative_zero_form; then
         tests/formal/negative_zero_form.sv; proc; flatten; opt -fast; techmap; opt -fast; aigmap; \
         write_aiger -zinit $form/$name.aig" > /dev/null 2>&1
   done
-  timeout 900 yosys-abc -c "cec $form/given.aig $form/canonical.aig" > "$form/abc.log" 2>&1
+  # the check took 860 s, and over 900 s beside other runs, on this 15-core machine
+  timeout 1800 yosys-abc -c "cec $form/given.aig $form/canonical.aig" > "$form/abc.log" 2>&1
   seconds=$(($(date +%s) - begin))
   if grep -q "^Networks are equivalent" "$form/abc.log"; then
     echo "negative_zero_form      equivalent, proved in $seconds s"
