@@ -298,7 +298,7 @@ in 18 s.
 Survivors 106 and 109
 ---------------------
 
-At commit f3768ff two mutants of sign-off's mutant check survive the top-level bench, both in the
+At commits 6ed719a (run r61) and f3768ff two mutants of sign-off's mutant check survive the top-level bench, both in the
 control of a unit:
 
 .. code-block:: text
@@ -405,3 +405,17 @@ Two links are not checked by a tool. The slice reads the ALU only where the ``pa
 compares it, which rests on the specification's table of readers, as for ``copy_enable``. The two parts
 of survivor 106 join because the unit's inputs in the slice stay the same in both copies for as long as
 its outputs do, so the lemma's property of the original holds in the mutated slice too.
+
+At commit 69c2b57, whose RTL is again that of 6ed719a, ``make mutant-proofs`` ran beside continuous
+integration. The input-form lemma stopped at its limit of 900 s, so the target failed, and every other case
+proved (count-advance lemma 9 s, ``range_propagate`` 20 s, ``count_advance`` 54 s, ``copy_enable`` 16 s,
+``pass_enable`` 22 s). With a limit of 1,800 s (commit b090853), the cases that rest on that lemma were run
+again alone (``MUTANT_CASES=digit_negative_zero``):
+
+.. code-block:: text
+
+   negative_zero_lemma     proved in 496 s
+   negative_zero_form      equivalent, proved in 981 s
+   digit_negative_zero     equivalent, proved in 333 s
+
+The whole target has not been run in one piece at b090853.
