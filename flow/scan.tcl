@@ -1,7 +1,7 @@
 source flow/open.tcl
 
 # synchronizer and reset-synchronizer stages stay plain flip-flops
-set plain_stages {\.(stage1|stage2|async_stage1|async_stage2|sync_stage1|sync_stage2)(\$.*)?$}
+set plain_stages {\.(stage1|stage2|async_stage1|async_stage2|sync_stage1|sync_stage2|pulse_stage1|pulse_stage2)(\$.*)?$}
 
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {

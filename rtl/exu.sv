@@ -88,7 +88,10 @@ module exu (
     .rst_n_sync  (ring_rst_n_ring)
   );
 
-  reset_sync u_ring_reset_core (
+  // the core side of the ring reset drives no transfer port
+  reset_sync #(
+    .PORT_GATE (1'b0)
+  ) u_ring_reset_core (
     .clk         (clk),
     .rst_n_pin   (ring_rst_n),
     .scan_mode   (scan_mode),
@@ -97,7 +100,6 @@ module exu (
   );
 
   // interconnect
-  logic        ready;
   logic        wake_valid;
   logic        core_in_reset;
   logic        table_full;
@@ -229,7 +231,6 @@ module exu (
   logic        commit_word;
   logic [2:0]  commit_checks;
   logic        request_valid;
-  logic        return_ready;
 
   logic [3:0]  inject_mask;
   logic        inject_arm_write;
@@ -251,11 +252,10 @@ module exu (
   logic [31:0] access_rdata;
   logic [1:0]  access_result;
 
-  // transfer outputs fall as soon as the core reset is asserted
-  assign iss_ready = ready && core_rst_n_async;
+  // transfer outputs fall as soon as the core reset is asserted; the two readies
+  // are gated in dispatch and the LSU, so that their accepts see the same value
   assign iss_wake_valid = wake_valid && core_rst_n_async;
   assign lsu_req_valid = request_valid && core_rst_n_async;
-  assign lsu_rsp_ready = return_ready && core_rst_n_async;
   assign cmt_valid = commit_valid && core_rst_n_async;
 
   exu_dispatch u_dispatch (
@@ -270,7 +270,8 @@ module exu (
     .iss_rd             (iss_rd),
     .iss_imm            (iss_imm),
     .iss_tag            (iss_tag),
-    .iss_ready          (ready),
+    .port_enable        (core_rst_n_async),
+    .iss_ready          (iss_ready),
     .wake_valid         (wake_valid),
     .wake_rd            (iss_wake_rd),
     .core_in_reset      (core_in_reset),
@@ -568,7 +569,8 @@ module exu (
     .rsp_valid          (lsu_rsp_valid),
     .rsp_tag            (lsu_rsp_tag),
     .rsp_data           (lsu_rsp_data),
-    .rsp_ready          (return_ready),
+    .port_enable        (core_rst_n_async),
+    .rsp_ready          (lsu_rsp_ready),
     .return_enable_next (return_enable_next),
     .return_valid          (return_valid),
     .return_valid_next     (return_valid_next),

@@ -12,6 +12,7 @@ module exu_dispatch (
   input  logic [4:0]  iss_rd,
   input  logic [31:0] iss_imm,
   input  logic [5:0]  iss_tag,
+  input  logic        port_enable,
   output logic        iss_ready,
   output logic        wake_valid,
   output logic [4:0]  wake_rd,
@@ -163,9 +164,11 @@ module exu_dispatch (
   logic        op_writes_q;
   logic        op_breach_q;
 
+  logic        ready_q;
   logic        accept;
   logic        dispatch_op;
 
+  assign iss_ready = ready_q && port_enable;
   assign accept = iss_valid && iss_ready;
 
   always_ff @(posedge clk) begin
@@ -345,9 +348,9 @@ module exu_dispatch (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      iss_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      iss_ready <= ready_next;
+      ready_q <= ready_next;
     end
   end
 

@@ -18,6 +18,7 @@ module exu_lsu (
   input  logic        rsp_valid,
   input  logic [5:0]  rsp_tag,
   input  logic [63:0] rsp_data,
+  input  logic        port_enable,
   output logic        rsp_ready,
   input  logic        return_enable_next,
   output logic        return_valid,
@@ -106,6 +107,7 @@ module exu_lsu (
   logic [3:0] match;
   logic       hit;
   logic [1:0] hit_index;
+  logic       ready_q;
   logic       accept;
 
   always_comb begin
@@ -124,6 +126,7 @@ module exu_lsu (
   end
 
   assign hit = |match;
+  assign rsp_ready = ready_q && port_enable;
   assign accept = rsp_valid && rsp_ready;
   assign return_valid_next = (return_valid_q && !return_take) || (accept && hit);
 
@@ -131,10 +134,10 @@ module exu_lsu (
     if (!rst_n) begin
       return_valid_q <= 1'b0;
       return_index_q <= 2'd0;
-      rsp_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       return_valid_q <= return_valid_next;
-      rsp_ready <= return_enable_next && !return_valid_next;
+      ready_q <= return_enable_next && !return_valid_next;
       if (accept && hit) begin
         return_index_q <= hit_index;
       end

@@ -41,7 +41,8 @@ reason = "response held by the responder until the request falls"
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins into reset_sync in each domain"
+gated_by = ["u_*_reset*.sync_stage2", "u_*_reset*.pulse_stage2"]
+reason = "asynchronous reset pins into reset_sync in each domain; a pulse that the pin stage missed holds the synchronous reset and the port gate through the last stages of the same synchronizer"
 
 [[crossing]]
 scheme = "other"
