@@ -124,7 +124,8 @@ Clocks
 ``clk`` clocks everything but the ring node. ``ring_clk`` clocks only the ring node and is asynchronous to
 ``clk``. The chip needs no phase or frequency relation between them: the ring node passes every access
 to the ``clk`` domain over a four-phase handshake through two-stage synchronizers, with address and data
-held stable. Both clocks enter on their own pins and are buffered inside the block.
+held stable. Both clocks enter on their own pins and are buffered inside the block. Outside its reset
+either clock may stop; a ring access in progress then completes when both run.
 
 =============================== ================== ==================
 figure                          ASAP7              IHP
@@ -194,10 +195,11 @@ reset               what it does alone
                     outstanding-load table, return register and the multiply/divide unit. Outstanding loads and
                     multiply/divide operations are discarded without completion. After release the register file
                     is written with zero, and the first operation or load return is accepted at the 34th ``clk``
-                    edge after ``rst_n`` rises. Error capture and the ring keep working
+                    edge after ``rst_n`` rises, or at the 35th after a pulse that spans no ``clk`` edge. A low
+                    pulse of any width resets the domain. Error capture and the ring keep working
 ``ring_rst_n``      resets the ring node, the responder and the error capture registers. The ring outputs go idle
                     and an access in progress is lost. The core keeps running. It must be held low for four
-                    periods of the slower clock (40 ns on ASAP7, 200 ns on IHP)
+                    periods of the slower clock (40 ns on ASAP7, 200 ns on IHP) with both clocks running
 =================== =============================================================================================
 
 ``rst_n`` must also reset the issue block, the load-store unit and the commit block of the same core. A

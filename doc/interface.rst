@@ -56,7 +56,7 @@ port             dir   width  function
 lsu_req_valid    out   1      request, one cycle per request, no ready (credit flow)
 lsu_req_store    out   1      store (1) or load (0)
 lsu_req_size     out   2      0 byte, 1 half-word, 2 word, 3 double-word
-lsu_req_unsigned out   1      zero-extending load
+lsu_req_unsigned out   1      zero-extending load; zero for stores
 lsu_req_tag      out   6      the operation's ``iss_tag``
 lsu_req_addr     out   64     address, ``rs1`` plus the immediate
 lsu_req_addr_res out   4      mod-15 residue of the address (predicted)
@@ -169,6 +169,8 @@ value  class       meaning
 Timing at the ports
 -------------------
 
+An offer on ``iss_valid`` or ``lsu_rsp_valid`` may be changed or withdrawn until it is accepted.
+
 Issue and completion
 ^^^^^^^^^^^^^^^^^^^^
 
@@ -275,8 +277,13 @@ signals are low again, and then sends the response frame in the first ring cycle
 through it. Every other frame, requests for other nodes and all responses, passes through unchanged one
 cycle later. A request for a node that is not on the ring returns to the master unchanged.
 
+The response leaves within 9 ``clk`` and 8 ``ring_clk`` periods of the ``ring_clk`` edge that takes the
+request, one ``ring_clk`` period later for each frame that passes first. These are two crossings each way,
+each taken at the third receiving edge at the latest; when no synchronizer stage goes metastable, the
+bounds are 7 ``clk`` and 6 ``ring_clk`` periods.
+
 ``ring_rst_n`` must be held low for at least four periods of the slower of ``clk`` and ``ring_clk`` (40 ns on
-ASAP7, 200 ns on IHP), so that the node and the responder are both in reset together and an access in
+ASAP7, 200 ns on IHP), with both clocks running, so that the node and the responder are both in reset together and an access in
 progress is lost on both sides.
 
 Ring registers
@@ -314,8 +321,8 @@ ends the completion's cycle. The alarm is set at that edge by classes OPERAND, M
 INTERFACE and ILLEGAL completions are counted and can take the syndrome but never set the alarm. The check
 bits of the syndrome are set for the checks that failed, whatever class was reported; an illegal operation
 runs no check, so its check bits are zero. Clearing the syndrome also zeroes its contents. An address that is
-not listed answers with result 2 whatever the state of the core. A write to a read-only register answers
-result 0 and changes nothing. Response data are zero in write responses and in result-2 responses.
+not listed answers with result 2 whatever the state of the core. A write to a read-only register changes
+nothing and answers result 0, or 1 while the core is in reset or initializing. Response data are zero in write responses and in result-2 responses.
 
 Where requests meet
 -------------------
@@ -337,14 +344,17 @@ register holds a multiply/divide operation     in the unit, the pass is written 
                                                also takes the slot when the operation waits for the unit
 credit pulse at the edge where a load or store the request needs a credit counted before that edge; the
 is dispatched                                  pulse is added at the same edge
-credit pulse with four credits held            ignored
-load return with a tag that matches no         accepted and discarded; nothing is written or recorded
-outstanding load
+credit pulse with four credits held            ignored, unless a load or store is dispatched at that edge,
+                                               which leaves four
+load return with a tag that matches no         accepted and discarded; nothing is written or recorded. A
+outstanding load                               load is outstanding from the edge after its dispatch, so a
+                                               return at the dispatch edge itself is discarded
 two outstanding loads with the same tag        the issue block must not do this; the return goes to the
                                                lower-numbered table entry
 dependent operation after SLT, shift, rotate   held one cycle, then bypassed from the second execute stage
 operation using a register whose wake-up has   INTERFACE status; the value read, and for a write the final
-not yet been sampled (pending-register breach) value of the register, may be the old or the new one
+not yet been sampled (pending-register breach) value of the register, may be the old or the new one. With
+                                               two writers outstanding, the bit clears at the first wake-up
 wake-up sampled at the same edge as the        no breach: the wake-up counts first
 acceptance of a dependent operation
 second ring request while one is outstanding   if it is for this node while an access is in progress or its
@@ -373,19 +383,31 @@ case                                            outcome
 ``rst_n`` asserted                              the transfer outputs of the core domain fall at once; no
                                                 issue, return, request, wake-up or completion transfer
                                                 completes from then on. Outstanding loads and
-                                                multiply/divide operations are discarded without completion
+                                                multiply/divide operations are discarded without
+                                                completion. A low pulse of any width resets the whole
+                                                domain and runs the initialization
 core reset in progress                          the register ring works; ring accesses are performed and
-                                                answered with result 1
-core reset released                             internal reset ends at the second ``clk`` edge after
-                                                ``rst_n`` rises; registers x1 to x31 are then written with
-                                                zero, one per cycle at edges 3 to 33, and ``iss_ready`` and
-                                                ``lsu_rsp_ready`` are high from edge 33, so the first
-                                                operation or return is accepted at the 34th edge after
-                                                ``rst_n`` rises. An operation or return offered in the first
-                                                cycle after the reset waits for the ready
-completions gated off by a core reset           a completion whose ``cmt_valid`` falls with ``rst_n`` in the
-                                                two cycles before the internal reset acts can still be
-                                                recorded by the error capture unit
+                                                answered with result 1, and STATUS[2] reads as set, from
+                                                the third ``clk`` edge after ``rst_n`` falls to the 33rd
+                                                after it rises (the 34th after a pulse that spans no edge)
+core reset released                             with edge 1 the first ``clk`` edge after ``rst_n`` rises, the
+                                                internal reset ends at edge 2; registers x1 to x31 are then
+                                                written with zero, one per cycle at edges 3 to 33, and
+                                                ``iss_ready`` and ``lsu_rsp_ready`` are high from edge 33,
+                                                so the first operation or return is accepted at edge 34. An
+                                                operation or return offered in the first cycle after the
+                                                reset waits for the ready
+core reset by a pulse that spans no ``clk``     released one edge later: the internal reset ends at edge 3,
+edge                                            the registers are written at edges 4 to 34 and the first
+                                                operation or return is accepted at edge 35. The same holds
+                                                when ``rst_n`` falls so close before the only edge it spans
+                                                that the synchronizer takes it as high there
+completions gated off by a core reset           the completions of the last ``clk`` edge at or before the
+                                                fall of ``rst_n`` and of the two edges after it can still
+                                                be recorded by the error capture unit, though ``cmt_valid``
+                                                does not show them; one edge more when ``rst_n`` falls so
+                                                close before an edge that the synchronizer takes it at the
+                                                next
 ``ring_rst_n`` asserted                         ``ring_out_valid`` falls at once; the node and the responder
                                                 return to idle and an access in progress is lost; the error
                                                 capture registers are reset; the core keeps running

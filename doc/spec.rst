@@ -87,8 +87,8 @@ selects take, are registered. Each is formed in the cycle before from the values
 register and E1's destination will hold after the edge, so that the hold, and through it the take of a
 multiply/divide result that every register of the unit waits for, starts from flip-flops.
 
-``iss_ready`` is registered. The value loaded at edge n is computed in the cycle before it from the issue
-inputs and the state of the slice. It is high when the operation register will be empty after edge n. When
+``iss_ready`` is registered. The value loaded at edge n is computed in the cycle before it from the slice's
+inputs and state. It is high when the operation register will be empty after edge n. When
 the register will hold an operation, it is high only if that operation can advance at edge n+1 and no
 write-back pass waits at edge n. A load return waits when it is in the return register after edge n, a
 return accepted at edge n included. A multiply/divide result waits when it was already in the unit's result
@@ -172,14 +172,16 @@ slot without an operation while the return waits in the return register. An owed
 the next slot without an operation, and while it waits no multiply/divide result's pass is dispatched, not
 even in the slot of a multiply/divide operation. A return therefore waits for at most one multiply/divide
 write-back pass, however long a stream of back-to-back multiplies lasts. The return leaves the register at
-its dispatch, and a return that enters at that edge starts without a debt.
+its dispatch, and the next return starts without a debt.
 
 Pending registers
 ^^^^^^^^^^^^^^^^^
 
 A load or multiply/divide operation sets the pending bit of its destination (not x0) when it is dispatched.
-The bit clears at the edge at which the issue block samples ``iss_wake_valid`` for it. An operation that
-reads a pending register, or writes one, is executed as issued and completes with INTERFACE status. The
+The bit clears at the edge at which the issue block samples ``iss_wake_valid`` for it; with two writers
+outstanding, the bit clears at the first wake-up. An operation that reads or writes a register that is
+pending after the operation's acceptance edge, even if its bit clears while the operation waits in the
+operation register, is executed as issued and completes with INTERFACE status. The
 issue block must not send such an operation; the value it reads is then either the old or the new one.
 
 Loads and stores
@@ -442,7 +444,7 @@ write           never an initialization write) is stored flipped; the next read 
 predicted       the predicted residue of the next ADD, SUB, shift, rotate, set-less-than, ALU W form, load
 residue         or store is flipped, in the comparison (ALU status) and wherever it is stored or sent
                 (register file, ``lsu_req_addr_res``, the residue bypassed to later readers); a set-less-than
-                then stores its predicted bit flipped. Logic and multiply/divide operations and the
+                then stores its predicted bit XOR the mask. Logic and multiply/divide operations and the
                 write-back passes leave it armed
 load residue    the residue generated for the next load write-back pass (x0 included, where the flip is
                 lost) is flipped as it is formed, so every later reader fails its operand check, bypassed or
@@ -486,11 +488,17 @@ node never abandons a raised request, and the responder completes every handshak
 in reset.
 
 Each reset pin goes to a ``reset_sync`` in each domain it resets: ``rst_n`` on ``clk``, ``ring_rst_n`` on
-``ring_clk`` and again on ``clk``. A ``reset_sync`` gives two outputs. The first is asserted at once and
-released on the clock, and is used only to force the transfer outputs low. The second is asserted and
-released on the clock through two flip-flops, and drives every synchronous reset, so that all flip-flops of a
-domain clear at the same edge. A reset asserted close to an edge then cannot leave a valid bit set beside a
-cleared operation code, which could otherwise report a false error into the error capture unit.
+``ring_clk`` and again on ``clk``. A ``reset_sync`` gives two outputs. The synchronous reset is asserted and
+released on the clock through two flip-flops that sample the pin, and drives every synchronous reset, so that
+all flip-flops of a domain clear at the same edge. A reset asserted close to an edge then cannot leave a
+valid bit set beside a cleared operation code, which could otherwise report a false error into the error
+capture unit. A low pulse between two edges escapes the pin's sampling, so it clears a catch flip-flop at
+once, and its sampled copy lowers the synchronous reset for one edge. Every low pulse therefore resets
+the whole domain, with the release edges given in the interface document (Resets). The port gate is a pair of
+flip-flops cleared at once by the pin and released at the edge at which the synchronous reset is released,
+never before it. It forces the transfer outputs low, and the accepts of issue and returns take the gated
+readies, so no transfer is taken while the port shows its ready low. The core side of the ring reset drives
+no transfer port and has no gate.
 
 ====================== =====================================================================================
 reset                  effect
