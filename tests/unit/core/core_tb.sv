@@ -228,13 +228,20 @@ module core_tb;
   int completions = 0;
   int wake_edge = -1;
   logic [4:0] wake_rd_seen;
+  int wakes = 0;
+  logic discarded [64] = '{default: 1'b0};
+  int discards = 0;
+  int late_completions = 0;
 
   always @(negedge clk) begin
     if (cmt_valid) begin
       completions++;
       done_edge[cmt_tag] = edge_count;
       done_status[cmt_tag] = cmt_status;
-      if (!expect_pending[cmt_tag]) begin
+      if (discarded[cmt_tag]) begin
+        fail($sformatf("tag %0d completes after a core reset discarded it", cmt_tag));
+        late_completions++;
+      end else if (!expect_pending[cmt_tag]) begin
         fail($sformatf("completion of tag %0d not expected", cmt_tag));
       end
       expect_pending[cmt_tag] = 1'b0;
@@ -251,6 +258,7 @@ module core_tb;
     if (iss_wake_valid) begin
       wake_edge = edge_count;
       wake_rd_seen = iss_wake_rd;
+      wakes++;
     end
   end
 
@@ -309,12 +317,18 @@ module core_tb;
   int next_tag = 0;
   int issued = 0;
 
-  task automatic issue(input logic [5:0] op, input logic word, input logic use_imm, input logic [4:0] rs1, input logic [4:0] rs2, input logic [4:0] rd, input logic [31:0] imm, input int latency, input logic [2:0] status, output int tag);
-    while (expect_pending[next_tag]) begin
+  function automatic int new_tag();
+    int tag;
+    while (expect_pending[next_tag] || discarded[next_tag]) begin
       next_tag = (next_tag + 1) % 64;
     end
     tag = next_tag;
     next_tag = (next_tag + 1) % 64;
+    return tag;
+  endfunction
+
+  task automatic issue(input logic [5:0] op, input logic word, input logic use_imm, input logic [4:0] rs1, input logic [4:0] rs2, input logic [4:0] rd, input logic [31:0] imm, input int latency, input logic [2:0] status, output int tag);
+    tag = new_tag();
     issued++;
     iss_valid = 1'b1;
     iss_op = op;
@@ -545,6 +559,418 @@ module core_tb;
     end
   end
 
+  // ports as the neighbours see them, 0.1 ns before each rising edge
+  event edge_ahead;
+
+  always @(negedge clk) begin
+    #0.9;
+    -> edge_ahead;
+  end
+
+  // core reset pulses in mid-traffic
+  logic streaming = 1'b0;
+  logic stream_running = 1'b0;
+  int stream_edges [$];
+  int stray_tags [$];
+  int stray_edges [$];
+  logic strays_running = 1'b0;
+  int release_base = 0;
+  logic quiet = 1'b0;
+  logic quiet_broken = 1'b0;
+
+  // transfer outputs held low in reset
+  always @(quiet or iss_ready or iss_wake_valid or lsu_req_valid or lsu_rsp_ready or cmt_valid) begin
+    if (quiet && !quiet_broken && (iss_ready || iss_wake_valid || lsu_req_valid || lsu_rsp_ready || cmt_valid)) begin
+      quiet_broken = 1'b1;
+      fail($sformatf("in core reset, %s: iss_ready %b, iss_wake_valid %b, lsu_req_valid %b, lsu_rsp_ready %b, cmt_valid %b",
+                     rst_n ? $sformatf("edge %0d after rst_n rose", edge_count - release_base) : "rst_n low",
+                     iss_ready, iss_wake_valid, lsu_req_valid, lsu_rsp_ready, cmt_valid));
+    end
+  end
+
+  // an add in every cycle, with a new tag after each acceptance
+  // acceptances are counted from the port just before the edge, because a reset can lower iss_ready within the cycle
+  task automatic add_stream();
+    int tag;
+    int count;
+    count = 0;
+    forever begin
+      tag = new_tag();
+      iss_valid = 1'b1;
+      iss_op = OP_ADD;
+      iss_word = 1'b0;
+      iss_use_imm = 1'b1;
+      iss_rs1 = 5'd0;
+      iss_rs2 = 5'd0;
+      iss_rd = 5'(count % 8 + 1);
+      iss_imm = $urandom;
+      iss_tag = 6'(tag);
+      do begin
+        @(edge_ahead);
+      end while (streaming && !iss_ready);
+      if (!streaming) begin
+        break;
+      end
+      accept_edge[tag] = edge_count + 1;
+      expect_latency[tag] = 6;
+      expect_status[tag] = ST_OK;
+      expect_pending[tag] = 1'b1;
+      model[iss_rd] = word_extend(iss_imm);
+      issued++;
+      count++;
+      stream_edges.push_back(edge_count + 1);
+      @(posedge clk);
+      #0.1;
+    end
+    iss_valid = 1'b0;
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (streaming) begin
+        stream_running = 1'b1;
+        add_stream();
+        stream_running = 1'b0;
+      end
+    end
+  end
+
+  // returns for discarded loads, offered one after another from the first cycle after a core reset
+  task automatic stray_return(input logic [5:0] tag);
+    int taken;
+    lsu_rsp_valid = 1'b1;
+    lsu_rsp_tag = tag;
+    lsu_rsp_data = 64'h5a5a_0000_0000_a5a5;
+    taken = -1;
+    for (int count = 0; count < 80 && taken < 0; count++) begin
+      @(edge_ahead);
+      if (lsu_rsp_ready) begin
+        taken = edge_count + 1 - release_base;
+      end
+    end
+    stray_edges.push_back(taken);
+    @(posedge clk);
+    #0.1;
+    lsu_rsp_valid = 1'b0;
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge rst_n);
+      strays_running = 1'b1;
+      for (int index = 0; index < stray_tags.size(); index++) begin
+        stray_return(6'(stray_tags[index]));
+      end
+      strays_running = 1'b0;
+    end
+  end
+
+  // status, syndrome and the four counters of the error capture unit
+  logic [7:0] capture_addresses [6] = '{8'h01, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08};
+
+  task automatic read_capture(output logic [31:0] values [6]);
+    for (int index = 0; index < 6; index++) begin
+      ring_access(1'b0, capture_addresses[index], 32'd0, values[index]);
+    end
+  endtask
+
+  task automatic wait_completions(input string where);
+    int count;
+    count = 0;
+    while ((expect_pending.sum() with (int'(item)) != 0) && count < 60) begin
+      @(negedge clk);
+      count++;
+    end
+    for (int index = 0; index < 64; index++) begin
+      if (expect_pending[index]) begin
+        fail($sformatf("%s: tag %0d accepted at edge %0d after rst_n rose never completes", where, index, accept_edge[index] - release_base));
+        expect_pending[index] = 1'b0;
+      end
+    end
+  endtask
+
+  // a low pulse on rst_n, offset after a rising edge, in traffic at every port
+  // both readies are expected high from edge ready_edge after rst_n rises
+  task automatic reset_pulse(input realtime offset, input realtime width, input logic [5:0] mdu_op, input int ready_edge);
+    string pulse;
+    string unit;
+    int errors_before;
+    int tag;
+    int load_tag;
+    int other_load_tag;
+    int mdu_tag;
+    int fall_edge;
+    int fall_late;
+    int fall_wakes;
+    int dropped;
+    int stream_before;
+    int first_accept;
+    int coming;
+    int ready_from;
+    int return_ready_from;
+    int count;
+    int loads;
+    int loads_open;
+    int load_tags [5];
+    logic [63:0] load_data [5];
+    logic answered [5];
+    logic fall_quiet;
+    logic registers_clear;
+    request_t request;
+
+    pulse = $sformatf("rst_n low %.2f to %.2f ns after an edge", offset, offset + width);
+    if (mdu_op == OP_MUL) begin
+      unit = "multiply";
+    end else begin
+      unit = "divide";
+    end
+
+    // top the credits up to four, since the slice ignores a pulse while it holds four
+    repeat (4) begin
+      credit_timer.push_back(edge_count);
+    end
+    wait_idle(6);
+
+    // two loads and a store whose credits stay out, a multiply or divide, then the adds
+    credit_delay = 1000000;
+    requests.delete();
+    issue(OP_LD, 1'b0, 1'b0, 5'd1, 5'd0, 5'd14, 32'd0, 0, ST_OK, load_tag);
+    issue(OP_LD, 1'b0, 1'b0, 5'd1, 5'd0, 5'd13, 32'd8, 0, ST_OK, other_load_tag);
+    issue(OP_SD, 1'b0, 1'b0, 5'd1, 5'd2, 5'd0, 32'd16, 0, ST_OK, tag);
+    issue(mdu_op, 1'b0, 1'b0, 5'd2, 5'd3, 5'd15, 32'd0, 0, ST_OK, mdu_tag);
+    stream_edges.delete();
+    stray_tags = '{load_tag, other_load_tag};
+    stray_edges.delete();
+    streaming = 1'b1;
+    count = 0;
+    while (stream_edges.size() < 5 && count < 100) begin
+      @(negedge clk);
+      count++;
+    end
+    if (stream_edges.size() < 5) begin
+      fail($sformatf("%s: %0d adds accepted before the fall, 5 expected", pulse, stream_edges.size()));
+    end
+    @(posedge clk);
+    #(offset);
+    if (requests.size() != 3 || !expect_pending[load_tag] || !expect_pending[mdu_tag]) begin
+      fail($sformatf("%s: before the fall %0d of 3 requests out, load pending %b, multiply or divide pending %b", pulse, requests.size(), expect_pending[load_tag], expect_pending[mdu_tag]));
+    end
+    rst_n = 1'b0;
+    fall_edge = edge_count;
+    release_base = edge_count;
+    stream_before = stream_edges.size();
+
+    // the slice and its neighbours are reset together
+    // a completion seen at this cycle's falling edge is gated off before the commit block takes it
+    dropped = 0;
+    for (int index = 0; index < 64; index++) begin
+      if (expect_pending[index] || done_edge[index] == edge_count) begin
+        if (!expect_pending[index]) begin
+          completions--;
+        end
+        expect_pending[index] = 1'b0;
+        discarded[index] = 1'b1;
+        dropped++;
+      end
+    end
+    discards += dropped;
+    fall_late = late_completions;
+    requests.delete();
+    credit_timer.delete();
+    for (int index = 0; index < 32; index++) begin
+      model[index] = 64'd0;
+    end
+
+    // transfer outputs low at once
+    #0.05;
+    fall_quiet = !(iss_ready || iss_wake_valid || lsu_req_valid || lsu_rsp_ready || cmt_valid);
+    if (!fall_quiet) begin
+      fail($sformatf("%s: 50 ps after the fall iss_ready %b, iss_wake_valid %b, lsu_req_valid %b, lsu_rsp_ready %b, cmt_valid %b", pulse, iss_ready, iss_wake_valid, lsu_req_valid, lsu_rsp_ready, cmt_valid));
+    end
+    if (!err_alarm) begin
+      fail($sformatf("%s: err_alarm cleared by the core reset", pulse));
+    end
+    quiet_broken = 1'b0;
+    quiet = 1'b1;
+    fall_wakes = wakes;
+    #(width - 0.05);
+    rst_n = 1'b1;
+    release_base = edge_count;
+
+    // release and register-file initialization
+    ready_from = -1;
+    return_ready_from = -1;
+    registers_clear = 1'b0;
+    do begin
+      @(edge_ahead);
+      coming = edge_count + 1 - release_base;
+      if (iss_ready && ready_from < 0) begin
+        ready_from = coming - 1;
+      end
+      if (lsu_rsp_ready && return_ready_from < 0) begin
+        return_ready_from = coming - 1;
+      end
+      if (coming == ready_edge) begin
+        quiet = 1'b0;
+        @(negedge clk);
+        errors_before = errors;
+        check_registers($sformatf("%s, after edge %0d", pulse, ready_edge));
+        registers_clear = errors == errors_before;
+      end
+    end while (coming <= ready_edge || ((ready_from < 0 || return_ready_from < 0) && coming < 80));
+    quiet = 1'b0;
+    if (fall_quiet && !quiet_broken) begin
+      $display("- %s, with two loads, a store, a %s and adds in flight: every transfer output low 50 ps after the fall and up to edge %0d after the rise", pulse, unit, ready_edge);
+    end
+    if (ready_from != ready_edge || return_ready_from != ready_edge) begin
+      fail($sformatf("%s: iss_ready high from edge %0d and lsu_rsp_ready from edge %0d after rst_n rose, expected %0d", pulse, ready_from, return_ready_from, ready_edge));
+    end
+
+    // adds after the reset
+    count = 0;
+    while (stream_edges.size() - stream_before < 8 && count < 40) begin
+      @(negedge clk);
+      count++;
+    end
+    streaming = 1'b0;
+    while (stream_running || strays_running) begin
+      @(negedge clk);
+    end
+    stray_tags.delete();
+
+    // first acceptances after the reset
+    first_accept = (stream_edges.size() > stream_before) ? stream_edges[stream_before] - release_base : -1;
+    while (stray_edges.size() < 2) begin
+      stray_edges.push_back(-1);
+    end
+    if (first_accept != ready_edge + 1 || stray_edges[0] != ready_edge + 1 || stray_edges[1] < 0) begin
+      fail($sformatf("%s: first add accepted at edge %0d and the returns for the discarded loads at edges %0d and %0d after rst_n rose, expected %0d for the add and the first return", pulse, first_accept, stray_edges[0], stray_edges[1], ready_edge + 1));
+    end else if (ready_from == ready_edge && return_ready_from == ready_edge && registers_clear) begin
+      $display("- %s: x1 to x31 zero and both readies high from edge %0d; the add offered through the reset and the first return for a discarded load accepted at edge %0d", pulse, ready_edge, ready_edge + 1);
+    end
+
+    // every add accepted after the reset completes once
+    errors_before = errors;
+    wait_completions(pulse);
+    if (wakes != fall_wakes || requests.size() != 0) begin
+      fail($sformatf("%s: %0d wake-ups and %0d requests after the fall, none expected", pulse, wakes - fall_wakes, requests.size()));
+    end
+    check_registers($sformatf("%s, adds after the reset", pulse));
+    if (errors == errors_before) begin
+      $display("- %s: the %0d adds accepted after the reset completed once each with their results and nothing else completed; the returns for both discarded loads dropped, no wake-up or request", pulse, stream_edges.size() - stream_before);
+    end
+
+    // four credits and an empty load table after the reset
+    errors_before = errors;
+    loads = 0;
+    for (int index = 0; index < 5; index++) begin
+      answered[index] = 1'b0;
+      load_data[index] = {$urandom, $urandom};
+    end
+    for (int index = 0; index < 5; index++) begin
+      issue(OP_LD, 1'b0, 1'b0, 5'd0, 5'd0, 5'(20 + index), 32'(8 * index), 0, ST_OK, load_tags[index]);
+      loads++;
+      wait_idle(6);
+      if (index < 4 && requests.size() != index + 1) begin
+        fail($sformatf("%s: load %0d after the reset not dispatched without a credit pulse, %0d requests", pulse, index + 1, requests.size()));
+        break;
+      end
+    end
+    if (loads == 5) begin
+      if (requests.size() != 4) begin
+        fail($sformatf("%s: %0d requests for 5 loads without a credit pulse", pulse, requests.size()));
+      end
+      load_return(6'(load_tags[0]), load_data[0]);
+      model[20] = load_data[0];
+      answered[0] = 1'b1;
+      wait_idle(6);
+      if (requests.size() != 4) begin
+        fail($sformatf("%s: fifth load dispatched after a load return without a credit pulse", pulse));
+      end
+      credit_timer.delete();
+      credit_timer.push_back(edge_count);
+      count = 0;
+      while (requests.size() < 5 && count < 8) begin
+        @(negedge clk);
+        count++;
+      end
+      if (requests.size() != 5) begin
+        fail($sformatf("%s: fifth load not dispatched after a credit pulse", pulse));
+      end
+    end
+    if (errors == errors_before) begin
+      $display("- %s: four loads dispatched after the reset without a credit pulse; the fifth waits for a credit with a load-table entry free", pulse);
+    end
+
+    // answer the loads, credits back to four
+    credit_timer.delete();
+    credit_delay = 3;
+    repeat (4) begin
+      credit_timer.push_back(edge_count);
+    end
+    loads_open = 0;
+    for (int index = 0; index < loads; index++) begin
+      loads_open += answered[index] ? 0 : 1;
+    end
+    count = 0;
+    while (loads_open > 0 && count < 100) begin
+      if (requests.size() > 0) begin
+        request = requests.pop_front();
+        for (int index = 0; index < loads; index++) begin
+          if (!answered[index] && !request.store && request.tag == 6'(load_tags[index])) begin
+            load_return(request.tag, load_data[index]);
+            model[20 + index] = load_data[index];
+            answered[index] = 1'b1;
+            loads_open--;
+          end
+        end
+      end else begin
+        @(negedge clk);
+        count++;
+      end
+    end
+    if (loads_open > 0) begin
+      fail($sformatf("%s: %0d loads after the reset never requested", pulse, loads_open));
+    end
+    wait_completions(pulse);
+
+    // x1 to x31 read back through stores
+    errors_before = errors;
+    requests.delete();
+    for (int index = 1; index < 32; index++) begin
+      issue(OP_SD, 1'b0, 1'b0, 5'd0, 5'(index), 5'd0, 32'(8 * index), 0, ST_OK, tag);
+      count = 0;
+      while (requests.size() == 0 && count < 12) begin
+        @(negedge clk);
+        count++;
+      end
+      if (requests.size() == 0) begin
+        fail($sformatf("%s: no store request for x%0d", pulse, index));
+      end else begin
+        request = requests.pop_front();
+        if (!request.store || request.tag != 6'(tag) || request.addr != 64'(8 * index) || request.data != model[index] || request.data_res != residue(model[index])) begin
+          fail($sformatf("%s: store of x%0d gives %h residue %h, expected %h residue %h", pulse, index, request.data, request.data_res, model[index], residue(model[index])));
+        end
+      end
+    end
+    wait_completions(pulse);
+    if (errors == errors_before) begin
+      $display("- %s: x1 to x31 read back through stores: the adds' and loads' results, zero elsewhere", pulse);
+    end
+
+    // nothing discarded completes later
+    while (edge_count - fall_edge < 160) begin
+      @(negedge clk);
+    end
+    if (late_completions == fall_late) begin
+      $display("- %s: the %0d operations accepted before the reset never completed", pulse, dropped);
+    end
+    for (int index = 0; index < 64; index++) begin
+      discarded[index] = 1'b0;
+    end
+  endtask
+
   int tag;
   int load_tag;
   int return_edge;
@@ -554,6 +980,9 @@ module core_tb;
   int held_tag;
   int start_edge;
   logic [31:0] rdata;
+  logic [31:0] capture_before [6];
+  logic [31:0] capture_after [6];
+  int errors_before;
 
   initial begin
     for (int index = 0; index < 32; index++) begin
@@ -882,8 +1311,28 @@ module core_tb;
     wait_idle(8);
     check_registers("after the write-back fault");
 
-    if (completions != issued) begin
-      fail($sformatf("%0d completions for %0d operations", completions, issued));
+    // core reset pulses between edges, just after one, late in a cycle and across one
+    read_capture(capture_before);
+    reset_pulse(0.5, 0.4, OP_MUL, 34);
+    reset_pulse(0.05, 0.25, OP_DIV, 34);
+    reset_pulse(1.5, 0.3, OP_MUL, 34);
+    reset_pulse(1.5, 1.0, OP_DIV, 33);
+    read_capture(capture_after);
+    errors_before = errors;
+    for (int index = 0; index < 6; index++) begin
+      if (capture_after[index] != capture_before[index]) begin
+        fail($sformatf("ring register %h is %h after the core resets, %h before", capture_addresses[index], capture_after[index], capture_before[index]));
+      end
+    end
+    if (!err_alarm) begin
+      fail("err_alarm low after the core resets");
+    end
+    if (errors == errors_before) begin
+      $display("- error capture registers and err_alarm unchanged by the core resets");
+    end
+
+    if (completions + discards != issued) begin
+      fail($sformatf("%0d completions and %0d discarded by core resets for %0d operations", completions, discards, issued));
     end
 
     if (errors == 0) begin
