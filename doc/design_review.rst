@@ -6,7 +6,8 @@ area and pin counts against the floorplan, timing budgets across boundaries and 
 plans, and the design's own hazards. A second reading of the plan added R14 to R19, R20 and R21 record
 later changes with the cases that called for them, and R22 a fault found in the frozen RTL. R23 to R28
 come from a reading of the multiplier change that followed release 1.1, and R29 to R33 from a reading of
-the change to the E1 loop and the paths across the die that followed release 1.2. Each row gives
+the change to the E1 loop and the paths across the die that followed release 1.2. R34 is a fault found in
+release 1.4's RTL. Each row gives
 the failing case, its severity, the fix taken into the specification, and the test or run that covers it.
 Bench runs are named as the signoff bench names them (``test=corners`` and so on).
 
@@ -286,3 +287,14 @@ Bench runs are named as the signoff bench names them (``test=corners`` and so on
        run r67 datapath registers share tie cells in threes, which takes 2,332 ties (about 17,000 um2)
        off IHP's floorplan.
      - the floorplan check of utilization at the floorplan on both kits
+   * - R34
+     - A low pulse on ``rst_n`` between two ``clk`` edges cleared only the port gate of ``reset_sync``,
+       whose synchronous reset samples the pin at edges. The slice ran on behind gated ports without
+       initialization, and an ADD offered while the port showed ``iss_ready`` low was accepted at three
+       edges and completed three times.
+     - serious
+     - A catch flip-flop cleared at once by the pin, sampled on the clock, lowers the synchronous reset
+       for one edge, and the port gate is released with the synchronous reset. The issue and return
+       accepts take the gated readies. A pulse that spans no edge is released one edge later.
+     - unit bench ``core`` (four pulses in mid-traffic, three between two edges and one across an edge);
+       sign-off's crossings check of the reset synchronizers
