@@ -14,8 +14,8 @@ unit's operation stage (the specification, Pipeline). The unit's datapath regist
 placed in their bit slices, and both outlines were derived again at RTL freeze and fixed, so no layout
 figure of release 1.1 applies to the current macros.
 
-Figures that depend on the layout are read back from the hand-off files of run r69 and are marked with
-it. Run r69 is ``make signoff`` on a clean checkout of commit 5010c4a (release 1.4, see the README), and
+Figures that depend on the layout are read back from the hand-off files of run r70 and are marked with
+it. Run r70 is ``make signoff`` on a clean checkout of commit 9c7e12d (release 1.5, see the README), and
 its hand-off was read back on both kits without a fault. Both macros are signed off.
 
 Hand-off files
@@ -49,23 +49,23 @@ The macro is a rectangle four times as long east-west as it is high, with its or
 corner. The outline was derived at RTL freeze from the cell area at the utilization target (58% on ASAP7,
 60% on IHP) and is fixed in the flow's settings (the specification, Floorplan), so the LEF's ``SIZE`` is
 the figure to use. The LEF does not carry the slices. Their pitch and the control column below are read
-from the flow's floorplan report of run r69, in which 64 slices of 45 sites (ASAP7) or 55 sites (IHP)
+from the flow's floorplan report of run r70, in which 64 slices of 45 sites (ASAP7) or 55 sites (IHP)
 start at the core's west edge and the control column takes the rest of the core's width.
 
 =============================== ========================== ==========================
 figure                          ASAP7                      IHP
 =============================== ========================== ==========================
-outline (r69)                   189.000 x 47.250 um        2,056.320 x 514.080 um
-die area (r69)                  8,930.2 um2                1,057,113 um2
-core margins, x and y (r69)     1.080 and 1.080 um         7.680 and 7.560 um
-slice pitch (r69)               2.430 um                   26.400 um
-control column (r69)            31.320 um at the east end  351.360 um at the east end
+outline (r70)                   189.000 x 47.250 um        2,056.320 x 514.080 um
+die area (r70)                  8,930.2 um2                1,057,113 um2
+core margins, x and y (r70)     1.080 and 1.080 um         7.680 and 7.560 um
+slice pitch (r70)               2.430 um                   26.400 um
+control column (r70)            31.320 um at the east end  351.360 um at the east end
 =============================== ========================== ==========================
 
 The macro is placed unrotated (R0), with the issue block to its south and the load-store unit to its
 north. Bit i of every data bus lies over slice i, counted from the west, so the neighbours' bit slices
 should have the same pitch. Every datapath register, the multiply/divide unit's included, is placed in
-its slice, and the routed layouts of run r69 passed the flow's check of that placement. Only the
+its slice, and the routed layouts of run r70 passed the flow's check of that placement. Only the
 unrotated placement was read back.
 
 Pins
@@ -86,7 +86,7 @@ east    M4         Metal3     ``cmt_*``, ``err_alarm`` and ``ring_*``, spread ov
 west    M4         Metal3     ``scan_*``, spread over the core's height
 ======= ========== ========== ================================================================================
 
-The read-back (r69) found 424 signal pins on both kits: 71 south, 220 north, 115 east and 18 west, with 22
+The read-back (r70) found 424 signal pins on both kits: 71 south, 220 north, 115 east and 18 west, with 22
 buses in bit order and every slice bus bit inside its slice. Pins are 0.192 um (ASAP7) and 1.0 um (IHP)
 deep. The abstract carries no antenna figures for its pins.
 
@@ -100,9 +100,9 @@ across the whole core, so the chip's grid can join every strap anywhere along it
 figure                          ASAP7                            IHP
 =============================== ================================ ================================
 pin layer                       M9                               TopMetal1
-straps (r69)                    9 ``VDD``, 9 ``VSS``             27 ``VDD``, 27 ``VSS``
-width, pitch of one net (r69)   1.6 um, 21.6 um                  2.2 um, 75.6 um
-first strap (r69)               ``VSS`` at x 4.28 um,            ``VSS`` at x 20.18 um,
+straps (r70)                    9 ``VDD``, 9 ``VSS``             27 ``VDD``, 27 ``VSS``
+width, pitch of one net (r70)   1.6 um, 21.6 um                  2.2 um, 75.6 um
+first strap (r70)               ``VSS`` at x 4.28 um,            ``VSS`` at x 20.18 um,
                                 ``VDD`` at x 7.48 um             ``VDD`` at x 57.98 um
 layer left to the chip          Pad                              TopMetal2
 =============================== ================================ ================================
@@ -114,9 +114,9 @@ which the block leaves free: TopMetal2 on IHP, Pad through V9 on ASAP7.
 
 The static IR-drop limit is 2% of the supply per rail on ASAP7 and 3% on IHP, shared between the block
 and the chip, since their drops add. Sign-off fed the block at its strap pins, at the workload's power,
-and in run r69 read a worst drop of 0.34% (on ``VSS``) at 7.79 mW on ASAP7 and 0.11% (on ``VDD``) at
-44.7 mW on IHP. The block therefore uses about 17% of the ASAP7 limit and 4% of the IHP limit, and the
-chip's grid may drop 1.66% and 2.89% on the way to the straps.
+and in run r70 read a worst drop of 0.37% (on ``VDD``) at 7.87 mW on ASAP7 and 0.11% (on ``VDD``) at
+45.0 mW on IHP. The block therefore uses about 19% of the ASAP7 limit and 4% of the IHP limit, and the
+chip's grid may drop 1.63% and 2.89% on the way to the straps.
 
 Clocks
 ------
@@ -142,10 +142,10 @@ mean arrival is measured from the clock pin without a driving cell and stands in
 corner. The timing views also give the earliest and latest register as the clock tree path.
 
 =============================== ========================== ==========================
-arrival from the pin            ASAP7 (r69) slow / fast    IHP (r69) slow / fast
+arrival from the pin            ASAP7 (r70) slow / fast    IHP (r70) slow / fast
 =============================== ========================== ==========================
-``clk``, mean                   0.1618 / 0.1016 ns         1.1816 / 0.5099 ns
-``ring_clk``, mean              0.0492 / 0.0315 ns         0.4528 / 0.1938 ns
+``clk``, mean                   0.1622 / 0.1023 ns         1.2454 / 0.5412 ns
+``ring_clk``, mean              0.0494 / 0.0315 ns         0.4492 / 0.1934 ns
 =============================== ========================== ==========================
 
 Port budgets
@@ -169,16 +169,16 @@ Minimum delays are zero. Inputs are assumed driven by ``BUFx4_ASAP7_75t_L`` or `
 outputs to load 5 fF (ASAP7) or 20 fF (IHP). ``rst_n``, ``ring_rst_n`` and ``ring_node_id`` have no budget:
 each only has to arrive within one period of the clock it enters, and has no hold requirement.
 
-Under these budgets the read-back of run r69 timed every port of the views with positive slack, at both
+Under these budgets the read-back of run r70 timed every port of the views with positive slack, at both
 corners. The smallest figures were:
 
 =================================== ================================= =================================
-slack                               ASAP7 (r69)                       IHP (r69)
+slack                               ASAP7 (r70)                       IHP (r70)
 =================================== ================================= =================================
-input setup, slow                   +89.3 ps, ``iss_op[5]``           +0.6687 ns, ``iss_op[3]``
-output setup, slow                  +232.0 ps, ``cmt_valid``          +1.5010 ns, ``cmt_valid``
-input hold, fast                    +19.3 ps, ``ring_in_frame[14]``   +0.1051 ns, ``scan_in[5]``
-output hold, fast                   +44.2 ps, ``lsu_req_addr[54]``    +0.1576 ns, ``lsu_req_data[63]``
+input setup, slow                   +78.6 ps, ``iss_op[5]``           +0.6485 ns, ``iss_op[4]``
+output setup, slow                  +245.2 ps, ``cmt_valid``          +1.1857 ns, ``cmt_valid``
+input hold, fast                    +20.1 ps, ``ring_in_frame[12]``   +0.1233 ns, ``iss_imm[30]``
+output hold, fast                   +41.3 ps, ``lsu_req_addr[30]``    +0.1504 ns, ``lsu_req_data[18]``
 =================================== ================================= =================================
 
 Resets
@@ -238,7 +238,7 @@ capture             1, 0                                  one edge of the chain'
 =================== ===================================== =========================================
 
 In ``scan_mode`` the reset synchronizers pass the reset pins straight through. ``scan_en`` is also the
-test enable of every clock gate. Chain lengths (r69) are 679 flip-flops on chains 0 and 3, 680 on chains
+test enable of every clock gate. Chain lengths (r70) are 679 flip-flops on chains 0 and 3, 680 on chains
 1, 2, 4, 5 and 6 and 98 on chain 7, 4,856 in all, on both kits. Sign-off timed ``func`` and ``shift``;
 capture was not timed.
 
@@ -281,17 +281,18 @@ load and the manifest's mean arrival, and fails on a port without a check or wit
 What sign-off left open
 -----------------------
 
-Both macros passed sign-off in run r69: ``exu_asap7`` with setup met by +34.7 ps at SS and hold by
-+10.2 ps at FF, ``exu_ihp`` with setup met by +0.062 ns at the slow corner with maximum RC and hold by
-+0.047 ns at the fast corner. IHP's setup margin is small, and its worst paths are the E1 loop (an add
+Both macros passed sign-off in run r70: ``exu_asap7`` with setup met by +22.7 ps at SS and hold by
++10.7 ps at FF, ``exu_ihp`` with setup met by +0.019 ns at the slow corner with maximum RC and hold by
++0.055 ns at the fast corner. IHP's setup margin is small, and its worst paths are the E1 loop (an add
 result bypassed into the next add across the die) and the multiply/divide unit's final add. Releases up
-to 1.3 left ``exu_ihp`` open (release 1.3, run r61: -0.254 ns). Every check of sign-off passed on both
+to 1.3 left ``exu_ihp`` open (release 1.3, run r61: -0.254 ns). ASAP7's worst path is the issue port
+into the registered ``iss_ready``. Every check of sign-off passed on both
 kits, but these were left unchecked:
 
 - IHP density: the kit's density rules were not run, and the flow inserts no metal fill, so the chip's
   fill must cover the block and its density be checked at the chip.
-- ASAP7 DRC ran the flow's deck on 36 of the die's 95 windows in run r69, and passed beyond the kit's
-  stock markers (25,029 markers in 17 rules that stock blocks also break).
+- ASAP7 DRC ran the flow's deck on 36 of the die's 95 windows in run r70, and passed beyond the kit's
+  stock markers (25,674 markers in 18 rules that stock blocks also break).
 - ASAP7 LVS traced metal and vias to the cells' pins. The kit has no LVS deck, so no device was extracted.
 - Antennas on nets that cross the block's edge: the abstract has no antenna figures, so the chip's own
   check cannot see them. ASAP7 has no antenna rules.

@@ -158,6 +158,8 @@ r69   ASAP7  5010c4a   sign-off         +34.7 ps   0           +10.2 ps 0       
 r69   IHP    5010c4a * sign-off         +0.062 ns  0           +0.047   0        0        744,160 um2  paths_across_die.rst
 r69c  ASAP7  7eaebfc   placement (CI)   +83.0 ps   0           not run  not run  not run  4,931 um2    this table
 r69c  IHP    7eaebfc   placement (CI)   +0.272 ns  0           not run  not run  not run  685,038 um2  this table
+r70   ASAP7  9c7e12d   sign-off         +22.7 ps   0           +10.7 ps 0        0        5,379 um2    reset_pulse.rst
+r70   IHP    9c7e12d   sign-off         +0.019 ns  0           +0.055   0        0        743,616 um2  reset_pulse.rst
 ===== ====== ========= ================ ========== =========== ======== ======== ======== ============ ===========================
 
 \* The RTL of the working copy ahead of that commit, without all of its changes; the record says which.
@@ -299,3 +301,6 @@ in 5c073ac, the checkout moved to 7eaebfc, and ``make signoff-ihp`` ran sign-off
 with every stage's stamp unchanged (the star). r69c is ``.ci/run`` on a clean checkout of 7eaebfc with an
 empty ``HOME``, beside r69's sign-off: ``CI PASS`` after 12 minutes.
 
+r70 is ``make signoff`` on a clean checkout of 9c7e12d, from 16:53 UTC, uninterrupted, after the fix of
+the reset pulse that spans no clock edge (``reset_pulse.rst``). Both levels read ``SIGNOFF PASS`` with
+``--record`` in that one run, the own checks passed and its hand-off read back on both kits.
