@@ -437,3 +437,17 @@ one piece beside run r69 and proved every case:
    copy_enable             equivalent where read, proved in 8 s
    pass_enable             equivalent where read, proved in 7 s
 
+
+At the RTL of 9c7e12d (the reset fix, which changes no file of ``exu_mdu``), ``make mutant-proofs`` ran
+in one piece beside run r70 on commit 0e45160 and proved every case again:
+
+.. code-block:: text
+
+   negative_zero_lemma     proved in 197 s
+   negative_zero_form      equivalent, proved in 344 s
+   count_advance_hold      proved in 5 s
+   range_propagate         equivalent, proved in 69 s
+   digit_negative_zero     equivalent, proved in 116 s
+   count_advance           equivalent, proved in 18 s
+   copy_enable             equivalent where read, proved in 8 s
+   pass_enable             equivalent where read, proved in 10 s
