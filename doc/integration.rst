@@ -195,8 +195,9 @@ reset               what it does alone
                     outstanding-load table, return register and the multiply/divide unit. Outstanding loads and
                     multiply/divide operations are discarded without completion. After release the register file
                     is written with zero, and the first operation or load return is accepted at the 34th ``clk``
-                    edge after ``rst_n`` rises, or at the 35th after a pulse that spans no ``clk`` edge. A low
-                    pulse of any width resets the domain. Error capture and the ring keep working
+                    edge after ``rst_n`` rises; the interface document (Resets) gives the edges after a pulse
+                    that spans no ``clk`` edge. A low pulse of any width resets the domain. Error capture and
+                    the ring keep working
 ``ring_rst_n``      resets the ring node, the responder and the error capture registers. The ring outputs go idle
                     and an access in progress is lost. The core keeps running. It must be held low for four
                     periods of the slower clock (40 ns on ASAP7, 200 ns on IHP) with both clocks running

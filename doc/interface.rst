@@ -401,7 +401,10 @@ core reset by a pulse that spans no ``clk``     released one edge later: the int
 edge                                            the registers are written at edges 4 to 34 and the first
                                                 operation or return is accepted at edge 35. The same holds
                                                 when ``rst_n`` falls so close before the only edge it spans
-                                                that the synchronizer takes it as high there
+                                                that the synchronizer takes it as high there. A second such
+                                                pulse that falls after edge 1 and rises before edge 2 joins
+                                                it, and the edges of this table then count from the first
+                                                pulse
 completions gated off by a core reset           the completions of the last ``clk`` edge at or before the
                                                 fall of ``rst_n`` and of the two edges after it can still
                                                 be recorded by the error capture unit, though ``cmt_valid``

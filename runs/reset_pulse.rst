@@ -87,3 +87,24 @@ mutant survivors                 24, 27, 28, 106,  24, 27, 28        24, 27, 28,
 Not checked: a pulse with ``clk`` stopped; the metastable cases, in which the release moves by one edge,
 rest on reasoning about the synchronizer and on no simulation; the ring reset's pulse catch is exercised
 only by resets within its minimum width.
+
+Two pulses in consecutive cycles
+--------------------------------
+
+After release 1.5, a top-level simulation at the ASAP7 rate with random traffic (not in the tree) drove
+two ``rst_n`` pulses, each spanning no edge, one in the cycle before edge 198 and one in the cycle
+before edge 199. The operation offered in the cycle before edge 232 was accepted at edge 232: edge 35
+after the first pulse, and edge 34 after the second, one edge before the table of release 1.5 gave. The
+cause is in ``reset_sync``: the catch term ``pulse_stage2 || !sync_stage2`` is high while the first
+pulse's synchronous reset is low, so the second pulse's catch, seen at that same edge, is taken into the
+first pulse's reset, and the domain resets once, at edge 3 of the first pulse, after both pulses have
+ended. The ports fall at each fall of ``rst_n``, nothing is taken or lost, and the registers are
+initialized after both pulses, so the design meets the requirements and only the documents were wrong.
+The interface document (Resets) now says that such a second pulse joins the first and that the table's
+edges then count from the first; the integration manual points to that table instead of repeating the
+edge.
+
+What was run for this: a simulation of ``reset_sync`` alone (commit 9c7e12d, Icarus Verilog) with the
+two pulses, in which the synchronous reset was low from the second pulse's edge 1 to the first pulse's
+edge 3 and the port gate rose at that same edge. It was a scratch file and is not in the tree. No
+committed bench drives two pulses in consecutive cycles; the core unit bench drives single pulses only.
